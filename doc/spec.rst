@@ -1,0 +1,449 @@
+Wexford-DMD specification
+=========================
+
+Wexford-DMD is the iterative dual-polarization combining demodulator of an
+LDPC-coded telemetry ground receiver. It stores one block of matched-filter
+values for the right-hand (RHCP) and left-hand (LHCP) polarized channels and
+makes five passes over it together with the external LDPC decoder. Each pass
+estimates both channels' gain and noise per segment, combines the channels at
+maximal ratio, runs a four-state forward-backward detector and sends extrinsic
+LLRs to the decoder. Pass 0 takes its channel estimate from the block's
+preamble. Passes 1 to 4 take it from the decoder's priors.
+
+The block is one flat sky130hd design, ``wexford_dmd``, of about 34,000 cells
+and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, closed at 78 MHz at the
+ss, 1.60 V, 100 C corner. Ports and registers are specified in the interface
+document (*Wexford-DMD interface*). This document gives the behaviour, the
+arithmetic, the timing of a pass, the clocking and the floorplan.
+
+Signal model
+------------
+
+A block is a 64-bit preamble followed by a 2,048-bit codeword. The front end
+sends one complex value per bit and channel, ``r = (I, Q)``, each a signed
+8-bit integer. We index preamble bits ``p = 0..63`` and codeword bits
+``k = 0..2047``. A bit ``b`` maps to the symbol ``d = 1 - 2b``, so bit 0 is +1.
+
+The detector models each bit's value as an offset-QPSK partial response of
+memory two. For bit ``k`` the active rail is I when ``k`` is even and Q when
+``k`` is odd, and the other rail is the inactive one. Preamble bits follow the
+same rule, and since the preamble is 64 bits long the parity carries over. The
+noiseless value at unit gain is::
+
+    active   a_k = 2 d_k + d_(k-2)
+    inactive b_k = d_(k-1)
+
+so ``a`` is one of -3, -1, +1, +3 and ``b`` is -1 or +1. We write ``rA`` and
+``rB`` for the active and inactive rail of a sample.
+
+LLRs are log(P(b = 0) / P(b = 1)) in units of a quarter nat, so a positive LLR
+favours bit 0. Every LLR on the decoder buses is a signed 8-bit value in these
+units.
+
+The front end's gain control is assumed to hold the outer active level
+(``a = 3``) near 96 LSB. The fixed-point formats below are chosen for that
+level and stay valid for any input. Only their accuracy degrades away from it.
+
+Block and pass
+--------------
+
+The pass sequence of a block is:
+
+#. Pass 0 uses channel weights estimated from the preamble, and no priors.
+#. Passes 1 to 4 each receive 512 prior words from the decoder, estimate the
+   weights of every 64-bit segment from the priors, and weight the priors in
+   the branch metrics by the pass's prior weight ``w_p``.
+#. Every pass sends 512 extrinsic words to the decoder.
+
+A word on either decoder bus holds the LLRs of bits ``4w`` to ``4w+3``, with
+bit ``4w`` in bits 7:0. Words are sent and received in order, ``w = 0..511``.
+
+A feedback pass starts in the cycle in which its first prior word is accepted
+and ends in the cycle in which its last extrinsic word is accepted. The
+decoder's turnaround, from our last extrinsic word to its first prior word, is
+the only time not counted. Pass 0 starts in the cycle in which the sequencer
+takes a complete bank (see Sample ingest), and ends like the others. A pass's
+cycle count is the number of clock cycles from its start cycle to its end
+cycle, both included. A block's count is the sum of its five passes.
+
+Sample ingest
+-------------
+
+Framing
+~~~~~~~
+
+Samples arrive on ``fe_clk`` and cross into ``clk`` through one dual-clock FIFO
+per channel. A FIFO word is 17 bits: the start flag, I and Q. Both FIFOs are
+written by the same ``smp_valid`` and are popped together, only in a cycle in
+which neither is empty. One framing counter and one bank claim follow that
+common pop, so the two channels always stay aligned even when their write
+pointers cross into ``clk`` one cycle apart.
+
+A popped word pair is framed as follows.
+
+* A word with the start flag begins a new block when ``CTRL.ENABLE`` is set,
+  and is otherwise discarded together with the block it starts. The new block
+  takes a copy of the core's committed configuration (preamble pattern, prior
+  weights and LLR scale) and clears the preamble sums.
+* Words 0 to 63 of a block are its preamble and are accumulated into the
+  preamble sums.
+* Word 64, the first codeword sample, claims a free bank, the lower-numbered
+  one if both are free. The block's preamble sums and configuration copy are
+  stored with the bank. If no bank is free, the block is dropped: the drop
+  counter and the sticky status bit ``IRQ_STATUS.DROPPED`` record it, and every
+  word up to the next start flag is discarded.
+* Words 64 to 2,111 are written to the claimed bank. After word 2,111 the bank
+  is complete and is queued for processing. Later words are discarded until
+  the next start flag.
+* A start flag before word 2,111 of a block ends that block. If it had
+  claimed a bank, the bank is freed at once. The truncation counter and the
+  sticky status bit ``IRQ_STATUS.TRUNCATED`` record the loss, and the flagged
+  word begins the next block's preamble as above. A block truncated before word
+  64 had claimed nothing and is counted the same way.
+
+A sample with ``smp_start`` high and ``smp_valid`` low is ignored.
+
+Banks
+~~~~~
+
+Eight sample macros form two banks. Bank ``n`` holds the RHCP and LHCP values
+of one block, each channel split into two halves of 1,024 bits. A macro word
+holds two bits of one channel::
+
+    bits 31:24  I of bit 2i+1
+    bits 23:16  Q of bit 2i+1
+    bits 15:8   I of bit 2i
+    bits 7:0    Q of bit 2i
+
+where codeword bit ``k`` lies in half ``k / 1024`` at address
+``(k mod 1024) / 2``. A bank is in one of four states: free, filling, complete
+or processing. Ingest writes only the bank it fills. The bank being processed
+is never written. A bank is freed when pass 4's last extrinsic word is
+accepted, when its block is truncated, or by a core reset. When both banks are
+complete, the older block is processed first.
+
+Preamble sums
+~~~~~~~~~~~~~
+
+For each channel the preamble sums are accumulated with the preamble's known
+bits from the pattern register (pattern bit ``p`` is preamble bit ``p``), and
+with ``d_(-1) = d_(-2) = 0``. With hard references scaled to the soft-symbol
+unit of 32::
+
+    aref_p = 32 a_p     bref_p = 32 b_p
+    C = sum over p of (rA_p aref_p + rB_p bref_p)
+    P = sum over p of (aref_p^2 + bref_p^2)
+    R = sum over p of (rA_p^2 + rB_p^2)
+
+Channel estimator
+-----------------
+
+Soft references
+~~~~~~~~~~~~~~~
+
+In passes 1 to 4 the estimator forms soft symbols from the decoder's priors
+``L_k`` (signed 8-bit, quarter nats)::
+
+    t_k = clamp(2 L_k, -32, 32)
+
+a clamped linear stand-in for 32 tanh(LLR / 2). For ``k < 0`` the symbols come
+from the bank's preamble pattern: ``t_(-1) = 32 d`` of pattern bit 63 and
+``t_(-2) = 32 d`` of pattern bit 62. The soft references of bit ``k`` are::
+
+    ahat_k = 2 t_k + t_(k-2)        bhat_k = t_(k-1)
+
+Segment sums
+~~~~~~~~~~~~
+
+Segment ``j`` holds bits ``64j`` to ``64j+63``, ``j = 0..31``. For each channel
+and segment the estimator forms ``C``, ``P`` and ``R`` exactly as the preamble
+sums, with ``ahat`` and ``bhat`` in place of ``aref`` and ``bref``. The sums
+fit in 22 bits signed (C), 20 bits unsigned (P) and 22 bits unsigned (R).
+
+Weights
+~~~~~~~
+
+The same arithmetic turns a set of sums, from the preamble in pass 0 or from a
+segment in passes 1 to 4, into that channel's weights. ``/`` is integer
+division rounded toward zero, and every value is a non-negative integer except
+``C``::
+
+    g   = 0                                   if C <= 0 or P = 0
+        = min(floor(C * 2^11 / P), 4095)      otherwise
+    res = max(R - floor(g * C / 2^11), 128)   (R if g = 0)
+    W   = min(floor(g * 2^11 / res), 4095)
+    e   = floor(g * W / 2^15)
+
+``g`` is the gain in 1/64 LSB per unit of reference, ``res`` is the residual
+energy (twice the segment length times the noise variance per rail, floored at
+a variance of one LSB squared), ``W`` is the maximal-ratio weight and ``e`` is
+the channel's contribution to the energy term. ``C^2 <= P R`` holds for every
+set of sums, so ``res`` never goes negative. The energy term of a segment is
+``E = e_RHCP + e_LHCP``, at most 1,022.
+
+In pass 0 every segment uses the weights of the preamble sums.
+
+Combiner
+--------
+
+For each bit the combiner forms the active and inactive combined values in
+quarter nats, and the weighted prior::
+
+    zA = (W_R rA_R + W_L rA_L) >> 8
+    zB = (W_R rB_R + W_L rB_L) >> 8
+    u  = (L_k w_p) >> 5
+
+where ``>>`` is an arithmetic shift (rounding toward minus infinity), ``W_R``
+and ``W_L`` are the segment's weights, ``L_k`` is the bit's prior (0 in pass 0)
+and ``w_p`` is the pass's prior weight (5 bits, 16 is one). ``zA`` and ``zB``
+fit in 13 bits signed and ``u`` in 8 bits signed.
+
+Detector
+--------
+
+Trellis
+~~~~~~~
+
+The state before bit ``k`` is ``s = 2 b_(k-1) + b_(k-2)``. Bit ``b_k`` leads
+from ``s`` to ``s' = 2 b_k + b_(k-1)``. The branch metric, in quarter nats, is::
+
+    m = a zA + b zB - 8 E [|a| = 3] + d_k u
+    gamma = clamp(m, -16384, 16383) + 16384
+
+with ``a`` and ``b`` from the branch's bits as in the signal model. ``gamma`` is
+an unsigned 15-bit value. The constant parts of the log-likelihood are dropped.
+
+max* and normalization
+~~~~~~~~~~~~~~~~~~~~~~
+
+``max*(x, y) = max(x, y) + f(|x - y|)``, where ``f`` is the correction term
+4 ln(1 + exp(-delta / 4)) rounded to integers:
+
+=========  ======
+delta      f
+=========  ======
+0          3
+1 to 3     2
+4 to 8     1
+9 and up   0
+=========  ======
+
+The forward metrics are::
+
+    alpha_0(s) = 2^14 for the initial state, 0 for the others
+    alpha_(k+1)(s') = max*(alpha_k(s0) + gamma_k(s0, s'), alpha_k(s1) + gamma_k(s1, s'))
+
+where ``s0`` and ``s1`` are the two predecessors of ``s'`` in state order. The
+initial state is ``2 c63 + c62``, with ``c62`` and ``c63`` the bank's pattern
+bits 62 and 63. Backward metrics follow the same rule in reverse::
+
+    beta_k(s) = max*(beta_(k+1)(s'0) + gamma_k(s, s'0), beta_(k+1)(s'1) + gamma_k(s, s'1))
+
+with ``s'0`` the successor for ``b_k = 0``.
+
+Every metric is an 18-bit unsigned value. After each update, if all four
+metrics of a time step have bit 17 set, bit 17 is cleared in all four. This
+subtracts the same amount from every state, so it changes no output. Any
+state reaches any other in two steps, so the spread between states stays below
+2^16 + 8 and no metric reaches 2^18. Sums of a forward metric, a branch metric
+and a backward metric fit in 20 bits.
+
+Windows
+~~~~~~~
+
+The codeword is cut into windows of ``WINDOW_LENGTH`` bits, ``L``, starting
+at bit 0. The last window holds ``2048 mod L`` bits when that is not zero. For
+each window the backward metrics at its end ``e`` are:
+
+* all zero, if ``e = 2048`` (the trellis end, whose state is unknown);
+* otherwise the result of an acquisition recursion that starts from all-zero
+  metrics at ``min(e + L, 2048)`` and runs backward to ``e``.
+
+The forward recursion runs once over the whole codeword.
+
+A posteriori LLR
+~~~~~~~~~~~~~~~~
+
+For bit ``k`` and each of the eight branches, the sum
+``alpha_k(s) + gamma_k(s, s') + beta_(k+1)(s')`` is formed. The branches with
+``b_k = 0`` are combined in state order as ``max*(max*(x0, x1), max*(x2, x3))``,
+and likewise those with ``b_k = 1``. The APP LLR ``A_k`` is the first result
+minus the second.
+
+LLR scaling
+-----------
+
+The extrinsic LLR removes the weighted prior that the branch metrics added and
+scales the result by the configured LLR scale ``S`` (5 bits, 16 is one)::
+
+    x = A_k - 2 u_k
+    X_k = clamp((x S + 8) >> 4, -127, 127)
+
+Four consecutive bits form one extrinsic word, bit ``4w`` in the low byte.
+
+Units and data flow
+-------------------
+
+=====================  =========  ===========================================================
+unit                   module     function
+=====================  =========  ===========================================================
+sample ingest          ``sample_ingest``       FIFOs, framing, preamble sums, banks, sample writes
+channel estimator      ``channel_estimator``   soft references, segment sums, shared weight unit
+combiner               ``combiner``            per-bit combined values and weighted priors
+detector               ``detector``            branch metrics, windows, three recursions, two APP outputs
+LLR scaling            ``llr_scaling``         extrinsic LLRs, word assembly, extrinsic memory writes
+prior receiver         ``prior_receiver``      prior words into the prior memory
+extrinsic sender       ``extrinsic_sender``    extrinsic words out through a register slice
+registers              ``axi_registers``       AXI4-Lite slave and register file (``axi_clk``)
+pass sequencer         ``pass_sequencer``      bank take, pass control, committed configuration, status
+=====================  =========  ===========================================================
+
+The wrappers ``sram_512x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``
+each hold one macro or one kind of kit cell.
+
+Memories
+~~~~~~~~
+
+========================  =====  =====================================  =======================================
+memory                    count  port 0 (read and write)                port 1 (read)
+========================  =====  =====================================  =======================================
+samples, bank, channel,   8      ingest writes the filling bank;        combiner reads the processing bank;
+half                             estimator reads the processing bank    estimator in segment 0
+priors                    1      prior receiver writes                  estimator and combiner
+extrinsic values          1      LLR scaling writes                     extrinsic sender reads
+========================  =====  =====================================  =======================================
+
+A macro registers its inputs on the rising clock edge and gives read data
+after the falling edge. The wrapper captures each read port in a register
+beside the macro, so a read requested in cycle ``n`` gives its data in cycle
+``n + 2``. Muxing between macros comes after that register.
+
+The estimator reads sample port 0 and the prior memory ahead of the combiner,
+which reads sample port 1 one segment behind. Prior port 1 is shared by a
+fixed schedule: in segment 0 of a feedback pass the estimator has every cycle;
+after that the estimator reads in even cycles of a free-running two-bit slot
+counter and the combiner in odd ones. The estimator needs one prior word every
+two cycles and the combiner one every four.
+
+The estimator reads a prior word only once it has been written, so a read
+never meets a write of the same word. In segment 0 each lane takes four bits a
+cycle, from both sample ports, and follows the prior writes word by word. In
+segments 1 to 31 each lane takes two bits a cycle from port 0. If the decoder
+falls behind, the estimator waits for the words, and every later stage moves a
+valid-qualified stream that pauses with it.
+
+Pass timing
+~~~~~~~~~~~
+
+The budget of a feedback pass at full decoder rate, at the chosen window
+length:
+
+==================================================  =================
+step                                                cycles
+==================================================  =================
+segment 0: prior writes, reads, sums, weight unit   40 at most
+combiner and branch-metric pipeline                 6
+2,048 bits, one a cycle                             2,048
+detector drain after the last branch metric         2L + 8
+word assembly and extrinsic write                   2
+sender tail, the last windows' words in order       L/2 + 2
+==================================================  =================
+
+The exact count, cycle by cycle, is derived in *Pass cycle count* below once
+the pipeline depths are fixed, and is measured by the testbench's workload run.
+
+Clocks and resets
+-----------------
+
+=============  =========  ==========================================================
+clock          period     source
+=============  =========  ==========================================================
+``clk``        12.82 ns   core clock, 78 MHz
+``axi_clk``    25.64 ns   ``clk`` divided by two outside the block
+``fe_clk``     50 ns      front end, up to 20 MHz, asynchronous to the others
+=============  =========  ==========================================================
+
+``clk`` and ``axi_clk`` are related. Every other rising edge of ``clk`` is
+aligned with a rising edge of ``axi_clk`` at the pins, within the skew that the
+interface document allows. Signals between them are timed as synchronous
+paths and need no synchronizer. Because one ``axi_clk`` cycle spans two
+``clk`` cycles, an event from the registers reaches the core as a level or a
+toggle, and an event from the core reaches the registers as a toggle.
+
+Each reset is active low, asserted asynchronously and released through a
+``reset_sync`` in its own domain. The reset of one domain alone does this:
+
+* ``rst_n`` frees both banks, aborts the block in processing, holds
+  ``dec_prior_ready`` and ``dec_extrinsic_valid`` low and resets both FIFOs.
+  The decoder's interface is reset with it.
+* ``fe_rst_n`` resets both FIFOs and discards the block being received.
+  Ingest waits for the next start flag.
+* ``axi_rst_n`` returns the registers to their reset values, which clears
+  ``CTRL.ENABLE``. The block in processing completes with its own
+  configuration, and the core keeps its committed configuration.
+
+Both FIFO pointer sets are reset by either ``rst_n`` or ``fe_rst_n``, each
+side released through its own synchronizer. Samples are discarded until the
+first start flag after both sides are out of reset.
+
+Each domain's reset state is synchronized into the other. A toggle receiver
+reloads its reference copy after a reset of either side. The AXI registers that
+``clk`` reads (configuration, commit and command toggles, enable) are reset
+synchronously to ``axi_clk`` by a synchronized copy of ``axi_rst_n`` that is
+delayed by one more ``axi_clk`` register. The core receives a flag from the
+synchronizer's output, one ``axi_clk`` cycle (two ``clk`` cycles) before those
+registers change, and the flag stays set until they have been released. While
+the flag is set the core takes no command, commit or configuration, and its
+toggle receivers reload their reference copies.
+
+Configuration
+-------------
+
+Software writes the preamble pattern, prior weights and LLR scale, then sets
+``COMMAND.COMMIT``. The registers keep a committed copy that changes only at
+a commit, and the commit toggle tells the core to copy it into the core's own
+committed configuration. A block takes a copy of the core's committed
+configuration at its start flag and stores it with its bank, and all five
+passes of the block use that copy. An AXI write, a commit or an AXI reset
+never changes a block that has started.
+
+Clock gating and idle
+---------------------
+
+Clock gates (``clock_gate`` wrapping ``sky130_fd_sc_hd__sdlclkp_4``, test
+enable from ``scan_en``) stand at the roots of the estimator's two lanes (one
+a channel), the combiner and the detector. LLR scaling hangs under the
+detector's gate. The sequencer opens them only during a pass. The register
+file and FIFO entries are gated by their write enables.
+
+Idle is the sequencer waiting for priors with no block queued and no samples
+arriving. Standard-cell power then must be at most 15% of that in a pass.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, wider than tall, at 46% utilization counted
+as standard cells, taps and macros over the core area. The floorplan script
+derives it from the synthesized area.
+
+* North row: the four RHCP sample macros, mirrored (MX) so that port 0 faces
+  the north strip and port 1 the central band. South row: the four LHCP
+  macros, unmirrored. Both rows start about 50 um from the west edge, with
+  60 um channels, and end near x = 3,020 um.
+* North and south strips: each channel's FIFO (at the west end, beside its
+  sample pins), ingest writer and estimator lane, on the port-0 side.
+* Central band: the combiner's capture registers along both rows' port-1
+  pins, then combiner, detector and LLR scaling from west to east, and the
+  sequencer. The prior and extrinsic macros sit unrotated side by side at its
+  east end, prior to the west, with at least 120 um above and below.
+* East strip: the decoder interface, with its port registers in the
+  north-east corner, close to both the east pins and the north pins of the
+  later revision.
+* Pins: samples on the west edge (RHCP bits level with the north strip, LHCP
+  with the south strip), decoder buses on the upper east edge, AXI, clocks,
+  resets and scan on the south edge with ``clk`` in its middle. The north
+  edge stays empty.
+* Power grid on met4 (vertical) and met5 (horizontal), met5 straps over the
+  macros tied to their met4 pins. Signals on met1 to met5. No macro is rotated,
+  because a rotated macro's met4 supply pins would run parallel to the met5
+  straps.

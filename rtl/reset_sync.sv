@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases on the second clock edge.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Test mode hands the reset pin straight through, so scan controls it.
+  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+
+endmodule
