@@ -71,6 +71,32 @@ rates. A sample offered while either the front-end side or the core is in
 reset is ignored, as is every sample before the first ``smp_start`` after both
 sides are out of reset.
 
+Samples are counted from the one that carries ``smp_start``, as words of the
+block:
+
+===============  ==========================================================
+word             use
+===============  ==========================================================
+0 to 63          preamble, accumulated into the preamble sums
+64               first codeword sample (bit 0), claims a free bank
+64 to 2,111      codeword bits 0 to 2,047, written to the claimed bank
+after 2,111      discarded until the next ``smp_start``
+===============  ==========================================================
+
+A block starts with a start flag while ``CTRL.ENABLE`` is set. Gaps in
+``smp_valid`` are allowed anywhere. In the example below word 2,111 of one
+block is followed by a new block, and the ``smp_start`` in cycle 3 is ignored
+because ``smp_valid`` is low::
+
+    fe_clk cycle      0      1      2      3      4      5
+    smp_valid         1      1      1      0      1      1
+    smp_start         0      1      0      1      0      0
+    smp_data          D      S0     S1     -      S2     S3
+    word              2111   0      1             2      3
+
+Each column is one ``fe_clk`` cycle, and a sample is taken at the rising edge
+that ends it.
+
 Decoder buses
 -------------
 
@@ -88,6 +114,40 @@ valid and ready both high.
   at the acceptance of its 512th word.
 * After pass 0 to pass 3 the core waits for the decoder's priors. After pass
   4 it sends nothing more of that block.
+
+In the diagrams below each column is one ``clk`` cycle, and a word moves at
+the rising edge that ends a cycle in which valid and ready are both high.
+
+The end of a pass with ``dec_extrinsic_ready`` toggling is shown first. The
+word on the bus holds until it is taken, ready may be high while valid is low,
+and with ready held high one word moves in every cycle. The pass ends in
+cycle 6::
+
+    clk cycle               0     1     2     3     4     5     6     7
+    dec_extrinsic_valid     1     1     1     1     1     1     1     0
+    dec_extrinsic_data      508   508   509   509   510   511   511   -
+    dec_extrinsic_ready     0     1     0     1     1     0     1     1
+    word moves                    508         509   510         511
+
+The start of the next feedback pass follows. ``dec_prior_ready`` rises in
+the third cycle after the one in which the last extrinsic word moved (cycle
+e). A prior word offered before that waits, and the pass starts in the cycle
+in which word 0 moves (cycle e+3 here, the earliest)::
+
+    clk cycle               e     e+1   e+2   e+3   e+4   e+5   e+6   e+7
+    dec_extrinsic_valid     1     0     0     0     0     0     0     0
+    dec_extrinsic_ready     1     x     x     x     x     x     x     x
+    dec_prior_ready         0     0     0     1     1     1     1     1
+    dec_prior_valid         0     0     1     1     1     0     1     1
+    dec_prior_data          -     -     P0    P0    P1    -     P2    P3
+    word moves              511               P0    P1          P2    P3
+
+``dec_prior_ready`` then stays high until word 511 has moved and is low from
+the next cycle. The one exception is a gap just before the last word. When
+words 0 to 510 have moved and ``dec_prior_valid`` is low in a cycle with
+ready high, ready is low in the next cycle and high again in the one after.
+The estimator waits for the words it needs, so gaps in ``dec_prior_valid``
+lengthen the pass but change no output.
 
 Registers
 ---------
@@ -130,3 +190,160 @@ cleared by a core reset and by ``COMMAND.CLEAR``. ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` live in the register file and are cleared by ``axi_rst_n``.
 ``COMMAND`` is the core command register. A write to it while
 ``STATUS.CORE_RESET`` is set gets SLVERR and has no effect.
+
+The address decode uses byte address bits 11:2. An address whose bits 1:0 are
+not 0 gets SLVERR like an unlisted one. A write to a read-only register gets
+OKAY and changes nothing, and ``COMMAND`` reads as 0. Registers whose fields
+all lie in bits 7:0 (``CTRL``, ``COMMAND``, ``IRQ_STATUS``, ``IRQ_ENABLE``,
+``LLR_SCALE``) are written only when ``s_axi_wstrb[0]`` is set. ``BLOCKS``,
+``DROPPED`` and ``TRUNCATED`` wrap, while ``PASS_CYCLES`` and
+``BLOCK_CYCLES`` stop at 0xFFFF, so a stalled decoder cannot make them read
+low.
+
+A commit reaches the core within one ``clk`` cycle of the write, so
+``STATUS.COMMIT_PENDING`` reads 0 in the normal case. ``irq`` changes on the
+same ``axi_clk`` edge as the ``IRQ_STATUS`` or ``IRQ_ENABLE`` bit that sets or
+clears it.
+
+AXI4-Lite transfers
+-------------------
+
+The slave implements these rules:
+
+* The write address and write data are accepted independently and in either
+  order. The one that arrives first is held, with its ready low, and the
+  write takes effect on the rising edge at which the second is accepted. The
+  response is valid from the next cycle.
+* One write and one read can be outstanding, each on its own channel. After a
+  write, ``s_axi_awready`` and ``s_axi_wready`` stay low until the response
+  has been accepted, and after a read ``s_axi_arready`` stays low until the
+  read data has been accepted. With ``s_axi_bready`` and ``s_axi_rready`` held
+  high, a write or a read can start in every second ``axi_clk`` cycle.
+* Read data is taken on the edge that accepts the read address. A read
+  accepted on the same edge as a write to the same register returns the value
+  from before the write, and a read accepted later returns the new value.
+* The read and write channels are not ordered against each other.
+* ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY or SLVERR. There are no
+  ``AWPROT`` or ``ARPROT`` ports.
+
+A write with the address one cycle ahead of the data, followed by a second
+write, looks like this (one column per ``axi_clk`` cycle, the first write
+taking effect at the edge that ends cycle 1)::
+
+    axi_clk cycle        0     1     2     3     4
+    s_axi_awvalid        1     0     0     1     0
+    s_axi_awready        1     0     0     1     0
+    s_axi_wvalid         0     1     0     1     0
+    s_axi_wready         1     1     0     1     0
+    s_axi_bvalid         0     0     1     0     1
+    s_axi_bready         1     1     1     1     1
+
+Resets
+------
+
+Each reset can be asserted alone at any time, and is released through a
+synchronizer in its own domain. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - reset
+     - while asserted
+     - first access after it ends
+   * - ``rst_n``
+     - ``dec_prior_ready`` and ``dec_extrinsic_valid`` are low at once. The
+       block in processing is aborted, both banks are freed and both FIFOs
+       are emptied. The counters, ``PASS_CYCLES`` and ``BLOCK_CYCLES`` read
+       0, and the core's committed configuration returns to its reset
+       values. After the second ``axi_clk`` edge from the fall of ``rst_n``,
+       ``STATUS.CORE_RESET`` reads 1 and ``COMMAND`` writes get SLVERR. The
+       aborted block sets no ``IRQ_STATUS`` bit.
+     - The core runs from the third ``clk`` edge after ``rst_n`` rises.
+       ``STATUS.CORE_RESET`` clears two ``axi_clk`` edges later, and until
+       then ``COMMAND`` writes still get SLVERR. Software must commit its
+       configuration again. Priors offered are not taken until a pass 0 has
+       ended. Samples are taken from the third ``fe_clk`` edge after
+       ``rst_n`` rises, and the first of them that carries ``smp_start``
+       begins a block.
+   * - ``axi_rst_n``
+     - All ready and valid outputs of the slave and ``irq`` are low at once.
+       ``IRQ_STATUS``, ``IRQ_ENABLE`` and the configuration registers take
+       their reset values at once. ``CTRL.ENABLE`` and the committed copy are
+       cleared at the fourth ``axi_clk`` edge after ``axi_rst_n`` falls, after
+       the core has been told to take no commit, so the core keeps its
+       committed configuration and the block in processing completes. Core
+       events in this time set no ``IRQ_STATUS`` bit, but the core's counters
+       still count them.
+     - The ready outputs rise after the sixth ``axi_clk`` edge after
+       ``axi_rst_n`` rises, so the first transfer is accepted at the seventh
+       edge at the earliest, and a transfer offered earlier waits.
+       ``CTRL.ENABLE`` reads 0, so no new block is received until it is set
+       again. ``STATUS.COMMIT_PENDING`` reads 0.
+   * - ``fe_rst_n``
+     - Samples are ignored. Both FIFOs are emptied, and the block being
+       received is discarded without being counted, which frees its bank if
+       it had claimed one. The block in processing and a complete bank
+       waiting for it are kept.
+     - Samples are taken from the third ``fe_clk`` edge after ``fe_rst_n``
+       rises, so a sample with ``smp_start`` at that edge begins a block.
+       Earlier samples are ignored.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - AXI read and write of one register, the read accepted on the edge at
+       which the write takes effect
+     - The read returns the value from before the write.
+   * - Write to ``IRQ_STATUS`` clearing a bit in the same ``axi_clk`` cycle as
+       a core event that sets it
+     - The bit stays set.
+   * - ``COMMAND.CLEAR`` taken in the same ``clk`` cycle as a counted event
+     - The clear acts first, so the counter reads 1. A pass or block that
+       ends in that cycle is kept in ``PASS_CYCLES`` or ``BLOCK_CYCLES``.
+   * - ``COMMIT`` and ``CLEAR`` in one write
+     - Both act.
+   * - ``COMMAND`` write while ``STATUS.CORE_RESET`` is set
+     - SLVERR, no effect.
+   * - ``COMMAND`` write taking effect at the first or second ``axi_clk``
+       edge after ``rst_n`` falls, before ``STATUS.CORE_RESET`` is set
+     - OKAY, but the command is lost in the core reset.
+   * - Commit while a block is being received or processed
+     - The block keeps the configuration it copied at its start flag. Blocks
+       whose start flag comes later take the new one.
+   * - Commit reaching the core in the cycle in which a start flag is taken
+     - The block takes either the old or the new configuration whole, never a
+       mix of the two.
+   * - ``smp_start`` while ``CTRL.ENABLE`` is clear
+     - That block is discarded up to the next ``smp_start``, and nothing is
+       counted.
+   * - ``CTRL.ENABLE`` cleared, by a write or by ``axi_rst_n``, while a
+       block is being received
+     - The block is received and processed in full. ``CTRL.ENABLE`` is looked
+       at only when a start flag arrives.
+   * - Block reaching word 64 with no free bank
+     - The block is dropped up to the next ``smp_start``. ``DROPPED`` counts
+       it and ``IRQ_STATUS.DROPPED`` is set. Neither bank is touched.
+   * - ``smp_start`` while the block being received has fewer than 2,112
+       words, in place of word 2,111 or earlier
+     - That block is truncated. Its bank, if it had claimed one, is free at
+       once, ``TRUNCATED`` counts it and ``IRQ_STATUS.TRUNCATED`` is set. The
+       flagged sample is word 0 of a new block if ``CTRL.ENABLE`` is set. A
+       start flag that arrives while a dropped block is being discarded, or
+       after word 2,111, ends nothing and is not counted.
+   * - ``smp_start`` with ``smp_valid`` low
+     - Ignored.
+   * - Both banks complete
+     - The older block is processed first.
+   * - Priors offered when none are expected
+     - ``dec_prior_ready`` is low and the word waits on the bus. It is taken
+       as word 0 of the next feedback pass once ready rises.
+   * - ``dec_extrinsic_ready`` high while ``dec_extrinsic_valid`` is low
+     - Nothing moves.

@@ -95,13 +95,18 @@ A popped word pair is framed as follows.
 * Words 64 to 2,111 are written to the claimed bank. After word 2,111 the bank
   is complete and is queued for processing. Later words are discarded until
   the next start flag.
-* A start flag before word 2,111 of a block ends that block. If it had
+* A start flag that arrives while fewer than 2,112 words of a block have been
+  received ends that block. If it had
   claimed a bank, the bank is freed at once. The truncation counter and the
   sticky status bit ``IRQ_STATUS.TRUNCATED`` record the loss, and the flagged
   word begins the next block's preamble as above. A block truncated before word
   64 had claimed nothing and is counted the same way.
 
 A sample with ``smp_start`` high and ``smp_valid`` low is ignored.
+``CTRL.ENABLE`` is looked at only at a start flag, so a block that has started
+is received in full even if software clears the bit. A start flag while the
+bit is clear is not counted anywhere, and neither is a block that a front-end
+reset discards.
 
 Banks
 ~~~~~
@@ -320,9 +325,9 @@ beside the macro, so a read requested in cycle ``n`` gives its data in cycle
 
 The estimator reads sample port 0 and the prior memory ahead of the combiner,
 which reads sample port 1 one segment behind. Prior port 1 is shared by a
-fixed schedule: in segment 0 of a feedback pass the estimator has every cycle;
-after that the estimator reads in even cycles of a free-running two-bit slot
-counter and the combiner in odd ones. The estimator needs one prior word every
+fixed schedule: in segment 0 of a feedback pass the estimator has every cycle.
+After that a slot bit that toggles in every cycle gives the estimator the even
+cycles and the combiner the odd ones. The estimator needs one prior word every
 two cycles and the combiner one every four.
 
 The estimator reads a prior word only once it has been written, so a read
@@ -391,8 +396,8 @@ reloads its reference copy after a reset of either side. The AXI registers that
 ``clk`` reads (configuration, commit and command toggles, enable) are reset
 synchronously to ``axi_clk`` by a synchronized copy of ``axi_rst_n`` that is
 delayed by one more ``axi_clk`` register. The core receives a flag from the
-synchronizer's output, one ``axi_clk`` cycle (two ``clk`` cycles) before those
-registers change, and the flag stays set until they have been released. While
+synchronizer's output, at least one ``axi_clk`` cycle (two ``clk`` cycles)
+before those registers change, and the flag stays set until they have been released. While
 the flag is set the core takes no command, commit or configuration, and its
 toggle receivers reload their reference copies.
 
@@ -439,10 +444,10 @@ derives it from the synthesized area.
 * East strip: the decoder interface, with its port registers in the
   north-east corner, close to both the east pins and the north pins of the
   later revision.
-* Pins: samples on the west edge (RHCP bits level with the north strip, LHCP
-  with the south strip), decoder buses on the upper east edge, AXI, clocks,
-  resets and scan on the south edge with ``clk`` in its middle. The north
-  edge stays empty.
+* Pins: samples, ``fe_clk`` and ``fe_rst_n`` on the west edge (RHCP bits level
+  with the north strip, LHCP with the south strip), decoder buses on the upper
+  east edge, AXI, the other clocks and resets, and scan on the south edge with
+  ``clk`` in its middle. The north edge stays empty.
 * Power grid on met4 (vertical) and met5 (horizontal), met5 straps over the
   macros tied to their met4 pins. Signals on met1 to met5. No macro is rotated,
   because a rotated macro's met4 supply pins would run parallel to the met5

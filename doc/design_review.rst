@@ -1,0 +1,245 @@
+Wexford-DMD design review
+=========================
+
+The plan was reviewed before any design work, by engineers who had only the
+requirements and the plan. Each finding below came with a case worked through
+the plan step by step, and the plan was fixed for every one of them before
+design work went on. A later reading of the plan added R1 to R6, listed in the
+second table in the same form.
+
+The last column names what covers the fix. That is a testbench run by its
+``+test=`` name, a unit test, a CI check or a sign-off check group. Checks on
+the layout are taken from the first routed run.
+
+Findings of the review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The extrinsic outputs were plain registers behind
+       ``dec_extrinsic_ready``. A word taken at one edge was still on the bus
+       in the next cycle and was taken twice, or valid fell before the word
+       was taken.
+     - serious
+     - Register slice at the pins. Its output registers load when valid is
+       low or ready is high, and a skid register holds the word in flight.
+       The ready-to-load-enable path (about 2.3 ns at ss) fits the 5.4 ns
+       left inside the block at the later revision's 55% budget.
+     - ``test=ready_toggle`` and ``test=ready_random``, every word taken
+       once, and sign-off timing on the ``eco`` variant
+   * - D2
+     - A single APP output left 3L LLRs due after the last branch metric (96
+       at L = 32). A pass then took at least 2,202 cycles at L = 32 and 2,226
+       at L = 40, and the sender's last L/2 words were not counted at all.
+     - serious
+     - The last window starts from the trellis end in its own recursion with
+       a second APP output, LLR scaling writes whole words, and the sender
+       tail is in the budget (2,186 cycles at L = 32). L = 40 is allowed only
+       if its exact count fits.
+     - ``test=workload``, with ``pass_cycles`` at most 2,200 and
+       ``block_cycles`` at most 11,000 (sign-off goals)
+   * - D3
+     - A feedback pass began only after all 512 prior words. At full decoder
+       rate a block took 5 x 2,178 + 4 x 512 = 12,938 cycles (12.3 Mb/s),
+       because the prior transfer does not count as decoder turnaround.
+     - serious
+     - The pass starts at the first prior word and overlaps the transfer. The
+       estimator reads a segment's priors only once its 16 words are written,
+       and every later stage carries a valid-qualified stream that waits at a
+       segment boundary when the decoder falls behind.
+     - ``test=workload``, counted from the first prior word, and
+       ``test=ready_random`` with gaps in the priors, outputs bit-exact with
+       the model
+   * - D4
+     - Block N+1 waited for a bank while block N+2's preamble arrived. The one
+       set of preamble sums was overwritten, so N+1's pass 0 used part of
+       another block's preamble.
+     - serious
+     - One set of preamble sums for each bank. A block claims its bank at its
+       first codeword sample.
+     - ``test=rate20_drop`` (blocks back to back, long turnarounds), pass 0
+       bit-exact
+   * - D5
+     - Blocks back to back at 20 MHz arrive every 8,237 cycles, but a block
+       keeps its bank for up to 11,000 cycles plus turnarounds. The third
+       block had nowhere to go, and nothing kept it out of the bank in
+       processing.
+     - serious
+     - A block that finds no free bank at its first codeword sample is
+       dropped whole up to the next start flag, counted, and flagged in a
+       sticky status bit that can raise ``irq``. The bank in processing is
+       never written.
+     - ``test=rate20_drop``, checking the drop count and the block in flight
+   * - D6
+     - One side of a FIFO reset alone. The write pointer went from 01011 to
+       00000, three bits at once, and the core read 19 torn entries. A core
+       reset alone left 13 old words that were read as samples. No block
+       boundary crossed the FIFO, so every later block was misframed.
+     - serious
+     - 17-bit FIFO word with a start flag. Either reset clears both pointer
+       sets, each released through its own synchronizer, and samples are
+       discarded until the first start flag after both sides are out of
+       reset.
+     - ``test=reset_fe`` and ``test=reset_core``, each reset in mid-block
+       with an access in the first cycle after release, later blocks
+       bit-exact
+   * - D7
+     - With ``clk`` and ``axi_clk`` reset apart, a command toggle was replayed
+       after ``rst_n`` alone, an aborted block raised ``irq``, and
+       ``axi_rst_n`` changed levels that ``clk`` registers sample at any time.
+     - serious
+     - Each domain's reset state is synchronized into the other. Toggle
+       receivers reload their reference after either reset. The core loads
+       configuration only from committed values at a block start.
+       ``COMMAND`` writes during a core reset get SLVERR.
+     - ``test=reset_core``, ``test=reset_axi`` in mid-command, with ``irq``,
+       ``STATUS`` and the next block checked
+   * - D8
+     - ``rst_n`` was asserted after 300 of 512 extrinsic words. The decoder,
+       not reset, took the first 212 words of the next pass as the end of
+       the old one, and every later pass was offset.
+     - serious
+     - The decoder's interface is reset with ``rst_n``. The interface
+       document and the integration notes state it.
+     - ``test=reset_core`` in mid-transfer, the testbench's decoder reset
+       too, next block bit-exact
+   * - D9
+     - Two macro rows and a rotated east column need 3,449 um, while the
+       outline at 46% and 1.6:1 is 3,360 to 3,430 um wide for 0.40 to
+       0.53 mm2 of cells.
+     - serious
+     - Prior and extrinsic macros unrotated and side by side at the east end
+       of the central band, so the rows end near 3,020 um. The floorplan
+       script reports its width margin and fails when the plan does not fit.
+     - ``scripts/check_floorplan.py`` in CI, and the first routed run
+   * - D10
+     - A macro turned by 90 or 270 degrees has its met4 supply pins parallel
+       to the met5 straps, so no via can join them.
+     - serious
+     - No macro is rotated.
+     - CI flow's unconnected-supply check, ``scripts/check_floorplan.py``
+       (orientation), and sign-off layout (macros, grid) on the first routed
+       run
+   * - D11
+     - A stock tree from the ``clk`` pin in the middle of the south edge to
+       sinks 3.7 mm away, through a clock gate, reaches about 4.1 ns at ss,
+       above the 3.5 ns insertion limit.
+     - serious
+     - Scripted trunk of large inverters up the nearest channel to the clock
+       gates, which stand at their subtrees' centres. CTS builds only below
+       the gates, and a script balances gated against free branches.
+     - Own insertion and skew script at ss and ff, sign-off timing (clocks),
+       on the first routed run
+   * - D12
+     - The ``axi_clk`` sinks near the south pins see about 1.3 ns of
+       insertion against 3.5 to 4.1 ns on ``clk``. The crossing registers
+       then have 2.1 to 2.9 ns of skew at ss against 0.7 ns, and every
+       AXI-to-core path needs hold buffers.
+     - serious
+     - Scripted delay at the ``axi_clk`` root, built from the ``clk`` trunk's
+       cell types and matched to the ``clk`` latency at the crossing
+       registers at ss and ff.
+     - Own skew script at the crossing registers, sign-off timing (hold at
+       the fast corner), on the first routed run
+   * - D13
+     - In scan shift the outside divider gave ``axi_clk`` 5 MHz against
+       10 MHz on ``clk``, so a chain passing from ``clk`` into ``axi_clk``
+       registers lost every other bit.
+     - minor
+     - The top level drives every clock port directly in scan shift, as the
+       integration notes require, and a lockup latch sits wherever a chain
+       changes clock.
+     - Scan shift simulation through every chain, on the netlist of the
+       first routed run
+   * - D14
+     - The 64-bit preamble pattern takes two register writes. A start flag
+       between them made pass 0 correlate against half of a new pattern.
+     - minor
+     - Configuration takes effect through a commit bit, and a block copies
+       the committed set at its start flag.
+     - ``test=config`` (block start between the two pattern writes)
+   * - D15
+     - Some port-1 pins are off the macro's port-1 side (``addr1[7:8]`` on
+       the south edge, ``addr1[2:6]`` and ``csb1`` on the east edge), and no
+       cell meets the 0.04 ns slew limit of the address pins at ss.
+     - minor
+     - Memory table corrected, and these nets run in the side channels. The
+       address and mask pins are listed as macro pins in the sign-off
+       configuration, with an SDC slew limit that the channel routes meet.
+     - Global-route congestion in the side channels, sign-off timing
+       (electrical), on the first routed run
+
+Later reading of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A new ``smp_start`` arrived before a block was complete. The old block
+       never reached word 2,111, so the bank it had claimed was never queued
+       and never freed, and after two such cuts no block could be received.
+     - serious
+     - A start flag before word 2,111 ends the current block. Its bank, if it
+       claimed one, is freed at once, and the block is counted as truncated
+       with a sticky status bit.
+     - ``test=misplaced_start`` with repeated truncations, then complete
+       blocks bit-exact
+   * - R2
+     - Software committed a new configuration while block A was in
+       processing. The one set of shadow registers was loaded again at block
+       B's start flag, so A's remaining passes ran with B's configuration.
+     - serious
+     - Each block copies the core's committed configuration at its start
+       flag and keeps the copy with its bank for all five passes.
+     - ``test=config``, with a commit during block A before block B starts
+   * - R3
+     - At two bits a cycle, segment 0 cannot be read, summed and turned into
+       weights within the 40 cycles of the budget, so a feedback pass ran
+       over 2,200 cycles.
+     - serious
+     - In segment 0 each estimator lane takes four bits a cycle from both
+       sample ports and follows the prior writes word by word.
+     - ``test=workload``, the ``pass_cycles`` figure
+   * - R4
+     - ``axi_rst_n`` cleared the registers at once. The commit toggle could
+       flip, which the core took as a commit, and the core could copy a
+       configuration that was half reset.
+     - serious
+     - Registers that the core reads are cleared synchronously, after the
+       reset is synchronized into ``axi_clk``. A flag reaches the core one
+       ``axi_clk`` cycle earlier and blocks commits, commands and
+       configuration loads until the registers are released.
+     - ``test=reset_axi`` after an odd number of commits
+   * - R5
+     - The two channel FIFOs cross into ``clk`` through separate
+       synchronizers, so the same sample could leave them in different core
+       cycles and the channels slipped against each other.
+     - serious
+     - Both FIFOs are popped together, only when neither is empty, and one
+       framing counter serves both channels.
+     - ``tests/ingest_skew_tb.sv`` with independently randomized synchronizer
+       delays
+   * - R6
+     - ``clk`` and ``axi_clk`` arrive at separate pins but were timed as
+       exactly aligned, so a skew between the pins could break setup or hold
+       at the crossing registers unseen.
+     - serious
+     - The interface document allows at most 0.5 ns of skew between the two
+       pins, and the constraints add it to the uncertainty between the clocks
+       in both directions.
+     - Sign-off timing in ``func`` mode
