@@ -177,14 +177,17 @@ division rounded toward zero, and every value is a non-negative integer except
         = min(floor(C * 2^11 / P), 4095)      otherwise
     res = max(R - floor(g * C / 2^11), 128)   (R if g = 0)
     W   = min(floor(g * 2^11 / res), 4095)
-    e   = floor(g * W / 2^15)
+    e   = floor(g * W / 2^12)
 
-``g`` is the gain in 1/64 LSB per unit of reference, ``res`` is the residual
+When ``g`` is 0, ``W`` and ``e`` are 0 (the division has no value when ``R`` is 0
+too). ``g`` is the gain in 1/64 LSB per unit of reference, ``res`` is the residual
 energy (twice the segment length times the noise variance per rail, floored at
 a variance of one LSB squared), ``W`` is the maximal-ratio weight and ``e`` is
 the channel's contribution to the energy term. ``C^2 <= P R`` holds for every
 set of sums, so ``res`` never goes negative. The energy term of a segment is
-``E = e_RHCP + e_LHCP``, at most 1,022.
+``E = e_RHCP + e_LHCP``, at most 8,188 (13 bits). It is the difference in
+quarter nats between the energy terms of an outer (``|a| = 3``) and an inner
+branch.
 
 In pass 0 every segment uses the weights of the preamble sums.
 
@@ -212,11 +215,14 @@ Trellis
 The state before bit ``k`` is ``s = 2 b_(k-1) + b_(k-2)``. Bit ``b_k`` leads
 from ``s`` to ``s' = 2 b_k + b_(k-1)``. The branch metric, in quarter nats, is::
 
-    m = a zA + b zB - 8 E [|a| = 3] + d_k u
-    gamma = clamp(m, -16384, 16383) + 16384
+    m = a zA + b zB - E [|a| = 3] + d_k u
+    gamma = max(m, -16384) + 16384
 
-with ``a`` and ``b`` from the branch's bits as in the signal model. ``gamma`` is
-an unsigned 15-bit value. The constant parts of the log-likelihood are dropped.
+with ``a`` and ``b`` from the branch's bits as in the signal model. The
+constant parts of the log-likelihood are dropped. ``m`` never exceeds 16,000,
+because a weight near its limit brings an energy term of at least
+``W^2 / 2^16``, so ``gamma`` is an unsigned 15-bit value and needs no upper
+clamp.
 
 max* and normalization
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -297,7 +297,7 @@ module wexford_dmd #(
   logic        weight_ready;
   logic [11:0] weight_r;
   logic [11:0] weight_l;
-  logic [9:0]  weight_energy;
+  logic [12:0] weight_energy;
   logic [31:0] sample0_data_r;
   logic [31:0] sample0_data_l;
   logic [31:0] sample1_data_r;
@@ -348,7 +348,7 @@ module wexford_dmd #(
   logic        bit_last;
   logic signed [12:0] bit_za;
   logic signed [12:0] bit_zb;
-  logic [9:0]  bit_energy;
+  logic [12:0] bit_energy;
   logic signed [7:0]  bit_prior;
 
   combiner u_combiner (
