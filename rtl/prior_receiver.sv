@@ -14,4 +14,55 @@ module prior_receiver (
   output logic [8:0]  mem_addr,
   output logic [31:0] mem_wdata
 );
+
+  // PIN REGISTERS
+  logic        valid_in;
+  logic [31:0] data_in;
+  logic        ready_seen;               // dec_prior_ready one cycle late
+  logic        armed;
+  logic        accepted;                 // a word moved at the last edge
+  logic [10:0] committed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_in   <= 1'b0;
+      ready_seen <= 1'b0;
+    end else begin
+      valid_in   <= dec_prior_valid;
+      ready_seen <= dec_prior_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_in <= dec_prior_data;
+  end
+
+  assign accepted = valid_in & ready_seen;
+
+  // MEMORY WRITE
+  assign mem_en     = accepted;
+  assign mem_addr   = word_count[8:0];
+  assign mem_wdata  = data_in;
+  assign first_word = accepted & (word_count == 10'd0);
+
+  // READY AND COUNT
+  // Valid is seen only a cycle late, so ready is raised only if the word
+  // that may move while ready is high now still leaves room for one more.
+  assign committed = {1'b0, word_count} + {10'd0, accepted} + {10'd0, dec_prior_ready};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed           <= 1'b0;
+      word_count      <= 10'd0;
+      dec_prior_ready <= 1'b0;
+    end else if (arm) begin
+      armed           <= 1'b1;
+      word_count      <= 10'd0;
+      dec_prior_ready <= 1'b1;
+    end else begin
+      word_count      <= word_count + {9'd0, accepted};
+      dec_prior_ready <= armed & (committed < 11'd512);
+    end
+  end
+
 endmodule
