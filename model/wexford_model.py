@@ -22,7 +22,7 @@ METRIC_SPREAD = (1 << 16) + 8
 APP_LIMIT = 1 << 20
 CORRECTION = (3, 2, 2, 2, 1, 1, 1, 1, 1)  # f(delta) for delta 0 to 8, 0 beyond
 
-DEFAULT_WINDOW_LENGTH = 32
+DEFAULT_WINDOW_LENGTH = 20
 
 
 class RangeError(AssertionError):

@@ -1,6 +1,6 @@
 // Wexford-DMD top level: units, memories, clock gates and reset synchronizers.
 module wexford_dmd #(
-  parameter int WINDOW_LENGTH = 32
+  parameter int WINDOW_LENGTH = 20
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,
