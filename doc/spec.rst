@@ -458,3 +458,73 @@ derives it from the synthesized area.
   macros tied to their met4 pins. Signals on met1 to met5. No macro is rotated,
   because a rotated macro's met4 supply pins would run parallel to the met5
   straps.
+
+Outline
+~~~~~~~
+
+The ten macros take 10 x 683.1 x 416.54 um, or 2.85 mm2. The first synthesis
+at ``WINDOW_LENGTH`` 20 gives 62,385 cells of 0.62 mm2 before scan and repair.
+Scan flops, repair buffers, taps and the clock trees add about a fifth, so we
+size the core for about 0.75 mm2 of standard cells::
+
+    core area   = (0.75 + 2.85) mm2 / 0.46  = 7.8 mm2
+    core width  = sqrt(7.8 mm2 x 1.6)       = 3.54 mm
+    core height = 3.54 mm / 1.6             = 2.21 mm
+
+The two macro rows need about 3,020 um from the west edge, so the east strip
+gets about 520 um. The rows are 417 um tall each, and the central band between
+them is about 2,210 - 2 x 417 - 2 x 300 = 780 um. The floorplan script computes
+these from the synthesized netlist, applies the same growth allowance, and
+fails if the rows or the band do not fit.
+
+Clock trees
+-----------
+
+Each clock has one tree from its pin.
+
+* ``clk`` enters at the middle of the south edge. A stock tree to sinks up to
+  3.7 mm away reaches about 4.1 ns of insertion delay at ss, over the 3.5 ns
+  that the top level allows. A scripted trunk of large inverters therefore
+  runs up the nearest channel to the four clock gates, which are placed at
+  the centres of their subtrees, and to taps for the free registers. The tree
+  builder works only below the gates and taps, and a script balances the
+  gated branches against the free ones.
+* ``axi_clk`` sinks lie near the south pins, so their tree is short. A
+  scripted delay at its root, built from the ``clk`` trunk's cell types,
+  matches its latency to that of ``clk`` at the crossing registers at ss and
+  ff.
+* ``fe_clk`` drives the FIFO write side near the west pins only.
+
+Insertion delay must stay within 3.5 ns and skew within 0.7 ns for each clock
+at every corner, gates included. The SDC is sourced again after the trees are
+built, before timing repair.
+
+Scan: every flop is a scan flop, in eight chains stitched by placement and
+balanced in length. A lockup latch is inserted wherever a chain changes clock,
+and no chain ends on a synchronizer's first stage. In shift mode every clock
+pin is driven at 10 MHz and ``scan_en`` and ``scan_mode`` are 1.
+
+Timing budgets
+--------------
+
+=====================================  ==========================================================
+path                                   budget at ss
+=====================================  ==========================================================
+state-metric update                    one 12.82 ns cycle: three-input add, compare, correction
+                                       compare, correction add and normalization, about 10 ns
+macro read to capture register         half a period (6.41 ns) less the derated access time
+                                       (0.6 ns), setup and uncertainty; the capture register
+                                       stands within 100 um of the macro pins
+decoder inputs and outputs             60% of the period inside the block (7.7 ns, 7.3 ns after
+                                       uncertainty); 45% (5.4 ns) in the later revision
+``dec_extrinsic_ready`` to the slice   input buffer, fan-out to 33 load enables and a mux, about
+                                       2.3 ns
+AXI4-Lite                              25.64 ns less 11.5 ns outside, 14.1 ns inside
+samples                                50 ns less 20 ns outside, into the FIFO write registers
+=====================================  ==========================================================
+
+Crossings between ``fe_clk`` and ``clk`` (FIFO pointers, FIFO words, reset
+states) are bounded by a maximum delay of one ``clk`` period without clock
+latency, with hold checks removed. The FIFO words are read only after their
+write pointer has passed two synchronizer stages, so a word is stable for at
+least two ``clk`` cycles before it is read.
