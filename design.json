@@ -78,7 +78,8 @@
       "+test=reset_fe",
       "+test=reset_axi",
       "+test=config",
-      "+test=misplaced_start"
+      "+test=misplaced_start",
+      "+test=weak_channels"
     ]
   },
   "spec": "doc/spec.rst",

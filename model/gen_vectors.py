@@ -17,7 +17,12 @@ weak pass-1 priors push the RHCP gain to its limit of 4095. Block 06 is at very
 low SNR with every prior weight 0. Block 07 gets all-zero priors in pass 2,
 which leaves every segment after the first without a channel estimate. Across
 blocks 03 to 07 the preamble patterns take all four initial states, the prior
-weights include 0 and 31, and the LLR scales include 1 and 31.
+weights include 0 and 31, and the LLR scales include 1 and 31. Block 08 has two
+weak, clean channels, with outer levels near 12 and 15 LSB and a noise variance
+near 1.5 and 2 LSB squared. Their residuals lie near the floor of 128 while the
+weights stay below 4095, so a small error in a preamble or segment sum or in a
+divider step moves a weight. Its LLR scale of 1 keeps every extrinsic value off
+the clamp.
 """
 
 import argparse
@@ -58,6 +63,8 @@ BLOCKS = (
           model.Channel(1.0, -9.0), model.Channel(0.8, -9.0)),
     Block(1008, model.Config(0xA4093822, 0x6A09E667, 0x10101010, 0x08),
           model.Channel(1.0, -3.0), model.Channel(0.7, -3.0), silent_pass=2),
+    Block(1009, model.Config(0x5BE0CD19, 0x1F83D9AB, 0x0C080402, 0x01),
+          model.Channel(0.125, 10.3), model.Channel(0.16, 11.2)),
 )
 
 

@@ -6,6 +6,7 @@ import subprocess
 import sys
 import traceback
 
+import gen_vectors
 import wexford_model as model
 
 
@@ -112,6 +113,15 @@ def check_noiseless_block(correction):
         expect(model.bit_errors(bits, model.unpack_llrs(words)), 0, f"errors in pass {pass_number}")
 
 
+def check_weak_channel_block(correction):
+    block = gen_vectors.BLOCKS[8]
+    _, samples = model.generate_block(block.seed, block.config, block.rhcp, block.lhcp)
+    rails = model.split_rails(samples)
+    for channel, weights in zip(("RHCP", "LHCP"), model.segment_weights(0, rails, block.config, None)[0]):
+        if not (weights.res < 512 and 0 < weights.W < 4095):
+            raise AssertionError(f"block_08 {channel} preamble weights {weights} are not near the residual floor")
+
+
 def check_generator_determinism(correction):
     generator = os.path.join(REPOSITORY, "model", "gen_vectors.py")
     outputs = [os.path.join(SCRATCH, "determinism", run) for run in ("first", "second")]
@@ -134,6 +144,7 @@ CHECKS = (
     check_prior_only_trellis,
     check_silent_channel,
     check_noiseless_block,
+    check_weak_channel_block,
     check_generator_determinism,
 )
 

@@ -37,7 +37,7 @@ module wexford_dmd_tb;
   localparam logic [1:0] ABORTED = 2'b01;  // bench marker, never driven by the slave
 
   // SIZES
-  localparam int VECTOR_SETS   = 8;
+  localparam int VECTOR_SETS   = 9;
   localparam int BLOCK_SAMPLES = 2112;
   localparam int WORDS         = 512;
   localparam int RECORDS       = 32;
@@ -1380,6 +1380,7 @@ module wexford_dmd_tb;
   `RUN("reset_axi", run_reset_axi)
   `RUN("config", run_config)
   `RUN("misplaced_start", run_misplaced_start)
+  `RUN("weak_channels", run_weak_channels)
 
   `undef RUN
 

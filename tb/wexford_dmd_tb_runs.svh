@@ -549,3 +549,21 @@ task automatic run_misplaced_start();
   if (model_truncated != 4) fail($sformatf("bench sequence: %0d truncations instead of 4", model_truncated));
   if (record_bank[first] == record_bank[second]) fail("bench sequence: the last pair did not use both banks");
 endtask
+
+// WEAK CLEAN CHANNELS
+task automatic run_weak_channels();
+  localparam int SET = 8;
+  int stray;
+
+  turnaround_min = 3;
+  turnaround_max = 30;
+  prepare_vectors(SET);
+  set_enable(1'b1);
+
+  // Two samples without a start flag go first. The FIFO write pointers then stop at
+  // 2,114 with the block's last sample, which must leave with no later write behind it.
+  stray = new_record(-1, 2, 0, 0, -1, 1'b0);
+  source_queue.push_back(stray);
+  void'(send_block(SET));
+  wait_finished(1);
+endtask
