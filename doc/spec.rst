@@ -360,8 +360,38 @@ word assembly and extrinsic write                   2
 sender tail, the last windows' words in order       L/2 + 2
 ==================================================  =================
 
-The exact count, cycle by cycle, is derived in *Pass cycle count* below once
-the pipeline depths are fixed, and is measured by the testbench's workload run.
+The exact count at the chosen window length follows.
+
+Pass cycle count
+~~~~~~~~~~~~~~~~
+
+At ``WINDOW_LENGTH`` 20, with the decoder at full rate, cycle 0 being the one
+in which the first prior word is accepted:
+
+=======  =====================================================================
+cycle    event
+=======  =====================================================================
+0        prior word 0 accepted at the pins
+1        its memory write requested; the receiver reports the first word
+2        unit clock gates open
+3        ``pass_start``; the estimator starts on the words written so far
+45       the combiner takes segment 0's weight set
+48       bit 0 reaches the detector
+2095     bit 2047 reaches the detector, one bit a cycle without a gap
+2154     last APP output (59 cycles, 3L - (2048 mod L) + 7, after bit 2047)
+2157     last extrinsic memory write
+2158     all 512 words written
+2167     last extrinsic word accepted
+=======  =====================================================================
+
+A feedback pass therefore takes 2,168 cycles. Pass 0 starts when the
+sequencer takes a complete bank, reaches the detector with bit 0 in cycle 23
+and takes 2,143 cycles, so a block takes 2,143 + 4 x 2,168 = 10,815 cycles
+(14.77 Mb/s at 78 MHz). ``dec_prior_ready`` rises in the third cycle after a
+pass ends. Those cycles fall in the decoder's turnaround as defined above;
+counted in, a block takes 10,827 cycles. The drain at L = 20 is 11 cycles
+longer than the plan's 2L + 8 because the next-to-last window still waits for
+the backward recursion when 2048 mod L is less than L.
 
 Clocks and resets
 -----------------
