@@ -194,7 +194,8 @@ Later reading of the plan
        never reached word 2,111, so the bank it had claimed was never queued
        and never freed, and after two such cuts no block could be received.
      - serious
-     - A start flag before word 2,111 ends the current block. Its bank, if it
+     - A start flag that comes while fewer than 2,112 words have
+       been received ends the current block. Its bank, if it
        claimed one, is freed at once, and the block is counted as truncated
        with a sticky status bit.
      - ``test=misplaced_start`` with repeated truncations, then complete
@@ -214,15 +215,16 @@ Later reading of the plan
      - serious
      - In segment 0 each estimator lane takes four bits a cycle from both
        sample ports and follows the prior writes word by word.
-     - ``test=workload``, the ``pass_cycles`` figure
+     - ``test=workload``, the ``pass_cycles`` figure (2,168 at
+       ``WINDOW_LENGTH`` 20)
    * - R4
      - ``axi_rst_n`` cleared the registers at once. The commit toggle could
        flip, which the core took as a commit, and the core could copy a
        configuration that was half reset.
      - serious
      - Registers that the core reads are cleared synchronously, after the
-       reset is synchronized into ``axi_clk``. A flag reaches the core one
-       ``axi_clk`` cycle earlier and blocks commits, commands and
+       reset is synchronized into ``axi_clk``. A flag reaches the core at least
+       one ``axi_clk`` cycle earlier and blocks commits, commands and
        configuration loads until the registers are released.
      - ``test=reset_axi`` after an odd number of commits
    * - R5
@@ -233,7 +235,8 @@ Later reading of the plan
      - Both FIFOs are popped together, only when neither is empty, and one
        framing counter serves both channels.
      - ``tests/ingest_skew_tb.sv`` with independently randomized synchronizer
-       delays
+       delays; ``test=weak_channels`` stops the write pointers where a
+       broken LHCP pointer synchronizer would hold the last sample back
    * - R6
      - ``clk`` and ``axi_clk`` arrive at separate pins but were timed as
        exactly aligned, so a skew between the pins could break setup or hold
