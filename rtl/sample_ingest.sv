@@ -251,91 +251,137 @@ module sample_ingest (
     end
   end
 
+  // PREAMBLE TERM REGISTERS
+  // A preamble word and its pattern bits are registered before any
+  // arithmetic, so the framing decode and the products fall in separate
+  // cycles. The claim word carries a store marker down the same pipeline,
+  // so the sums are copied to the bank after the last preamble word has
+  // been added.
+  logic        term_valid;
+  logic        term_first;
+  logic        term_store;
+  logic        term_bank;
+  logic [15:0] term_r;                   // {I, Q}
+  logic [15:0] term_l;
+  logic        term_even;                // I is the active rail
+  logic        term_current_bit;         // pattern bit p
+  logic        term_previous_bit;        // pattern bit p-1
+  logic        term_previous_valid;
+  logic        term_earlier_bit;         // pattern bit p-2
+  logic        term_earlier_valid;
+
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      term_valid <= 1'b0;
+      term_store <= 1'b0;
+    end else begin
+      term_valid <= preamble_word;
+      term_store <= claim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_first <= start_block;
+    term_bank  <= claim_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (preamble_word) begin
+      term_r              <= in_r;
+      term_l              <= in_l;
+      term_even           <= in_start | ~frame_count[0];
+      term_current_bit    <= pattern_bit;
+      term_previous_bit   <= pattern_history[0];
+      term_previous_valid <= ~start_block & history_valid[0];
+      term_earlier_bit    <= pattern_history[1];
+      term_earlier_valid  <= ~start_block & history_valid[1];
+    end
+  end
+
   // PREAMBLE TERMS
   // The factors of 32 in the references are applied where the sums leave
   // the unit.
-  logic               preamble_even;
-  logic               previous_valid;
-  logic               earlier_valid;
   logic signed [10:0] correlation_r;
   logic signed [10:0] correlation_l;
   logic [15:0]        power_r;
   logic [15:0]        power_l;
   logic [3:0]         reference_energy;  // a^2 + b^2
 
-  assign preamble_even  = in_start | ~frame_count[0];
-  assign previous_valid = ~start_block & history_valid[0];
-  assign earlier_valid  = ~start_block & history_valid[1];
-
   preamble_terms u_terms_r (
-    .sample         (in_r),
-    .active_is_i    (preamble_even),
-    .current_bit    (pattern_bit),
-    .previous_bit   (pattern_history[0]),
-    .previous_valid (previous_valid),
-    .earlier_bit    (pattern_history[1]),
-    .earlier_valid  (earlier_valid),
+    .clk            (clk),
+    .sample         (term_r),
+    .active_is_i    (term_even),
+    .current_bit    (term_current_bit),
+    .previous_bit   (term_previous_bit),
+    .previous_valid (term_previous_valid),
+    .earlier_bit    (term_earlier_bit),
+    .earlier_valid  (term_earlier_valid),
     .correlation    (correlation_r),
     .power          (power_r)
   );
 
   preamble_terms u_terms_l (
-    .sample         (in_l),
-    .active_is_i    (preamble_even),
-    .current_bit    (pattern_bit),
-    .previous_bit   (pattern_history[0]),
-    .previous_valid (previous_valid),
-    .earlier_bit    (pattern_history[1]),
-    .earlier_valid  (earlier_valid),
+    .clk            (clk),
+    .sample         (term_l),
+    .active_is_i    (term_even),
+    .current_bit    (term_current_bit),
+    .previous_bit   (term_previous_bit),
+    .previous_valid (term_previous_valid),
+    .earlier_bit    (term_earlier_bit),
+    .earlier_valid  (term_earlier_valid),
     .correlation    (correlation_l),
     .power          (power_l)
   );
 
   always_comb begin
-    if (!earlier_valid) begin
+    if (!term_earlier_valid) begin
       reference_energy = 4'd4;
-    end else if (pattern_bit == pattern_history[1]) begin
+    end else if (term_current_bit == term_earlier_bit) begin
       reference_energy = 4'd9;
     end else begin
       reference_energy = 4'd1;
     end
 
-    if (previous_valid) begin
+    if (term_previous_valid) begin
       reference_energy = reference_energy + 4'd1;
     end
   end
 
-  // PREAMBLE PRODUCT REGISTERS
-  // The claim word carries a store marker down the same pipeline, so the
-  // sums are copied to the bank after the last preamble word has been added.
-  logic               sum_valid;
-  logic               sum_first;
-  logic               sum_store;
-  logic               sum_bank;
-  logic signed [10:0] sum_correlation_r;
-  logic signed [10:0] sum_correlation_l;
-  logic [15:0]        sum_power_r;
-  logic [15:0]        sum_power_l;
-  logic [3:0]         sum_energy;
+  // PREAMBLE TERM PIPELINE
+  // The markers and the reference energy follow the two register stages
+  // inside the term units.
+  logic       part_valid;
+  logic       part_first;
+  logic       part_store;
+  logic       part_bank;
+  logic [3:0] part_energy;
+  logic       sum_valid;
+  logic       sum_first;
+  logic       sum_store;
+  logic       sum_bank;
+  logic [3:0] sum_energy;
 
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      sum_valid <= 1'b0;
-      sum_store <= 1'b0;
+      part_valid <= 1'b0;
+      part_store <= 1'b0;
+      sum_valid  <= 1'b0;
+      sum_store  <= 1'b0;
     end else begin
-      sum_valid <= preamble_word;
-      sum_store <= claim;
+      part_valid <= term_valid;
+      part_store <= term_store;
+      sum_valid  <= part_valid;
+      sum_store  <= part_store;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_first         <= start_block;
-    sum_bank          <= claim_bank;
-    sum_correlation_r <= correlation_r;
-    sum_correlation_l <= correlation_l;
-    sum_power_r       <= power_r;
-    sum_power_l       <= power_l;
-    sum_energy        <= reference_energy;
+    part_first  <= term_first;
+    part_bank   <= term_bank;
+    part_energy <= reference_energy;
+    sum_first   <= part_first;
+    sum_bank    <= part_bank;
+    sum_energy  <= part_energy;
   end
 
   // PREAMBLE ACCUMULATORS
@@ -359,10 +405,10 @@ module sample_ingest (
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      acc_correlation_r <= base_correlation_r + {{6{sum_correlation_r[10]}}, sum_correlation_r};
-      acc_correlation_l <= base_correlation_l + {{6{sum_correlation_l[10]}}, sum_correlation_l};
-      acc_power_r       <= base_power_r + {6'd0, sum_power_r};
-      acc_power_l       <= base_power_l + {6'd0, sum_power_l};
+      acc_correlation_r <= base_correlation_r + {{6{correlation_r[10]}}, correlation_r};
+      acc_correlation_l <= base_correlation_l + {{6{correlation_l[10]}}, correlation_l};
+      acc_power_r       <= base_power_r + {6'd0, power_r};
+      acc_power_l       <= base_power_l + {6'd0, power_l};
       acc_energy        <= base_energy + {6'd0, sum_energy};
     end
   end
