@@ -29,7 +29,7 @@ module detector #(
   localparam int REMAINDER   = BLOCK_BITS % L;
   localparam int TAIL_BITS   = (REMAINDER == 0) ? L : REMAINDER;
   localparam int TAIL_START  = BLOCK_BITS - TAIL_BITS;   // first bit of the last window
-  localparam int FINAL_STEP  = TAIL_START + 3 * L + 1;   // last step of the backward unit
+  localparam int FINAL_STEP  = TAIL_START + 3 * L + 2;   // last step of the backward unit
   localparam int ENTRY_WIDTH = 34;                       // za, zb, prior
 
   localparam logic signed [12:0] FORWARD_LAG = 13'(2 * L);
@@ -96,7 +96,7 @@ module detector #(
   logic signed [12:0]  reverse_index;    // bit leaving the first buffer
   logic signed [12:0]  forward_index;    // bit leaving the second buffer
   logic signed [12:0]  backward_index;   // bit leaving the third buffer
-  logic [1:0]          parity_delay;
+  logic [2:0]          parity_delay;
 
   assign advance        = in_valid | draining;
   assign period_end     = position == 6'(L - 1);
@@ -110,17 +110,17 @@ module detector #(
       position      <= 6'd0;
       period_odd    <= 1'b0;
       reverse_index <= -13'sd1;
-      parity_delay  <= 2'b00;
+      parity_delay  <= 3'b000;
     end else if (pass_start) begin
       draining      <= 1'b0;
       step          <= 12'd0;
       position      <= 6'd0;
       period_odd    <= 1'b0;
       reverse_index <= -13'sd1;
-      parity_delay  <= 2'b00;
+      parity_delay  <= 3'b000;
     end else if (advance) begin
       step         <= step + 12'd1;
-      parity_delay <= {parity_delay[0], period_odd};
+      parity_delay <= {parity_delay[1:0], period_odd};
       if (period_end) begin
         position      <= 6'd0;
         period_odd    <= ~period_odd;
@@ -191,22 +191,32 @@ module detector #(
 
   // BRANCH METRICS
   // Units: 0 forward at arrival, 1 forward two windows behind, 2 acquisition,
-  // 3 backward. Two steps from buffer to recursion: sums, then clamp and
-  // branch differences.
+  // 3 backward. Three steps from buffer to recursion: unit registers, sums,
+  // then clamp and branch differences. The unit registers keep the buffer
+  // direction select and the energy index off the adders.
+  logic [ENTRY_WIDTH-1:0] unit_source [4];
+  logic [12:0]            unit_energy_source [4];
   logic [ENTRY_WIDTH-1:0] unit_entry [4];
   logic [12:0]            unit_energy [4];
   logic signed [15:0]     branch_sum [4][4][2];
   logic [14:0]            gamma [4][4][2];
   logic signed [15:0]     gamma_difference [4][4];
 
-  assign unit_entry[0]  = in_entry;
-  assign unit_entry[1]  = second_pop;
-  assign unit_entry[2]  = first_pop;
-  assign unit_entry[3]  = third_pop;
-  assign unit_energy[0] = in_energy;
-  assign unit_energy[1] = energy_table[forward_index[7:6]];
-  assign unit_energy[2] = energy_table[reverse_index[7:6]];
-  assign unit_energy[3] = energy_table[backward_index[7:6]];
+  assign unit_source[0]        = in_entry;
+  assign unit_source[1]        = second_pop;
+  assign unit_source[2]        = first_pop;
+  assign unit_source[3]        = third_pop;
+  assign unit_energy_source[0] = in_energy;
+  assign unit_energy_source[1] = energy_table[forward_index[7:6]];
+  assign unit_energy_source[2] = energy_table[reverse_index[7:6]];
+  assign unit_energy_source[3] = energy_table[backward_index[7:6]];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      unit_entry  <= unit_source;
+      unit_energy <= unit_energy_source;
+    end
+  end
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_branch
     logic signed [12:0] za;
@@ -291,19 +301,22 @@ module detector #(
   end
 
   // UNIT CONTROL PIPELINES
-  logic        arrival_valid [2];
-  logic        arrival_tail [2];
-  logic        forward_valid [2];
-  logic        acquisition_valid [2];
-  logic        acquisition_first [2];
-  logic        acquisition_last [2];
-  logic        acquisition_app [2];
-  logic        backward_valid [2];
-  logic        backward_first [2];
-  logic [10:0] acquisition_bit [2];
-  logic [10:0] backward_bit [2];
-  logic [7:0]  acquisition_prior [2];
-  logic [7:0]  backward_prior [2];
+  // Stage 2 lines up with the branch metrics at the recursions. The load
+  // flags are taken one stage early because they select what the metric
+  // registers take, not what the updates read.
+  logic        arrival_valid [3];
+  logic        arrival_tail [3];
+  logic        forward_valid [3];
+  logic        acquisition_valid [3];
+  logic        acquisition_last [3];
+  logic        acquisition_first;
+  logic        acquisition_keep;    // acquisition_valid[2] and not a window start next
+  logic        acquisition_app [3];
+  logic        backward_valid [3];
+  logic [10:0] acquisition_bit [3];
+  logic [10:0] backward_bit [3];
+  logic [7:0]  acquisition_prior [3];
+  logic [7:0]  backward_prior [3];
   logic        reverse_in_block;
   logic        forward_in_block;
   logic        backward_in_block;
@@ -314,48 +327,48 @@ module detector #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 0; n < 2; n++) begin
+      for (int n = 0; n < 3; n++) begin
         arrival_valid[n]     <= 1'b0;
         arrival_tail[n]      <= 1'b0;
         forward_valid[n]     <= 1'b0;
         acquisition_valid[n] <= 1'b0;
-        acquisition_first[n] <= 1'b0;
         acquisition_last[n]  <= 1'b0;
         acquisition_app[n]   <= 1'b0;
         backward_valid[n]    <= 1'b0;
-        backward_first[n]    <= 1'b0;
       end
+      acquisition_first <= 1'b0;
+      acquisition_keep  <= 1'b0;
     end else if (pass_start) begin
-      for (int n = 0; n < 2; n++) begin
+      for (int n = 0; n < 3; n++) begin
         arrival_valid[n]     <= 1'b0;
         arrival_tail[n]      <= 1'b0;
         forward_valid[n]     <= 1'b0;
         acquisition_valid[n] <= 1'b0;
-        acquisition_first[n] <= 1'b0;
         acquisition_last[n]  <= 1'b0;
         acquisition_app[n]   <= 1'b0;
         backward_valid[n]    <= 1'b0;
-        backward_first[n]    <= 1'b0;
       end
+      acquisition_first <= 1'b0;
+      acquisition_keep  <= 1'b0;
     end else if (advance) begin
       arrival_valid[0]     <= in_valid;
       arrival_tail[0]      <= in_valid & (step >= 12'(TAIL_START));
       forward_valid[0]     <= forward_in_block;
       acquisition_valid[0] <= reverse_in_block;
-      acquisition_first[0] <= position == 6'd0;
       acquisition_last[0]  <= period_end;
       acquisition_app[0]   <= reverse_in_block & (reverse_index >= 13'(TAIL_START));
       backward_valid[0]    <= backward_in_block;
-      backward_first[0]    <= position == 6'd0;
-      arrival_valid[1]     <= arrival_valid[0];
-      arrival_tail[1]      <= arrival_tail[0];
-      forward_valid[1]     <= forward_valid[0];
-      acquisition_valid[1] <= acquisition_valid[0];
-      acquisition_first[1] <= acquisition_first[0];
-      acquisition_last[1]  <= acquisition_last[0];
-      acquisition_app[1]   <= acquisition_app[0];
-      backward_valid[1]    <= backward_valid[0];
-      backward_first[1]    <= backward_first[0];
+      for (int n = 1; n < 3; n++) begin
+        arrival_valid[n]     <= arrival_valid[n-1];
+        arrival_tail[n]      <= arrival_tail[n-1];
+        forward_valid[n]     <= forward_valid[n-1];
+        acquisition_valid[n] <= acquisition_valid[n-1];
+        acquisition_last[n]  <= acquisition_last[n-1];
+        acquisition_app[n]   <= acquisition_app[n-1];
+        backward_valid[n]    <= backward_valid[n-1];
+      end
+      acquisition_first <= position == 6'd0;
+      acquisition_keep  <= acquisition_valid[1] & ~acquisition_first;
     end
   end
 
@@ -365,10 +378,12 @@ module detector #(
       backward_bit[0]      <= backward_index[10:0];
       acquisition_prior[0] <= first_pop[7:0];
       backward_prior[0]    <= third_pop[7:0];
-      acquisition_bit[1]   <= acquisition_bit[0];
-      backward_bit[1]      <= backward_bit[0];
-      acquisition_prior[1] <= acquisition_prior[0];
-      backward_prior[1]    <= backward_prior[0];
+      for (int n = 1; n < 3; n++) begin
+        acquisition_bit[n]   <= acquisition_bit[n-1];
+        backward_bit[n]      <= backward_bit[n-1];
+        acquisition_prior[n] <= acquisition_prior[n-1];
+        backward_prior[n]    <= backward_prior[n-1];
+      end
     end
   end
 
@@ -386,26 +401,11 @@ module detector #(
   // metrics, which the tail stack holds until the acquisition unit reaches
   // them in reverse order.
   logic [17:0] alpha_arrival [4];
-  logic [17:0] arrival_first_metric [4];
-  logic [17:0] arrival_second_metric [4];
-  logic [14:0] arrival_first_gamma [4];
-  logic [14:0] arrival_second_gamma [4];
   logic [17:0] arrival_next [4];
 
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      arrival_first_metric[t]  = alpha_arrival[2*(t%2)];
-      arrival_second_metric[t] = alpha_arrival[2*(t%2)+1];
-      arrival_first_gamma[t]   = gamma[0][2*(t%2)][t/2];
-      arrival_second_gamma[t]  = gamma[0][2*(t%2)+1][t/2];
-    end
-  end
-
-  metric_update u_arrival_update (
-    .first_metric     (arrival_first_metric),
-    .second_metric    (arrival_second_metric),
-    .first_gamma      (arrival_first_gamma),
-    .second_gamma     (arrival_second_gamma),
+  metric_update #(.BACKWARD(1'b0)) u_arrival_update (
+    .metric           (alpha_arrival),
+    .gamma            (gamma[0]),
     .gamma_difference (gamma_difference[0]),
     .next_metric      (arrival_next)
   );
@@ -413,7 +413,7 @@ module detector #(
   always_ff @(posedge clk) begin
     if (pass_start) begin
       alpha_arrival <= alpha_initial;
-    end else if (advance && arrival_valid[1]) begin
+    end else if (advance && arrival_valid[2]) begin
       alpha_arrival <= arrival_next;
     end
   end
@@ -423,8 +423,8 @@ module detector #(
   logic        tail_push;
   logic        tail_pop;
 
-  assign tail_push = advance & arrival_tail[1];
-  assign tail_pop  = advance & acquisition_app[1];
+  assign tail_push = advance & arrival_tail[2];
+  assign tail_pop  = advance & acquisition_app[2];
 
   always_ff @(posedge clk) begin
     if (tail_push) begin
@@ -441,26 +441,11 @@ module detector #(
 
   // FORWARD RECURSION
   logic [17:0] alpha_forward [4];
-  logic [17:0] forward_first_metric [4];
-  logic [17:0] forward_second_metric [4];
-  logic [14:0] forward_first_gamma [4];
-  logic [14:0] forward_second_gamma [4];
   logic [17:0] forward_next [4];
 
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      forward_first_metric[t]  = alpha_forward[2*(t%2)];
-      forward_second_metric[t] = alpha_forward[2*(t%2)+1];
-      forward_first_gamma[t]   = gamma[1][2*(t%2)][t/2];
-      forward_second_gamma[t]  = gamma[1][2*(t%2)+1][t/2];
-    end
-  end
-
-  metric_update u_forward_update (
-    .first_metric     (forward_first_metric),
-    .second_metric    (forward_second_metric),
-    .first_gamma      (forward_first_gamma),
-    .second_gamma     (forward_second_gamma),
+  metric_update #(.BACKWARD(1'b0)) u_forward_update (
+    .metric           (alpha_forward),
+    .gamma            (gamma[1]),
     .gamma_difference (gamma_difference[1]),
     .next_metric      (forward_next)
   );
@@ -468,19 +453,19 @@ module detector #(
   always_ff @(posedge clk) begin
     if (pass_start) begin
       alpha_forward <= alpha_initial;
-    end else if (advance && forward_valid[1]) begin
+    end else if (advance && forward_valid[2]) begin
       alpha_forward <= forward_next;
     end
   end
 
   // FORWARD METRIC BUFFER
-  // Same scheme as the window buffers, two steps later, so that each
+  // Same scheme as the window buffers, three steps later, so that each
   // forward metric meets its bit at the backward unit.
   logic [53:0] alpha_stage [L];
   logic [53:0] alpha_pop;
   logic        alpha_odd;
 
-  assign alpha_odd = parity_delay[1];
+  assign alpha_odd = parity_delay[2];
   assign alpha_pop = alpha_odd ? alpha_stage[L-1] : alpha_stage[0];
 
   always_ff @(posedge clk) begin
@@ -500,36 +485,17 @@ module detector #(
   end
 
   // ACQUISITION RECURSION
-  // Starts from zero metrics at the end of every window it reads. In the
-  // last window's period the leading empty entries keep it at zero until
-  // bit 2047, so that window gets the trellis-end start and its own
-  // a-posteriori output.
+  // Starts from zero metrics at the end of every window it reads. The zero
+  // start is written into the metric registers in the step before, so the
+  // update never waits on the window-start flag. In the last window's
+  // period the leading empty entries keep it at zero until bit 2047, so that
+  // window gets the trellis-end start and its own a-posteriori output.
   logic [17:0] beta_acquisition [4];
-  logic [17:0] acquisition_input [4];
-  logic [17:0] acquisition_first_metric [4];
-  logic [17:0] acquisition_second_metric [4];
-  logic [14:0] acquisition_first_gamma [4];
-  logic [14:0] acquisition_second_gamma [4];
   logic [17:0] acquisition_next [4];
-  logic [17:0] beta_acquired [4];
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      acquisition_input[s] = acquisition_first[1] ? 18'd0 : beta_acquisition[s];
-    end
-    for (int s = 0; s < 4; s++) begin
-      acquisition_first_metric[s]  = acquisition_input[s/2];
-      acquisition_second_metric[s] = acquisition_input[2 + s/2];
-      acquisition_first_gamma[s]   = gamma[2][s][0];
-      acquisition_second_gamma[s]  = gamma[2][s][1];
-    end
-  end
-
-  metric_update u_acquisition_update (
-    .first_metric     (acquisition_first_metric),
-    .second_metric    (acquisition_second_metric),
-    .first_gamma      (acquisition_first_gamma),
-    .second_gamma     (acquisition_second_gamma),
+  metric_update #(.BACKWARD(1'b1)) u_acquisition_update (
+    .metric           (beta_acquisition),
+    .gamma            (gamma[2]),
     .gamma_difference (gamma_difference[2]),
     .next_metric      (acquisition_next)
   );
@@ -537,49 +503,33 @@ module detector #(
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int s = 0; s < 4; s++) begin
-        beta_acquisition[s] <= acquisition_valid[1] ? acquisition_next[s] : 18'd0;
-      end
-      if (acquisition_last[1]) begin
-        for (int s = 0; s < 4; s++) begin
-          beta_acquired[s] <= acquisition_valid[1] ? acquisition_next[s] : 18'd0;
-        end
+        beta_acquisition[s] <= acquisition_keep ? acquisition_next[s] : 18'd0;
       end
     end
   end
 
   // BACKWARD RECURSION
+  // At the end of every period the acquisition result goes straight into
+  // the backward registers, which start the next window from it.
   logic [17:0] beta_backward [4];
-  logic [17:0] backward_input [4];
-  logic [17:0] backward_first_metric [4];
-  logic [17:0] backward_second_metric [4];
-  logic [14:0] backward_first_gamma [4];
-  logic [14:0] backward_second_gamma [4];
   logic [17:0] backward_next [4];
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      backward_input[s] = backward_first[1] ? beta_acquired[s] : beta_backward[s];
-    end
-    for (int s = 0; s < 4; s++) begin
-      backward_first_metric[s]  = backward_input[s/2];
-      backward_second_metric[s] = backward_input[2 + s/2];
-      backward_first_gamma[s]   = gamma[3][s][0];
-      backward_second_gamma[s]  = gamma[3][s][1];
-    end
-  end
-
-  metric_update u_backward_update (
-    .first_metric     (backward_first_metric),
-    .second_metric    (backward_second_metric),
-    .first_gamma      (backward_first_gamma),
-    .second_gamma     (backward_second_gamma),
+  metric_update #(.BACKWARD(1'b1)) u_backward_update (
+    .metric           (beta_backward),
+    .gamma            (gamma[3]),
     .gamma_difference (gamma_difference[3]),
     .next_metric      (backward_next)
   );
 
   always_ff @(posedge clk) begin
-    if (advance && backward_valid[1]) begin
-      beta_backward <= backward_next;
+    if (advance) begin
+      if (acquisition_last[2]) begin
+        for (int s = 0; s < 4; s++) begin
+          beta_backward[s] <= acquisition_valid[2] ? acquisition_next[s] : 18'd0;
+        end
+      end else if (backward_valid[2]) begin
+        beta_backward <= backward_next;
+      end
     end
   end
 
@@ -609,18 +559,18 @@ module detector #(
   logic [10:0]        llr_bit [2];
   logic [7:0]         llr_prior [2];
 
-  assign lane_take[0]  = advance & backward_valid[1];
+  assign lane_take[0]  = advance & backward_valid[2];
   assign lane_alpha[0] = alpha_pop;
-  assign lane_beta[0]  = backward_input;
+  assign lane_beta[0]  = beta_backward;
   assign lane_gamma[0] = gamma[3];
-  assign lane_bit[0]   = backward_bit[1];
-  assign lane_prior[0] = backward_prior[1];
-  assign lane_take[1]  = advance & acquisition_app[1];
+  assign lane_bit[0]   = backward_bit[2];
+  assign lane_prior[0] = backward_prior[2];
+  assign lane_take[1]  = advance & acquisition_app[2];
   assign lane_alpha[1] = tail_stack[0];
-  assign lane_beta[1]  = acquisition_input;
+  assign lane_beta[1]  = beta_acquisition;
   assign lane_gamma[1] = gamma[2];
-  assign lane_bit[1]   = acquisition_bit[1];
-  assign lane_prior[1] = acquisition_prior[1];
+  assign lane_bit[1]   = acquisition_bit[2];
+  assign lane_prior[1] = acquisition_prior[2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic signed [19:0] total [4][2];

@@ -45,9 +45,13 @@ module llr_scaling #(
   assign app_prior[1] = app1_prior;
 
   // SCALING AND WORD ASSEMBLY
+  // Three steps: extrinsic value, rounded product, clamp.
   logic               extrinsic_valid [2];
   logic signed [20:0] extrinsic [2];       // A - 2u
   logic [10:0]        extrinsic_index [2];
+  logic               product_valid [2];
+  logic signed [26:0] product [2];         // x S + 8
+  logic [10:0]        product_index [2];
   logic               byte_valid [2];
   logic [7:0]         scaled [2];
   logic [10:0]        byte_index [2];
@@ -57,29 +61,32 @@ module llr_scaling #(
   logic [8:0]         word_address [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic signed [26:0] product;
     logic signed [22:0] rounded;
 
-    assign product = 27'(extrinsic[lane]) * $signed({1'b0, llr_scale});
-    assign rounded = 23'((product + 27'sd8) >>> 4);
+    assign rounded = product[lane][26:4];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         extrinsic_valid[lane] <= 1'b0;
+        product_valid[lane]   <= 1'b0;
         byte_valid[lane]      <= 1'b0;
       end else if (pass_start) begin
         extrinsic_valid[lane] <= 1'b0;
+        product_valid[lane]   <= 1'b0;
         byte_valid[lane]      <= 1'b0;
       end else begin
         extrinsic_valid[lane] <= app_valid[lane];
-        byte_valid[lane]      <= extrinsic_valid[lane];
+        product_valid[lane]   <= extrinsic_valid[lane];
+        byte_valid[lane]      <= product_valid[lane];
       end
     end
 
     always_ff @(posedge clk) begin
       extrinsic[lane]       <= 21'(app_llr[lane]) - 21'(app_prior[lane] <<< 1);
       extrinsic_index[lane] <= app_index[lane];
-      byte_index[lane]      <= extrinsic_index[lane];
+      product[lane]         <= 27'(extrinsic[lane]) * $signed({1'b0, llr_scale}) + 27'sd8;
+      product_index[lane]   <= extrinsic_index[lane];
+      byte_index[lane]      <= product_index[lane];
       if (rounded > 23'sd127) begin
         scaled[lane] <= 8'sd127;
       end else if (rounded < -23'sd127) begin
