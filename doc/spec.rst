@@ -253,7 +253,9 @@ bits 62 and 63. Backward metrics follow the same rule in reverse::
 with ``s'0`` the successor for ``b_k = 0``.
 
 Every metric is an 18-bit unsigned value. After each update, if all four
-metrics of a time step have bit 17 set, bit 17 is cleared in all four. This
+metrics of a time step have bit 17 set, bit 17 is cleared in all four. The
+design may apply that clear when it reads the metrics back for the next
+update, which gives the same values. This
 subtracts the same amount from every state, so it changes no output. Any
 state reaches any other in two steps, so the spread between states stays below
 2^16 + 8 and no metric reaches 2^18. Sums of a forward metric, a branch metric
@@ -378,18 +380,18 @@ cycle    event
 45       the combiner takes segment 0's weight set
 48       bit 0 reaches the detector
 2095     bit 2047 reaches the detector, one bit a cycle without a gap
-2154     last APP output (59 cycles, 3L - (2048 mod L) + 7, after bit 2047)
-2157     last extrinsic memory write
-2158     all 512 words written
-2167     last extrinsic word accepted
+2155     last APP output (60 cycles, 3L - (2048 mod L) + 8, after bit 2047)
+2159     last extrinsic memory write
+2160     all 512 words written
+2169     last extrinsic word accepted
 =======  =====================================================================
 
-A feedback pass therefore takes 2,168 cycles. Pass 0 starts when the
+A feedback pass therefore takes 2,170 cycles. Pass 0 starts when the
 sequencer takes a complete bank, reaches the detector with bit 0 in cycle 23
-and takes 2,143 cycles, so a block takes 2,143 + 4 x 2,168 = 10,815 cycles
-(14.77 Mb/s at 78 MHz). ``dec_prior_ready`` rises in the third cycle after a
+and takes 2,145 cycles, so a block takes 2,145 + 4 x 2,170 = 10,825 cycles
+(14.76 Mb/s at 78 MHz). ``dec_prior_ready`` rises in the third cycle after a
 pass ends. Those cycles fall in the decoder's turnaround as defined above;
-counted in, a block takes 10,827 cycles. The drain at L = 20 is 11 cycles
+counted in, a block takes 10,837 cycles. The drain at L = 20 is 12 cycles
 longer than the plan's 2L + 8 because the next-to-last window still waits for
 the backward recursion when 2048 mod L is less than L.
 
