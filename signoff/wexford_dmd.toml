@@ -15,6 +15,7 @@ gds = "build/$variant/results/6_final.gds"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"   # the kit's LEF with antenna gate areas, made by flow/kit_views.py
 
 [[mode]]
 name = "func"
@@ -24,3 +25,21 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SHIFT MODE PORTS
+[[timing.port]]
+name = ["smp_*", "dec_*", "s_axi_*", "irq", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# MACRO PINS
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "The SRAM view limits its address and mask pins to 0.04 ns, which no sky130hd cell meets at ss. They are held to the SDC's 0.5 ns design limit."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops become scan flops after synthesis and are stitched into chains in the layout."

@@ -1,0 +1,138 @@
+VARIANT ?= base
+WINDOW_LENGTH ?= 20
+NUM_CORES ?= 8
+ASSUMED_CELL_AREA ?=
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+BUILD := build/$(VARIANT)
+STAMPS := $(BUILD)/stamps
+KIT := build/kit
+RESULTS := $(BUILD)/results
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+UNMATCHED := WARNING STA-[0-9]+\] .*not found
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_VARIANT=$(VARIANT) \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(RESULTS) \
+	LOG_DIR=$(CURDIR)/$(BUILD)/logs \
+	REPORTS_DIR=$(CURDIR)/$(BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
+	BUILD_DIR=$(CURDIR)/$(BUILD) \
+	KIT_DIR=$(CURDIR)/$(KIT) \
+	NUM_CORES=$(NUM_CORES) \
+	WINDOW_LENGTH=$(WINDOW_LENGTH)
+
+.PHONY: all views synth floorplan place cts route finish check early ci function picture clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs, its settings and the stage
+# before it changes. The .sum file is rewritten only when its content
+# changes, so checkout dates never trigger a rebuild.
+# $(1) stage, $(2) input files, $(3) settings, $(4) stage before
+define stage_inputs
+$(STAMPS)/$(1).sum: FORCE $(if $(4),| $(STAMPS)/$(4).done)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; $(if $(4),cat $(STAMPS)/$(4).done;) } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_inputs,views,flow/kit_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib,))
+
+# Each stage reads flow/config.mk up to the heading of the next stage, and
+# synthesis reads only the RTL entries of design.json.
+settings_before = $(shell sed '/^\# $(1)$$/,$$d' flow/config.mk | sha256sum | cut -c1-16)
+RTL_ENTRIES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["top"], d["files"], d["inc"], d.get("defines"))' | sha256sum | cut -c1-16)
+
+$(eval $(call stage_inputs,synth,$(RTL) $(wildcard constraints/*.sdc),WINDOW_LENGTH=$(WINDOW_LENGTH) $(RTL_ENTRIES) $(call settings_before,FLOORPLAN),views))
+$(eval $(call stage_inputs,floorplan,flow/floorplan.py flow/pins.csv flow/floorplan_post.tcl flow/tapcell.tcl flow/pdn.tcl,ASSUMED_CELL_AREA=$(ASSUMED_CELL_AREA) $(call settings_before,PLACEMENT),synth))
+$(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl,$(call settings_before,CLOCK TREE),floorplan))
+$(eval $(call stage_inputs,cts,flow/cts_post.tcl flow/padding.tcl $(wildcard constraints/*.sdc),$(call settings_before,ROUTING),place))
+$(eval $(call stage_inputs,route,flow/padding.tcl flow/config.mk,,cts))
+$(eval $(call stage_inputs,finish,flow/config.mk,,route))
+
+# STAGES
+views: $(STAMPS)/views.done
+$(STAMPS)/views.done: $(STAMPS)/views.sum
+	python3 flow/kit_views.py $(KIT)
+	cp $< $@
+
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	rm -f $(RESULTS)/1_*
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	python3 flow/cell_count.py $(BUILD)/reports/synth_stat.txt
+	cp $< $@
+
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+	rm -f $(RESULTS)/2_*
+	openroad -python -no_splash -exit flow/floorplan.py \
+		--odb $(RESULTS)/1_synth.odb --pins flow/pins.csv --out $(BUILD)/floorplan \
+		$(if $(ASSUMED_CELL_AREA),--assume-cell-area $(ASSUMED_CELL_AREA))
+	$(ORFS) do-floorplan
+	cp $< $@
+
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.sum
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-place
+	cp $< $@
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-cts
+	cp $< $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	rm -f $(RESULTS)/5_*
+	$(ORFS) do-route
+	cp $< $@
+
+finish: $(STAMPS)/finish.done
+$(STAMPS)/finish.done: $(STAMPS)/finish.sum
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish do-gds
+	cp $< $@
+
+# CHECKS
+# The flow checks read the placed design with the committed SDC. An SDC name
+# that matches nothing gives an STA warning, which fails the check.
+check: $(STAMPS)/place.done
+	@mkdir -p $(BUILD)/check
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb CHECK_DIR=$(CURDIR)/$(BUILD)/check \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
+	@if grep -E "$(UNMATCHED)" $(BUILD)/logs/check_flow.log; then echo "check: the SDC names objects that do not exist"; exit 1; fi
+	@grep -q "^flow checks: passed" $(BUILD)/logs/check_flow.log
+	python3 scripts/check_floorplan.py --def $(BUILD)/check/placed.def --pins flow/pins.csv --config flow/config.mk \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef
+
+EARLY_OUT ?= $(BUILD)/early
+early: $(STAMPS)/place.done
+	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
+
+function:
+	signoff run signoff/wexford_dmd.toml --only lock,design,bench,mutants --out build/ci/function
+
+# The stage reports are left out in CI, which saves minutes at this size.
+ci:
+	$(MAKE) function
+	$(MAKE) check SKIP_REPORT_METRICS=1
+	$(MAKE) early EARLY_OUT=build/ci/early
+
+picture: $(STAMPS)/place.done
+	PICTURE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/$(BUILD)/placed.png \
+		xvfb-run -a $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
+	@test -s $(BUILD)/placed.png
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,73 @@
+# DESIGN
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build/base
+KIT_DIR ?= $(PROJECT_DIR)/build/kit
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = wexford_dmd
+export DESIGN_NICKNAME = wexford_dmd
+export PLATFORM = sky130hd
+export NUM_CORES ?= 8
+
+WINDOW_LENGTH ?= 20
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export VERILOG_TOP_PARAMS = WINDOW_LENGTH $(WINDOW_LENGTH)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# KIT VIEWS
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export ADDITIONAL_LEFS = $(KIT_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/$(SRAM).lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT_DIR)/$(SRAM)_fast.lib
+
+# SYNTHESIS
+# The SystemVerilog front end reads the RTL's unpacked arrays. An empty adder
+# map and -noabc keep Yosys from mapping adders to slow ripple chains.
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# Timing repair at the floorplan has no placement to work from, and on the
+# detector's enables, each driving thousands of flops, it ran for many
+# minutes without gain. The synthesis buffers are removed instead, and the
+# floorplan hook buffers high-fanout nets by gain.
+export REMOVE_ABC_BUFFERS = 1
+-include $(BUILD_DIR)/floorplan/outline.mk
+export FOOTPRINT_TCL = $(BUILD_DIR)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BUILD_DIR)/floorplan/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+# The placer's congestion estimate counts every tile over a macro as
+# overflowed and inflates cells for minutes to no effect. Channels are kept
+# clear by soft blockages instead, and congestion is judged at global route.
+# Timing-driven placement stalled in its first repair_design for over ten
+# minutes at this size, so placement is driven by wire length and timing is
+# repaired after it.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+
+# CLOCK TREE
+# Port delays follow the built tree, so the SDC is read again after it and
+# timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl

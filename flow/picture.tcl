@@ -1,0 +1,18 @@
+gui::show {
+  read_db $::env(PICTURE_ODB)
+  gui::fit
+
+  # Macros and the placement density of the cells, which are too small to
+  # draw one by one at this scale
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/met4" visible true
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Pins" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  save_image -resolution [expr {$height / 450.0}] $::env(PICTURE_PNG)
+} false
