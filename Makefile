@@ -29,7 +29,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	WINDOW_LENGTH=$(WINDOW_LENGTH)
 
-.PHONY: all views synth floorplan place cts route finish check early ci function picture clean FORCE
+.PHONY: all views synth floorplan place ci_place cts route finish check early ci ci_flow function picture clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -54,6 +54,7 @@ RTL_ENTRIES := $(shell python3 -c 'import json; d = json.load(open("design.json"
 $(eval $(call stage_inputs,synth,$(RTL) $(wildcard constraints/*.sdc),WINDOW_LENGTH=$(WINDOW_LENGTH) $(RTL_ENTRIES) $(call settings_before,FLOORPLAN),views))
 $(eval $(call stage_inputs,floorplan,flow/floorplan.py flow/pins.csv flow/floorplan_post.tcl flow/tapcell.tcl flow/pdn.tcl,ASSUMED_CELL_AREA=$(ASSUMED_CELL_AREA) $(call settings_before,PLACEMENT),synth))
 $(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl,$(call settings_before,CLOCK TREE),floorplan))
+$(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/config.mk,,floorplan))
 $(eval $(call stage_inputs,cts,flow/cts_post.tcl flow/padding.tcl $(wildcard constraints/*.sdc),$(call settings_before,ROUTING),place))
 $(eval $(call stage_inputs,route,flow/padding.tcl flow/config.mk,,cts))
 $(eval $(call stage_inputs,finish,flow/config.mk,,route))
@@ -86,6 +87,19 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum
 	$(ORFS) do-place
 	cp $< $@
 
+# Global placement leaves cells off the rows and inside the macro keep-outs,
+# where the placement, grid and keep-out checks would flag them. The CI
+# variant therefore legalizes it with no sizing or repair in between.
+# detail_place.tcl reads the resized design, and the globally placed one is
+# copied to that name.
+ci_place: $(STAMPS)/ci_place.done
+$(STAMPS)/ci_place.done: $(STAMPS)/ci_place.sum
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp
+	cp $< $@
+
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.sum
 	rm -f $(RESULTS)/4_*
@@ -107,9 +121,17 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sum
 # CHECKS
 # The flow checks read the placed design with the committed SDC. An SDC name
 # that matches nothing gives an STA warning, which fails the check.
-check: $(STAMPS)/place.done
+ifeq ($(VARIANT),ci)
+PLACED := ci_place
+PLACED_ODB := $(RESULTS)/3_5_place_dp.odb
+else
+PLACED := place
+PLACED_ODB := $(RESULTS)/3_place.odb
+endif
+
+check: $(STAMPS)/$(PLACED).done
 	@mkdir -p $(BUILD)/check
-	CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb CHECK_DIR=$(CURDIR)/$(BUILD)/check \
+	CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_DIR=$(CURDIR)/$(BUILD)/check \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
 	@if grep -E "$(UNMATCHED)" $(BUILD)/logs/check_flow.log; then echo "check: the SDC names objects that do not exist"; exit 1; fi
 	@grep -q "^flow checks: passed" $(BUILD)/logs/check_flow.log
@@ -117,17 +139,22 @@ check: $(STAMPS)/place.done
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef
 
 EARLY_OUT ?= $(BUILD)/early
-early: $(STAMPS)/place.done
-	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
+early: $(STAMPS)/$(PLACED).done
+	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) --early $(PLACED_ODB) --out $(EARLY_OUT)
 
 function:
 	signoff run signoff/wexford_dmd.toml --only lock,design,bench,mutants --out build/ci/function
 
-# The stage reports are left out in CI, which saves minutes at this size.
+# CI
+# The function checks share no files with the flow and run beside it. The
+# placement itself runs with -j1, because ORFS hands the steps of a stage to
+# one make call as separate goals, which a job server would run at once.
 ci:
-	$(MAKE) function
-	$(MAKE) check SKIP_REPORT_METRICS=1
-	$(MAKE) early EARLY_OUT=build/ci/early
+	$(MAKE) -j2 function ci_flow
+
+ci_flow:
+	$(MAKE) -j1 VARIANT=ci ci_place
+	$(MAKE) -j2 VARIANT=ci check early
 
 picture: $(STAMPS)/place.done
 	PICTURE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/$(BUILD)/placed.png \

@@ -71,3 +71,14 @@ export HOLD_SLACK_MARGIN = 0.15
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+
+# CI
+# CI legalizes the global placement without sizing or timing repair, so its
+# hook after detailed placement only joins the port buffers to the supplies.
+# The wire length improvement passes are skipped, because CI does not judge
+# wire length.
+ifeq ($(FLOW_VARIANT),ci)
+export SKIP_REPORT_METRICS = 1
+export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+endif
