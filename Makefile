@@ -53,8 +53,8 @@ RTL_ENTRIES := $(shell python3 -c 'import json; d = json.load(open("design.json"
 
 $(eval $(call stage_inputs,synth,$(RTL) $(wildcard constraints/*.sdc),WINDOW_LENGTH=$(WINDOW_LENGTH) $(RTL_ENTRIES) $(call settings_before,FLOORPLAN),views))
 $(eval $(call stage_inputs,floorplan,flow/floorplan.py flow/pins.csv flow/floorplan_post.tcl flow/tapcell.tcl flow/pdn.tcl,ASSUMED_CELL_AREA=$(ASSUMED_CELL_AREA) $(call settings_before,PLACEMENT),synth))
-$(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl,$(call settings_before,CLOCK TREE),floorplan))
-$(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/config.mk,,floorplan))
+$(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl flow/scan_stitch.tcl,$(call settings_before,CLOCK TREE),floorplan))
+$(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/config.mk,,floorplan))
 $(eval $(call stage_inputs,cts,flow/cts_post.tcl flow/padding.tcl $(wildcard constraints/*.sdc),$(call settings_before,ROUTING),place))
 $(eval $(call stage_inputs,route,flow/padding.tcl flow/config.mk,,cts))
 $(eval $(call stage_inputs,finish,flow/config.mk,,route))

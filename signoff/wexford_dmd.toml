@@ -32,6 +32,15 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains are idle in func mode. Their ports take the decoder's budget of
+# 40% of the clk period, the tightest one at the block's edge.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.128]
+output_ns = [0.0, 5.128]
+
 # MACRO PINS
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
@@ -43,3 +52,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops become scan flops after synthesis and are stitched into chains in the layout."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain changes clock, each clocked by the clock of the flop ahead of it."
