@@ -50,20 +50,23 @@ Done:
 - own checks: reset X-propagation (`scripts/xprop_reset.sh`), idle power
   (`scripts/idle_power.py`), floorplan targets (`scripts/check_floorplan.py`),
   FIFO channel alignment under random synchronizer delays
-  (`tests/run_ingest_skew.sh`)
+  (`tests/run_ingest_skew.sh`), scan flush (`scripts/scan_flush.sh`)
 
 Open:
 
-- scan chain stitching with lockup latches, and the scan flush simulation
+- scan chains are stitched in the flow (eight chains of 1,407 or 1,408 flops,
+  two lockup latches) and the flush check (`scripts/scan_flush.sh`) passes on
+  a stitched copy of the p2 placement, but not yet on a routed netlist
 - scripted `clk` trunk to the clock gates and the matched `axi_clk` root
   delay, with the own insertion and skew report
-- routing, GDS and the whole sign-off run in both modes; `signoff/pending`
-  lists what fails today
+- detailed routing, GDS and the whole sign-off run in both modes; global
+  routing of run c1 ended with no overflow (`runs/04_global_route.rst`);
+  the whole `signoff run` has not been run yet, and `signoff/pending` lists
+  the misses of our own checks
 - idle power at 22% of full load: about 3,000 flops stay on free-running
   clocks (ingest, SRAM capture registers, estimator control)
 - the north and south strips are nearly empty after placement, and the
   ingest write path is the worst placed path
-- CI takes longer than the 20 minutes aimed at
 - the cell count is 2.7 times the 34,000 estimate (window buffers in
   flip-flops, four-bit estimator lanes, the flow's fast-adder mapping)
 
@@ -85,6 +88,7 @@ Other targets:
 |---|---|
 | `make synth floorplan place cts route finish` | flow stages into `build/base/`, each rerun when its inputs' content changes |
 | `make check` | flow checks and the floorplan check on the placed design |
+| `make ci` | what CI runs: sign-off function checks, the CI placement (global placement and legalization), flow checks, floorplan check, early sign-off; about 20 minutes |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | sign-off's lock, design, bench and mutant checks |
 | `make picture` | layout picture of the placed design |
