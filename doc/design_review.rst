@@ -174,8 +174,9 @@ Findings of the review
      - Memory table corrected, and these nets run in the side channels. The
        address and mask pins are listed as macro pins in the sign-off
        configuration, with an SDC slew limit that the channel routes meet.
-     - Global-route congestion in the side channels, sign-off timing
-       (electrical), on the first routed run
+     - Global-route congestion in the side channels (run c1 ended global
+       route with no overflow there), sign-off timing (electrical) on the
+       first routed run
 
 Later reading of the plan
 -------------------------
