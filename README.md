@@ -88,7 +88,7 @@ Other targets:
 |---|---|
 | `make synth floorplan place cts route finish` | flow stages into `build/base/`, each rerun when its inputs' content changes |
 | `make check` | flow checks and the floorplan check on the placed design |
-| `make ci` | what CI runs: sign-off function checks, the CI placement (global placement and legalization), flow checks, floorplan check, early sign-off; about 20 minutes |
+| `make ci` | what CI runs: sign-off function checks, the CI placement (global placement and legalization), flow checks, floorplan check, early sign-off; 14 min 46 s from a fresh clone of commit f73d12a |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | sign-off's lock, design, bench and mutant checks |
 | `make picture` | layout picture of the placed design |
