@@ -31,7 +31,7 @@ another run.
 | cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,408 synthesized | run p2, see `runs/01_window_length.rst` |
 | detector window | 20 to 40, planned 32 | 20 | `runs/01_window_length.rst` |
 | idle standard-cell power | at most 15% of full load | 22.0% (synthesized netlist, no parasitics) | `scripts/idle_power.py` |
-| insertion delay, skew | 3.5 ns, 0.7 ns | 8.05 ns and 5.98 ns on `clk` with the stock tree (macros included) | run c1, `runs/03_clock_tree.rst` |
+| insertion delay, skew | 3.5 ns, 0.7 ns | `clk` at ss with the stock tree: 7.22 ns and 1.37 ns at the registers, 8.05 ns at the macros, 5.56 ns to `axi_clk` at the crossings | run c1, `scripts/clock_report.sh` |
 | hold at ff, IR drop, DRC, LVS | | not run yet | |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | sign-off function checks on the tree of 7e1506b |
 | coverage | 90% lines and branches | 99.70% lines, 98.78% branches | same run |
@@ -50,7 +50,8 @@ Done:
 - own checks: reset X-propagation (`scripts/xprop_reset.sh`), idle power
   (`scripts/idle_power.py`), floorplan targets (`scripts/check_floorplan.py`),
   FIFO channel alignment under random synchronizer delays
-  (`tests/run_ingest_skew.sh`), scan flush (`scripts/scan_flush.sh`)
+  (`tests/run_ingest_skew.sh`), scan flush (`scripts/scan_flush.sh`),
+  clock insertion and skew (`scripts/clock_report.sh`)
 
 Open:
 
@@ -58,7 +59,7 @@ Open:
   two lockup latches) and the flush check (`scripts/scan_flush.sh`) passes on
   a stitched copy of the p2 placement, but not yet on a routed netlist
 - scripted `clk` trunk to the clock gates and the matched `axi_clk` root
-  delay, with the own insertion and skew report
+  delay; the stock tree misses insertion and skew (run c1)
 - detailed routing, GDS and the whole sign-off run in both modes; global
   routing of run c1 ended with no overflow (`runs/04_global_route.rst`);
   the whole `signoff run` has not been run yet, and `signoff/pending` lists
