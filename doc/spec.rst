@@ -301,7 +301,7 @@ Units and data flow
 unit                   module     function
 =====================  =========  ===========================================================
 sample ingest          ``sample_ingest``       FIFOs, framing, preamble sums, banks, sample writes
-channel estimator      ``channel_estimator``   soft references, segment sums, shared weight unit
+channel estimator      ``channel_estimator``   soft references, segment sums, one radix-4 divider a channel
 combiner               ``combiner``            per-bit combined values and weighted priors
 detector               ``detector``            branch metrics, windows, three recursions, two APP outputs
 LLR scaling            ``llr_scaling``         extrinsic LLRs, word assembly, extrinsic memory writes
