@@ -297,19 +297,19 @@ Four consecutive bits form one extrinsic word, bit ``4w`` in the low byte.
 Units and data flow
 -------------------
 
-=====================  =========  ===========================================================
-unit                   module     function
-=====================  =========  ===========================================================
-sample ingest          ``sample_ingest``       FIFOs, framing, preamble sums, banks, sample writes
-channel estimator      ``channel_estimator``   soft references, segment sums, one radix-4 divider a channel
-combiner               ``combiner``            per-bit combined values and weighted priors
-detector               ``detector``            branch metrics, windows, three recursions, two APP outputs
-LLR scaling            ``llr_scaling``         extrinsic LLRs, word assembly, extrinsic memory writes
-prior receiver         ``prior_receiver``      prior words into the prior memory
-extrinsic sender       ``extrinsic_sender``    extrinsic words out through a register slice
-registers              ``axi_registers``       AXI4-Lite slave and register file (``axi_clk``)
-pass sequencer         ``pass_sequencer``      bank take, pass control, committed configuration, status
-=====================  =========  ===========================================================
+=================  =====================  ============================================================
+unit               module                 function
+=================  =====================  ============================================================
+sample ingest      ``sample_ingest``      FIFOs, framing, preamble sums, banks, sample writes
+channel estimator  ``channel_estimator``  soft references, segment sums, one radix-4 divider a channel
+combiner           ``combiner``           per-bit combined values and weighted priors
+detector           ``detector``           branch metrics, windows, three recursions, two APP outputs
+LLR scaling        ``llr_scaling``        extrinsic LLRs, word assembly, extrinsic memory writes
+prior receiver     ``prior_receiver``     prior words into the prior memory
+extrinsic sender   ``extrinsic_sender``   extrinsic words out through a register slice
+registers          ``axi_registers``      AXI4-Lite slave and register file (``axi_clk``)
+pass sequencer     ``pass_sequencer``     bank take, pass control, committed configuration, status
+=================  =====================  ============================================================
 
 The wrappers ``sram_512x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``
 each hold one macro or one kind of kit cell.
