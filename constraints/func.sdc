@@ -64,12 +64,15 @@ set_max_delay 12.82 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # FRONT-END CROSSINGS (fe_clk and clk)
-# fe_clk is asynchronous to clk. The FIFO Gray pointers and reset flags are
-# synchronized, and FIFO words are read only once the synchronized pointer
-# shows them written. The bound keeps the skew between pointer bits and the
-# word under one core clock period, and hold is meaningless across the
-# crossing.
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks clk]
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fe_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks fe_clk]
+# fe_clk is asynchronous to clk. The FIFO Gray pointers are synchronized, and
+# FIFO words are read only once the synchronized pointer shows them written.
+# The bound keeps the skew between pointer bits and the word under one core
+# clock period, and hold is meaningless across the crossing. The exceptions
+# end on the data pins of the receiving registers only, so scan links between
+# the domains keep their checks.
+set fe_to_core [get_pins {u_ingest.in_l*/D u_ingest.in_r*/D u_ingest.in_start*/D u_ingest.u_fifo_?.g_pointer_sync*.u_write_pointer.stage1*/D}]
+set core_to_fe [get_pins {u_ingest.u_fifo_?.g_pointer_sync*.u_read_pointer.stage1*/D}]
+set_max_delay 12.82 -ignore_clock_latency -from [get_clocks fe_clk] -to $fe_to_core
+set_false_path -hold -from [get_clocks fe_clk] -to $fe_to_core
+set_max_delay 12.82 -ignore_clock_latency -from [get_clocks clk] -to $core_to_fe
+set_false_path -hold -from [get_clocks clk] -to $core_to_fe

@@ -40,17 +40,19 @@ set_output_delay {*}$axi_outside -max 20.0 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # RESETS
-# The tester holds every reset inactive while it shifts. The bound matches
-# the functional mode, and hold is not checked because each reset is
-# asserted asynchronously.
-set reset_inputs [get_ports {rst_n axi_rst_n fe_rst_n}]
-set_max_delay 12.82 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# The tester holds every reset inactive while it shifts. In scan mode the
+# reset synchronizers pass the pins straight through, so a reset pin would
+# otherwise reach the data pins of the flops that sample reset levels.
+set_case_analysis 1 [get_ports {rst_n axi_rst_n fe_rst_n}]
 
 # FRONT-END CROSSINGS (fe_clk and clk)
-# The functional crossings stay bounded as in the functional mode, because
-# their words are not captured while the scan enable is high.
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks clk]
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fe_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks fe_clk]
+# In shift every clock comes from the tester, so scan links between the
+# domains are timed as synchronous paths. The functional crossings keep the
+# functional mode's bounds on the receiving registers' data pins, which take
+# nothing while the scan enable is high.
+set fe_to_core [get_pins {u_ingest.in_l*/D u_ingest.in_r*/D u_ingest.in_start*/D u_ingest.u_fifo_?.g_pointer_sync*.u_write_pointer.stage1*/D}]
+set core_to_fe [get_pins {u_ingest.u_fifo_?.g_pointer_sync*.u_read_pointer.stage1*/D}]
+set_max_delay 12.82 -ignore_clock_latency -from [get_clocks fe_clk] -to $fe_to_core
+set_false_path -hold -from [get_clocks fe_clk] -to $fe_to_core
+set_max_delay 12.82 -ignore_clock_latency -from [get_clocks clk] -to $core_to_fe
+set_false_path -hold -from [get_clocks clk] -to $core_to_fe

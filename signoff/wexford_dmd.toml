@@ -57,3 +57,30 @@ reason = "Flops become scan flops after synthesis and are stitched into chains i
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain changes clock, each clocked by the clock of the flop ahead of it."
+
+# CROSSINGS
+# Reset synchronizers run only in the functional mode. In scan modes the
+# resets are bypassed and the chains are flushed by our own simulation.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n", "fe_rst_n"]
+modes = ["func"]
+reason = "Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain it clears. rst_n and fe_rst_n both clear the sample FIFOs' pointer pairs."
+
+# Synthesis merges the top bit of each binary pointer with the equal bit of
+# its Gray copy, so the synchronizers also start at binary[4].
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.u_fifo_r.wr_gray", "u_ingest.u_fifo_l.wr_gray", "u_ingest.u_fifo_r.rd_gray", "u_ingest.u_fifo_l.rd_gray", "u_ingest.u_fifo_r.wr_binary[4]", "u_ingest.u_fifo_l.wr_binary[4]", "u_ingest.u_fifo_r.rd_binary[4]", "u_ingest.u_fifo_l.rd_binary[4]"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read, each bit through two flops in the reading domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_fifo_r.storage", "u_ingest.u_fifo_l.storage"]
+reason = "FIFO words are written in fe_clk and read in clk only once the synchronized write pointer shows them written, and are not rewritten until the synchronized read pointer shows them read."
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The block answers only OKAY (00) and SLVERR (10), so bit 0 of both responses is always 0."
