@@ -76,3 +76,12 @@ set_max_delay 12.82 -ignore_clock_latency -from [get_clocks fe_clk] -to $fe_to_c
 set_false_path -hold -from [get_clocks fe_clk] -to $fe_to_core
 set_max_delay 12.82 -ignore_clock_latency -from [get_clocks clk] -to $core_to_fe
 set_false_path -hold -from [get_clocks clk] -to $core_to_fe
+
+# SCAN LINKS BETWEEN CLOCKS
+# Where a chain changes clock, a lockup latch drives the first flop of the
+# next domain. With the scan enable low these links carry nothing, and fe_clk
+# is asynchronous to the clocks on either side. Each link gets a finite bound
+# of one axi_clk period and no hold check.
+set scan_links [get_pins scan_lockup_*/Q]
+set_max_delay 25.64 -ignore_clock_latency -through $scan_links
+set_false_path -hold -through $scan_links
