@@ -16,6 +16,11 @@ CENTRE_MACROS = ("u_prior_mem.u_macro", "u_extrinsic_mem.u_macro")
 ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 GRID_DIRECTION = {"met4": "vertical", "met5": "horizontal"}
+CHAIN_COUNT = 8
+CLOCK_PORTS = ("clk", "axi_clk", "fe_clk")
+CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_")
+LOCKUP_LATCH = re.compile(r"sky130_fd_sc_hd__dlxtn_")
+SYNCHRONIZER_STAGE = re.compile(r"\.stage1(?!\w)")
 
 failures = []
 
@@ -43,6 +48,24 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    directions = {}
+    for path in paths:
+        master = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master, pin = words[1], None
+                directions[master] = {}
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif master and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                directions[master][pin] = words[1]
+            elif master and len(words) == 2 and words[0] == "END" and words[1] == master:
+                master = pin = None
+    return directions
+
+
 def read_def(path):
     text = Path(path).read_text()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -50,7 +73,8 @@ def read_def(path):
     if not units or not die:
         sys.exit("check_floorplan: no units or die area in the DEF")
     scale = float(units.group(1))
-    design = {"die": [int(v) / scale for v in die.groups()], "rows": [], "components": [], "pins": {}, "wires": []}
+    design = {"die": [int(v) / scale for v in die.groups()], "rows": [], "components": [], "pins": {}, "wires": [],
+              "directions": {}, "nets": []}
 
     for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
         design["rows"].append((int(x) / scale, int(y) / scale, (int(x) + int(count) * int(step)) / scale))
@@ -69,6 +93,8 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
         place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
         use = re.search(r"\+\s+USE\s+(\S+)", item)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", item)
+        design["directions"][name] = direction.group(1) if direction else "INOUT"
         if not layer or not place:
             fail(f"pin {name} is not placed")
             continue
@@ -80,6 +106,11 @@ def read_def(path):
         pattern = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+\d+(?:\s+\+\s+SHAPE\s+\S+)?\s+\(\s*(\S+)\s+(\S+)\s*\S*\s*\)\s+(?:\(\s*(\S+)\s+(\S+)\s*\S*\s*\))?")
         for layer, x1, y1, x2, y2 in pattern.findall(special.group(1)):
             design["wires"].append((layer, x1, y1, x2, y2))
+
+    for item in statements(text, "NETS"):
+        connections = item.split(" + ")[0]
+        design["nets"].append([(inst.replace("\\", ""), pin.replace("\\", ""))
+                               for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)])
     return design
 
 
@@ -113,6 +144,185 @@ def overlap(first, second, margin=0.0):
             and first[1] < second[3] + margin and second[1] < first[3] + margin)
 
 
+def clock_name(clock):
+    return f"{clock[0]} inverted" if clock[1] else clock[0]
+
+
+def check_scan_chains(design, lef_pins):
+    masters = {name: master for name, master, *_ in design["components"]}
+    ports = design["directions"]
+    net_of = {}
+    drivers = {}
+    loads = {}
+    for index, connections in enumerate(design["nets"]):
+        for inst, pin in connections:
+            net_of[(inst, pin)] = index
+            if inst == "PIN":
+                direction = {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(ports.get(pin))
+            else:
+                direction = lef_pins.get(masters.get(inst), {}).get(pin)
+            if direction == "OUTPUT":
+                drivers.setdefault(index, []).append((inst, pin))
+            elif direction == "INPUT":
+                loads.setdefault(index, []).append((inst, pin))
+
+    # CELL KINDS
+    repeaters = {}
+    for master, pins in lef_pins.items():
+        inputs = sorted(pin for pin, direction in pins.items() if direction == "INPUT")
+        outputs = sorted(pin for pin, direction in pins.items() if direction == "OUTPUT")
+        if inputs == ["A"] and outputs in (["X"], ["Y"]):
+            repeaters[master] = outputs[0] == "Y"
+    flops = {name for name, master in masters.items() if "SCD" in lef_pins.get(master, {})}
+    latches = {name for name, master in masters.items() if name.startswith("scan_lockup_") and LOCKUP_LATCH.match(master)}
+
+    # CLOCK TRACE
+    clock_cache = {}
+
+    def trace_clock(start):
+        if start in clock_cache:
+            return clock_cache[start]
+        net, inverted, seen = start, False, set()
+        result = None
+        while result is None:
+            sources = drivers.get(net, [])
+            if net is None or net in seen or len(sources) != 1:
+                result = "an undriven or looped clock net"
+                break
+            seen.add(net)
+            inst, pin = sources[0]
+            master = masters.get(inst)
+            if inst == "PIN":
+                result = (pin, inverted) if pin in CLOCK_PORTS else f"port {pin}"
+            elif master in repeaters:
+                inverted ^= repeaters[master]
+                net = net_of.get((inst, "A"))
+            elif CLOCK_GATE.match(master) and pin == "GCLK":
+                net = net_of.get((inst, "CLK"))
+            else:
+                result = f"{inst} ({master} {pin})"
+        clock_cache[start] = result
+        return result
+
+    reported = set()
+
+    def clock_of(element):
+        net = net_of.get((element, "GATE_N" if element in latches else "CLK"))
+        result = trace_clock(net)
+        if isinstance(result, str):
+            if net not in reported:
+                reported.add(net)
+                fail(f"clock of {element} traces to {result}, not to {', '.join(CLOCK_PORTS)}")
+            return None
+        return result
+
+    # CHAIN TRACE
+    # A search from a chain net through buffers and inverters. Only scan data
+    # pins, lockup latch inputs and scan outputs end a branch, so the flop's
+    # functional loads are passed over.
+    def next_elements(start):
+        found = []
+        pending = [(start, 0)]
+        seen = {start}
+        while pending:
+            net, inversions = pending.pop()
+            for inst, pin in loads.get(net, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append((pin, inversions))
+                elif (pin == "SCD" and inst in flops) or (pin == "D" and inst in latches):
+                    found.append((inst, inversions))
+                elif masters.get(inst) in repeaters and pin == "A":
+                    output = net_of.get((inst, "Y" if repeaters[masters[inst]] else "X"))
+                    if output is not None and output not in seen:
+                        seen.add(output)
+                        pending.append((output, inversions + repeaters[masters[inst]]))
+        return found
+
+    inputs = sorted((name for name in ports if re.fullmatch(r"scan_in\[\d+\]", name)), key=lambda n: int(n[8:-1]))
+    outputs = [name for name in ports if re.fullmatch(r"scan_out\[\d+\]", name)]
+    if len(inputs) != CHAIN_COUNT or len(outputs) != CHAIN_COUNT:
+        fail(f"{len(inputs)} scan inputs and {len(outputs)} scan outputs, not {CHAIN_COUNT} of each")
+
+    owner = {}
+    lengths = []
+    for port in inputs:
+        chain = port[8:-1]
+        elements = []
+        ending = None
+        net = net_of.get(("PIN", port))
+        while ending is None:
+            found = next_elements(net)
+            here = elements[-1] if elements else port
+            if len(found) != 1:
+                ending = "cut"
+                if found:
+                    fail(f"chain {chain} forks after {here} into {' '.join(name for name, _ in found[:3])}")
+                else:
+                    fail(f"chain {chain} is cut after {here}")
+                break
+            # Inverters must pair up within one hop. A single one would load the
+            # flops behind it with complemented data, which neither the flush
+            # bench nor the patterns allow for.
+            name, inversions = found[0]
+            if inversions % 2:
+                fail(f"chain {chain} inverts the data between {here} and {name}")
+            if name.startswith("scan_out["):
+                ending = name
+                if name != f"scan_out[{chain}]":
+                    fail(f"chain {chain} ends on {name}")
+                break
+            if name in owner:
+                ending = "cut"
+                fail(f"chain {chain} reaches {name} a second time" if owner[name] == chain
+                     else f"{name} is on chain {owner[name]} and on chain {chain}")
+                break
+            owner[name] = chain
+            elements.append(name)
+            net = net_of.get((name, "Q"))
+
+        # CLOCKS AND LOCKUP LATCHES
+        clocks = []
+        chain_latches = []
+        ahead = None
+        latched = False
+        for element in elements:
+            clock = clock_of(element)
+            if element in latches:
+                chain_latches.append(element)
+                if ahead is None:
+                    fail(f"lockup latch {element} has no flop ahead of it on chain {chain}")
+                elif clock and ahead[1] and clock != ahead[1]:
+                    fail(f"lockup latch {element} runs on {clock_name(clock)}, not on {clock_name(ahead[1])} of {ahead[0]} ahead of it")
+                if ahead and SYNCHRONIZER_STAGE.search(ahead[0]):
+                    fail(f"synchronizer stage {ahead[0]} drives lockup latch {element}")
+                latched = True
+                continue
+            if clock and (not clocks or clocks[-1] != clock):
+                if clocks and not latched:
+                    fail(f"chain {chain} goes from {clock_name(clocks[-1])} at {ahead[0]} to {clock_name(clock)} at {element} "
+                         f"without a lockup latch")
+                clocks.append(clock)
+            ahead = (element, clock)
+            latched = False
+
+        flop_count = sum(element in flops for element in elements)
+        if ending != "cut":
+            lengths.append(flop_count)
+            if ahead and SYNCHRONIZER_STAGE.search(ahead[0]):
+                fail(f"chain {chain} ends on synchronizer stage {ahead[0]}")
+        names = " ".join(chain_latches) if chain_latches else "none"
+        print(f"chain {chain}: {flop_count} flops, clocks {' > '.join(clock_name(c) for c in clocks) or 'none'}, "
+              f"lockup latches {names}")
+
+    # COVERAGE AND BALANCE
+    missing = sorted(flops - set(owner))
+    if missing:
+        fail(f"{len(missing)} scan flops are on no chain ({' '.join(missing[:3])})")
+    if lengths and max(lengths) - min(lengths) > 1:
+        fail(f"chain lengths run from {min(lengths)} to {max(lengths)} flops")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -122,6 +332,7 @@ def main():
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
+    lef_pins = read_lef_pins(args.lef)
     design = read_def(args.def_file)
     die_x1, die_y1, die_x2, die_y2 = design["die"]
     width, height = die_x2 - die_x1, die_y2 - die_y1
@@ -244,6 +455,9 @@ def main():
             if direction != GRID_DIRECTION[layer]:
                 fail(f"{layer} supply strap at ({x1} {y1}) runs {direction}")
                 break
+
+    # SCAN CHAINS
+    check_scan_chains(design, lef_pins)
 
     if failures:
         print(f"check_floorplan: {len(failures)} failed")
