@@ -419,7 +419,9 @@ module detector #(
   end
 
   // TAIL STACK
-  logic [53:0] tail_stack [TAIL_BITS];
+  // The stack is a packed array. As an unpacked one, synthesis merged it into
+  // a two-word memory whose register names no longer matched the RTL's.
+  logic [TAIL_BITS-1:0][53:0] tail_stack;
   logic        tail_push;
   logic        tail_pop;
 
