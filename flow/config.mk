@@ -65,9 +65,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # CLOCK TREE
 # Port delays follow the built tree, so the SDC is read again after it and
-# timing is repaired there.
+# timing is repaired there. The hook before the tree builds the clk trunk and
+# hands its tap nets to the tree builder in CTS_ARGS.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.15
 

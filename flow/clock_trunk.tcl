@@ -1,0 +1,264 @@
+source [file join [file dirname [info script]] padding.tcl]
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set ::inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::tap_size 120                      ;# registers below one tap net
+set gate_branch_size 200                ;# smaller gates ride on the free branch
+set ::clock_reach 0.15                  ;# share of the way to its sinks for an upper inverter
+set free_group_size 600                 ;# free registers behind one group buffer
+
+proc clock_cell {master name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      $iterm connect $output
+    } else {
+      $iterm connect $input
+    }
+  }
+  lassign [clock_free_spot $x $y] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $output
+}
+
+# A cell placed inside a macro would be pushed far away by legalization, so
+# every clock cell is moved out of macros and their halo first.
+proc clock_free_spot {x y} {
+  set halo [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach box $::clock_macro_boxes {
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 20000, $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 5000, $y))}]
+  return [list $x $y]
+}
+
+set ::clock_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::clock_macro_boxes [$inst getBBox]
+  }
+}
+
+proc clock_centre {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Halves a set of sinks at the median across the longer side of their box.
+proc clock_bisect {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Each level splits its sinks in four. Every tap of a branch sits at the same
+# depth, and the branch root adds one or two inverters to make the count even.
+# An upper inverter stands near its parent and drives its own run toward its
+# quarter, since a parent at the centre driving four long runs was 0.6 ns
+# slower at ss.
+proc clock_fan_out {net points depth name} {
+  if {$depth == 0} {
+    foreach point $points {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::clock_tap_nets [$net getName]
+    return
+  }
+  set index 0
+  set parts {}
+  foreach half [clock_bisect $points] {
+    lappend parts {*}[clock_bisect $half]
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] from_x from_y
+  foreach part $parts {
+    lassign [clock_centre $part] x y
+    set reach [expr {$depth == 1 ? 1.0 : $::clock_reach}]
+    set x [expr {int($from_x + $reach * ($x - $from_x))}]
+    set y [expr {int($from_y + $reach * ($y - $from_y))}]
+    set output [clock_cell $::inverter_master ${name}_$index $net $x $y]
+    clock_fan_out $output $part [expr {$depth - 1}] ${name}_$index
+    incr index
+  }
+}
+
+proc clock_groups {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set groups {}
+  foreach half [clock_bisect $points] {
+    lappend groups {*}[clock_groups $half $size]
+  }
+  return $groups
+}
+
+proc clock_depth {count} {
+  set depth 0
+  while {$count > $::tap_size * (1 << (2 * $depth))} {
+    incr depth
+  }
+  return $depth
+}
+
+proc clock_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+
+# SINKS OF THE CLOCK PORT
+set ::clock_macro_pins {}
+set gates {}
+set free_points {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend ::clock_macro_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+  } elseif {[string match sky130_fd_sc_hd__*dlclkp_* [$master getName]]} {
+    lappend gates $inst
+  } else {
+    lappend free_points [clock_point $iterm]
+  }
+}
+
+# MACRO CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocked them well
+# ahead of the registers. They are taken off here and joined to register
+# leaves once the tree is built.
+foreach name $::clock_macro_pins {
+  [$block findITerm $name] disconnect
+}
+
+# GATE PLACEMENT
+set ::clock_tap_nets {}
+set branches {}
+set small_gates {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set points [lmap iterm [$gated_net getITerms] {
+    expr {[$iterm isOutputSignal] ? [continue] : [clock_point $iterm]}
+  }]
+  if {[llength $points] < $gate_branch_size} {
+    lappend small_gates $gate
+    lappend ::clock_tap_nets [$gated_net getName]
+    continue
+  }
+  lassign [clock_free_spot {*}[clock_centre $points]] x y
+  $gate setLocation $x $y
+  lappend branches [list $gate $gated_net $points]
+}
+utl::info FLW 920 "Clock trunk: [llength $branches] gated branches,\
+  [llength $small_gates] small gates, [llength $free_points] free sinks,\
+  [llength $::clock_macro_pins] macro clock pins."
+
+# TRUNK
+# Each branch gets its own inverter at the south pin, behind a shared one, to
+# drive the long run to its gate. Free registers are split into groups of the
+# same kind, with a buffer at each group's centre in place of a gate's delay.
+# One or two inverters beside the gate then drive the branch's tree of
+# inverters down to its taps.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set pin_net [clock_cell $::inverter_master clock_pin $clock_net $pin_x $pin_y]
+
+proc clock_branch {name stage_net points} {
+  lassign [[[$stage_net getFirstOutput] getInst] getLocation] x y
+  set depth [clock_depth [llength $points]]
+  if {$depth % 2 == 0} {
+    set stage_net [clock_cell $::inverter_master ${name}_a $stage_net $x $y]
+  }
+  set root [clock_cell $::inverter_master ${name}_b $stage_net $x $y]
+  clock_fan_out $root $points $depth $name
+}
+
+# GATED BRANCHES
+foreach branch $branches {
+  lassign $branch gate gated_net points
+  set name clock_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  set feed [clock_cell $::inverter_master ${name}_feed $pin_net $pin_x $pin_y]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $feed
+  clock_branch $name $gated_net $points
+}
+
+# FREE GROUPS
+set index 0
+foreach points [clock_groups $free_points $free_group_size] {
+  set name clock_free_$index
+  set feed [clock_cell $::inverter_master ${name}_feed $pin_net $pin_x $pin_y]
+  set stage [clock_cell $buffer_master ${name}_stage $feed {*}[clock_centre $points]]
+  clock_branch $name $stage $points
+  incr index
+}
+
+# Small gates join the free branch two stages above its taps, where the
+# polarity is the same, so that the gate's own delay takes the place of theirs.
+foreach gate $small_gates {
+  lassign [clock_point [$gate findITerm CLK]] x y
+  set nearest ""
+  foreach name $::clock_tap_nets {
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    if {![string match clock_free_* [$driver getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $driver]
+    }
+  }
+  set upper [[[lindex $nearest 1] findITerm A] getNet]
+  set upper [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $upper
+}
+
+# TREE BUILDER ARGUMENTS
+# Only the taps and the other clocks' ports are listed, so the trunk above
+# them stays as built. The flow passes this string to clock_tree_synthesis.
+set other_clocks {}
+foreach port {axi_clk fe_clk} {
+  lappend other_clocks [[[$block findBTerm $port] getNet] getName]
+}
+set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets\
+  -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16\
+  -clk_nets {[join [concat $::clock_tap_nets $other_clocks] { }]}"
+utl::info FLW 921 "Clock trunk: [llength $::clock_tap_nets] tap nets for the tree builder."
