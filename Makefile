@@ -51,7 +51,7 @@ $(eval $(call stage_inputs,views,flow/kit_views.py $(SRAM_KIT)/lef/$(SRAM).lef $
 settings_before = $(shell sed '/^\# $(1)$$/,$$d' flow/config.mk | sha256sum | cut -c1-16)
 RTL_ENTRIES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["top"], d["files"], d["inc"], d.get("defines"))' | sha256sum | cut -c1-16)
 
-$(eval $(call stage_inputs,synth,$(RTL) $(wildcard constraints/*.sdc),WINDOW_LENGTH=$(WINDOW_LENGTH) $(RTL_ENTRIES) $(call settings_before,FLOORPLAN),views))
+$(eval $(call stage_inputs,synth,$(RTL) flow/synth.tcl $(wildcard constraints/*.sdc),WINDOW_LENGTH=$(WINDOW_LENGTH) $(RTL_ENTRIES) $(call settings_before,FLOORPLAN),views))
 $(eval $(call stage_inputs,floorplan,flow/floorplan.py flow/pins.csv flow/floorplan_post.tcl flow/tapcell.tcl flow/pdn.tcl,ASSUMED_CELL_AREA=$(ASSUMED_CELL_AREA) $(call settings_before,PLACEMENT),synth))
 $(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl flow/scan_stitch.tcl,$(call settings_before,CLOCK TREE),floorplan))
 $(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/config.mk,,floorplan))

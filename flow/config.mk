@@ -33,6 +33,10 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Enable flops are clock gated before flop mapping, which the stock script
+# has no hook for. The floorplan hook joins the new gates to the scan enable.
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+
 # FLOORPLAN
 # Timing repair at the floorplan has no placement to work from, and on the
 # detector's enables, each driving thousands of flops, it ran for many

@@ -55,18 +55,35 @@ foreach inst [$block getInsts] {
     $data connect $output
   }
 }
-set flops [lsort $flops]
-for {set first 0} {$first < [llength $flops]} {incr first 64} {
+
+# Synthesis inserts its clock gates with SCE tied low. They are moved to the
+# scan enable, because a gate that stays closed in shift would stop its flops.
+# This follows the flop search, which takes every cell with an open SCE.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  if {[$enable getNet] ne $scan_enable} {
+    $enable disconnect
+    lappend gates [$inst getName]
+  }
+}
+
+set loads [lsort [concat $gates $flops]]
+for {set first 0} {$first < [llength $loads]} {incr first 64} {
   set group [expr {$first / 64}]
   set buffer [odb::dbInst_create $block $buffer_master scan_enable_buffer_$group]
   set net [odb::dbNet_create $block scan_enable_$group]
   [$buffer findITerm A] connect $scan_enable
   [$buffer findITerm X] connect $net
-  foreach name [lrange $flops $first [expr {$first + 63}]] {
+  foreach name [lrange $loads $first [expr {$first + 63}]] {
     [[$block findInst $name] findITerm SCE] connect $net
   }
 }
 utl::info FLW 902 "Tied the scan pins of [llength $flops] flops until stitching."
+utl::info FLW 903 "Joined [llength $gates] synthesis clock gates to the scan enable."
 
 # HIGH-FANOUT NETS
 # With the synthesis buffers removed, enables and resets drive thousands of

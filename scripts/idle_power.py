@@ -61,7 +61,7 @@ def build_gate_bench(design, netlist, work):
                "--Mdir", str(work / "gate_obj"), "-o", "bench"]
     command += [f"-I{path}" for path in design["bench"]["inc"]]
     command += ["tests/power_window_tb.sv"] + design["bench"]["files"]
-    command += [str(netlist), "tests/models/kit_flops.v",
+    command += [str(netlist), "tests/models/kit_flops.v", "tests/models/kit_clock_gates.v",
                 str(need(cells / "primitives.v", "cell model")), str(need(cells / "sky130_fd_sc_hd.v", "cell model")),
                 f"tb/models/{MACRO}.v"]
     run(command, work / "gate_build.log", 2400)

@@ -19,7 +19,7 @@ for tool in openroad verilator timeout; do
 done
 cells="${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 for file in "$design" "$chain_table" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-  tests/models/kit_flops.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tests/scan_flush_tb.sv; do
+  tests/models/kit_flops.v tests/models/kit_clock_gates.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tests/scan_flush_tb.sv; do
   [[ -f "$file" ]] || fail "$file missing"
 done
 
@@ -61,7 +61,7 @@ timeout 2400 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL -DUNIT_DELAY= --top-module scan_flush_tb \
   -j 4 --build-jobs 4 --threads 1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
   --Mdir "$work/obj" -o scan_flush \
-  tests/scan_flush_tb.sv "$netlist" tests/models/kit_flops.v \
+  tests/scan_flush_tb.sv "$netlist" tests/models/kit_flops.v tests/models/kit_clock_gates.v \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
   >"$work/build.log" 2>&1 || fail "verilator could not build the bench (see $work/build.log)"
 
