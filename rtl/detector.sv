@@ -545,7 +545,10 @@ module detector #(
   logic [10:0]        lane_bit [2];
   logic [7:0]         lane_prior [2];
   logic               sum_valid [2];
-  logic signed [19:0] branch_total [2][4][2];
+  // The branch totals are packed. As an unpacked array synthesis dropped their
+  // constant top bits and merged both lanes into one memory word, which
+  // renumbered the registers against the RTL's names.
+  logic [1:0][3:0][1:0][19:0] branch_total;
   logic [10:0]        sum_bit [2];
   logic [7:0]         sum_prior [2];
   logic               pair_valid [2];
@@ -575,7 +578,7 @@ module detector #(
   assign lane_prior[1] = acquisition_prior[2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic signed [19:0] total [4][2];
+    logic [3:0][1:0][19:0] total;
 
     always_comb begin
       for (int s = 0; s < 4; s++) begin
