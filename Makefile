@@ -143,7 +143,7 @@ early: $(STAMPS)/$(PLACED).done
 	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) --early $(PLACED_ODB) --out $(EARLY_OUT)
 
 function:
-	signoff run signoff/wexford_dmd.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/wexford_dmd.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # CI
 # The function checks share no files with the flow and run beside it. The
