@@ -258,7 +258,24 @@ set other_clocks {}
 foreach port {axi_clk fe_clk} {
   lappend other_clocks [[[$block findBTerm $port] getNet] getName]
 }
+
+# A gate below a tap, or on another clock, drives its registers from a net
+# that the tree builder leaves unbuffered unless it is listed too. The gates
+# of the trunk's branches drive the trunk itself and stay unlisted.
+set branch_nets [lmap branch $branches {[lindex $branch 1] getName}]
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL" || [$gated_net getName] in $branch_nets} {
+    continue
+  }
+  if {[lsearch -exact $::clock_tap_nets [$gated_net getName]] < 0} {
+    lappend other_clocks [$gated_net getName]
+  }
+}
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets\
   -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16\
   -clk_nets {[join [concat $::clock_tap_nets $other_clocks] { }]}"
-utl::info FLW 921 "Clock trunk: [llength $::clock_tap_nets] tap nets for the tree builder."
+utl::info FLW 921 "Clock trunk: [llength $::clock_tap_nets] tap nets and [llength $other_clocks] other clock nets for the tree builder."
