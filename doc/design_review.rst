@@ -9,7 +9,8 @@ second table in the same form.
 
 The last column names what covers the fix. That is a testbench run by its
 ``+test=`` name, a unit test, a CI check or a sign-off check group. Checks on
-the layout are taken from the first routed run.
+the layout name the run in ``runs/`` that gave them. Run r1 is the first
+routed run.
 
 Findings of the review
 ----------------------
@@ -119,15 +120,15 @@ Findings of the review
      - Prior and extrinsic macros unrotated and side by side at the east end
        of the central band, so the rows end near 3,020 um. The floorplan
        script reports its width margin and fails when the plan does not fit.
-     - ``scripts/check_floorplan.py`` in CI, and the first routed run
+     - ``scripts/check_floorplan.py`` in CI, and run r1 (routed at the
+       synthesized area, 3,691.04 x 2,306.56 um, east margin 707.5 um)
    * - D10
      - A macro turned by 90 or 270 degrees has its met4 supply pins parallel
        to the met5 straps, so no via can join them.
      - serious
      - No macro is rotated.
      - CI flow's unconnected-supply check, ``scripts/check_floorplan.py``
-       (orientation), and sign-off layout (macros, grid) on the first routed
-       run
+       (orientation), and sign-off layout (macros, grid) on run r1
    * - D11
      - A stock tree from the ``clk`` pin in the middle of the south edge to
        sinks 3.7 mm away, through a clock gate, reaches about 4.1 ns at ss,
@@ -136,8 +137,10 @@ Findings of the review
      - Scripted trunk of large inverters up the nearest channel to the clock
        gates, which stand at their subtrees' centres. CTS builds only below
        the gates, and a script balances gated against free branches.
-     - Own insertion and skew script at ss and ff, sign-off timing (clocks),
-       on the first routed run
+     - ``scripts/clock_report.sh`` at ss and ff and sign-off timing
+       (clocks): the stock tree of run r1 misses (7.30 ns at ss), the
+       scripted trunk of run t1 reaches 3.84 ns, still 0.34 ns over
+       (``runs/06_clock_trunk.rst``)
    * - D12
      - The ``axi_clk`` sinks near the south pins see about 1.3 ns of
        insertion against 3.5 to 4.1 ns on ``clk``. The crossing registers
@@ -147,8 +150,9 @@ Findings of the review
      - Scripted delay at the ``axi_clk`` root, built from the ``clk`` trunk's
        cell types and matched to the ``clk`` latency at the crossing
        registers at ss and ff.
-     - Own skew script at the crossing registers, sign-off timing (hold at
-       the fast corner), on the first routed run
+     - ``scripts/clock_report.sh`` at the crossing registers (5.60 ns at ss
+       in run r1, 0.34 ns with the matched root delay of run t1), and
+       sign-off hold at the fast corner on run r1
    * - D13
      - In scan shift the outside divider gave ``axi_clk`` 5 MHz against
        10 MHz on ``clk``, so a chain passing from ``clk`` into ``axi_clk``
@@ -157,8 +161,10 @@ Findings of the review
      - The top level drives every clock port directly in scan shift, as the
        integration notes require, and a lockup latch sits wherever a chain
        changes clock.
-     - Scan shift simulation through every chain, on the netlist of the
-       first routed run
+     - ``scripts/scan_flush.sh`` through every chain, and the chain rules
+       of ``scripts/check_floorplan.py`` in CI. On run r1 after global route
+       seven chains pass and chain 0, which crosses both lockup latches,
+       comes out one cycle short (open)
    * - D14
      - The 64-bit preamble pattern takes two register writes. A start flag
        between them made pass 0 correlate against half of a new pattern.
@@ -174,9 +180,10 @@ Findings of the review
      - Memory table corrected, and these nets run in the side channels. The
        address and mask pins are listed as macro pins in the sign-off
        configuration, with an SDC slew limit that the channel routes meet.
-     - Global-route congestion in the side channels (run c1 ended global
-       route with no overflow there), sign-off timing (electrical) on the
-       first routed run
+     - Global-route congestion in the side channels (runs c1 and r1 ended
+       global route with no overflow; r1's last dump kept one tile at one
+       track over, beside the prior macro), sign-off timing (electrical) on
+       run r1
 
 Later reading of the plan
 -------------------------

@@ -456,8 +456,14 @@ Clock gating and idle
 Clock gates (``clock_gate`` wrapping ``sky130_fd_sc_hd__sdlclkp_4``, test
 enable from ``scan_en``) stand at the roots of the estimator's two lanes (one
 a channel), the combiner and the detector. LLR scaling hangs under the
-detector's gate. The sequencer opens them only during a pass. The register
-file and FIFO entries are gated by their write enables.
+detector's gate. The sequencer opens them only during a pass.
+
+Synthesis adds a gate of the same cell for every group of eight or more
+flops that share a load enable, so the register file, the FIFO entries, the
+SRAM capture registers and most control registers stop with their enables.
+Such a gate has its test enable joined to ``scan_en`` in the floorplan
+step, so every flop shifts in scan mode. About 720 flops stay on free
+clocks.
 
 Idle is the sequencer waiting for priors with no block queued and no samples
 arriving. Standard-cell power then must be at most 15% of that in a pass.
@@ -520,7 +526,9 @@ Each clock has one tree from its pin.
   runs up the nearest channel to the four clock gates, which are placed at
   the centres of their subtrees, and to taps for the free registers. The tree
   builder works only below the gates and taps, and a script balances the
-  gated branches against the free ones.
+  gated branches against the free ones. The macros' clock pins join register
+  leaves after the tree, so they are clocked with the registers. Gates that
+  synthesis adds below a tap get a tree of their own from the tree builder.
 * ``axi_clk`` sinks lie near the south pins, so their tree is short. A
   scripted delay at its root, built from the ``clk`` trunk's cell types,
   matches its latency to that of ``clk`` at the crossing registers at ss and

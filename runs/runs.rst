@@ -14,9 +14,24 @@ p1     aa16392  placement        -0.25    -5.08      -       -         -      3,
 p2     7e1506b  placement        -0.02    -0.13      -0.26   -         -      3,857,750       02_placement.rst
 c1     7e1506b  clock tree       -0.13    -0.29      +0.15   -         -      -               03_clock_tree.rst
 c1     7e1506b  global route     -        -          -       0         -      -               04_global_route.rst
+f1     c0df116  placement        -0.50    -8.18      -0.24   -         -      -               05_fences.rst
+r1     c0df116  clock tree       -0.58    -1.39      +0.12   -         -      3,902,114       09_first_route.rst
+r1     c0df116  global route     -2.74    -9.76      -0.12   0         -      3,952,400       09_first_route.rst
+t1     cb0dc30  clock tree       +0.001   0          +0.15   -         -      -               06_clock_trunk.rst
+r2     0f32192  clock tree       -2.03    -51.5      -       -         -      -               06_clock_trunk.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
 and p2 were stopped after placement, so overflow and DRC were not measured
-there. Run c1 had reached global route at the time of writing, without
-timing after it.
+there. Run c1 was stopped in the repair after global route.
+
+Run f1 is the ``clk`` group after the placement repair on r1's floorplan.
+Run r1's clock-tree row is from our own single-corner OpenSTA sessions with
+the SDC of commit c5d84e7; its global-route row is the flow's own report
+with the SDC of commit c0df116, in which one scan link from a lockup latch
+was timed across asynchronous clocks at -2.7 ns. Run t1 is an OpenROAD
+session on r1's placement with the scripted trunk, both corners loaded. Run
+r2 is the flow at the frozen RTL with synthesis clock gating, its tree at
+commit 31744ab, timed in a single-corner session at ss; it was stopped
+after the tree. Run r1 was in detailed routing at the time of writing: the
+router's first pass left 99,576 violations.
