@@ -29,7 +29,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	WINDOW_LENGTH=$(WINDOW_LENGTH)
 
-.PHONY: all views synth floorplan place ci_place cts route finish check early ci ci_flow function picture clean FORCE
+.PHONY: all views synth floorplan place ci_place cts route finish check early ci ci_flow function picture routed_picture signoff final_checks clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -145,6 +145,42 @@ early: $(STAMPS)/$(PLACED).done
 function:
 	signoff run signoff/wexford_dmd.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
+# SIGN-OFF
+# The whole sign-off run on the finished layout, then our own checks on the
+# same layout. Every check runs even when an earlier one fails, and the
+# target fails if any did.
+FINAL := $(RESULTS)/6_final
+CHECKS := $(CURDIR)/build/checks/$(VARIANT)
+signoff: $(STAMPS)/finish.done
+	@status=0; \
+	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/$(VARIANT) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+OWN_CHECKS := final_layout final_clock final_power final_xprop final_scan
+final_checks: $(OWN_CHECKS)
+.PHONY: $(OWN_CHECKS)
+
+final_layout: $(STAMPS)/finish.done
+	@mkdir -p $(CHECKS)/layout
+	CHECK_ODB=$(CURDIR)/$(FINAL).odb CHECK_DIR=$(CHECKS)/layout \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_final
+	@grep -q "^flow checks: passed" $(BUILD)/logs/check_final.log
+	python3 scripts/check_floorplan.py --def $(CHECKS)/layout/placed.def --pins flow/pins.csv --config flow/config.mk \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef
+
+final_clock: $(STAMPS)/finish.done
+	scripts/clock_report.sh --spef $(FINAL).spef $(FINAL).odb constraints/func.sdc $(CHECKS)/clock
+
+final_power: $(STAMPS)/finish.done
+	python3 scripts/idle_power.py --netlist $(FINAL).v --spef $(FINAL).spef --work $(CHECKS)/power
+
+final_xprop:
+	scripts/xprop_reset.sh
+
+final_scan: $(STAMPS)/finish.done
+	SCAN_FLUSH_WORK=$(CHECKS)/scan_flush scripts/scan_flush.sh $(FINAL).odb $(BUILD)/reports/scan_chains.tsv
+
 # CI
 # The function checks share no files with the flow and run beside it. The
 # placement itself runs with -j1, because ORFS hands the steps of a stage to
@@ -157,9 +193,14 @@ ci_flow:
 	$(MAKE) -j2 VARIANT=ci check early
 
 picture: $(STAMPS)/place.done
-	PICTURE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/$(BUILD)/placed.png \
+	PICTURE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/$(BUILD)/placed.png PICTURE_ROUTED=0 \
 		xvfb-run -a $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
 	@test -s $(BUILD)/placed.png
+
+routed_picture: $(STAMPS)/finish.done
+	PICTURE_ODB=$(CURDIR)/$(RESULTS)/6_final.odb PICTURE_PNG=$(CURDIR)/$(BUILD)/routed.png PICTURE_ROUTED=1 \
+		xvfb-run -a $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=routed_picture
+	@test -s $(BUILD)/routed.png
 
 clean:
 	rm -rf $(BUILD)

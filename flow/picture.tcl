@@ -3,10 +3,16 @@ gui::show {
   gui::fit
 
   # Macros and the placement density of the cells, which are too small to
-  # draw one by one at this scale
+  # draw one by one at this scale, or the routing once there is any
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/met4" visible true
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  if {$::env(PICTURE_ROUTED)} {
+    foreach layer {met1 met2 met3 met5} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+  } else {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  }
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true

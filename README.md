@@ -9,7 +9,7 @@ maximal ratio, runs a four-state max* forward-backward detector and returns
 extrinsic LLRs. It is one flat sky130hd block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 78 MHz at ss, 1.60 V, 100 C.
 
-![Placed layout of run p2](runs/placed.png)
+![Placed layout of run r1: macros in red, cell density from blue to red](runs/r1_placed.png)
 
 The design is **not signed off**. The first pass (run r1) has been placed,
 clock-tree built and globally routed, and its detailed routing, the GDS and
