@@ -29,7 +29,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	WINDOW_LENGTH=$(WINDOW_LENGTH)
 
-.PHONY: all views synth floorplan place ci_place cts route finish check early ci ci_flow function picture routed_picture signoff final_checks clean FORCE
+.PHONY: all views synth floorplan place ci_place cts route route_fix finish check early ci ci_flow function picture routed_picture signoff final_checks clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -57,7 +57,8 @@ $(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl flow/scan_
 $(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/config.mk,,floorplan))
 $(eval $(call stage_inputs,cts,flow/clock_trunk.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/padding.tcl $(wildcard constraints/*.sdc),$(call settings_before,ROUTING),place))
 $(eval $(call stage_inputs,route,flow/padding.tcl flow/config.mk,,cts))
-$(eval $(call stage_inputs,finish,flow/config.mk,,route))
+$(eval $(call stage_inputs,route_fix,flow/route_fix.tcl flow/padding.tcl $(wildcard constraints/*.sdc) flow/config.mk,,route))
+$(eval $(call stage_inputs,finish,flow/config.mk,,route_fix))
 
 # STAGES
 views: $(STAMPS)/views.done
@@ -110,6 +111,17 @@ route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.sum
 	rm -f $(RESULTS)/5_*
 	$(ORFS) do-route
+	cp $< $@
+
+# The last timing misses are repaired on the routed database. The stage
+# reads 5_3_fillcell.odb and writes 5_route.odb, which finish reads. ORFS's
+# run target hides the script's exit status behind tee, so the old
+# 5_route.odb is removed first and a missing one fails the stage.
+route_fix: $(STAMPS)/route_fix.done
+$(STAMPS)/route_fix.done: $(STAMPS)/route_fix.sum
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix
+	@test -s $(RESULTS)/5_route.odb
 	cp $< $@
 
 finish: $(STAMPS)/finish.done

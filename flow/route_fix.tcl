@@ -1,0 +1,108 @@
+# DESIGN
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set block [ord::get_db_block]
+
+# PORT BUDGETS ON THE BUILT TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# CHANGE TRACKING
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+}
+
+# REPAIR
+# The incremental session must be open before repair edits a routed block,
+# or OpenROAD crashes in the first resize. Repair works on global-route
+# estimates, because with the extracted SPEF loaded it cannot rebuild the
+# edited nets from their global routes (RSZ-0074).
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+# LEGALIZATION
+source [file join [file dirname [info script]] padding.tcl]
+detailed_placement -incremental
+check_placement -verbose
+
+# REROUTING
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name]
+      || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]])} {
+    dict set changed $name $net
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Routing [dict size $changed] changed nets again"
+global_route -end_incremental
+global_connect
+
+if {[dict size $changed] > 0} {
+  set drc_report $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  if {[repair_antennas]} {
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# EXTRACTION
+# OpenRCX rewrites every wire in a form that detailed_route rejects
+# (DRT-1010), so the block is extracted only once routing is done.
+set spef $::env(RESULTS_DIR)/5_4_route_fix.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+if {![design_is_routed -verbose]} {
+  error "Design has unrouted nets."
+}
+write_db $::env(RESULTS_DIR)/5_route.odb
