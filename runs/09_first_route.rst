@@ -50,3 +50,33 @@ the 4.4 ns of skew between the two stock trees::
                      -0.585   slack (VIOLATED)
 
 The matched ``axi_clk`` root delay of the scripted trunk removes that skew.
+
+Detailed route
+--------------
+
+Detailed routing started at eight threads after 2 hours 39 minutes of
+global route and repair. Each of its first passes took about 30 minutes:
+
+=========  ===========
+pass       violations
+=========  ===========
+0          99,576
+1          65,935
+=========  ===========
+
+After pass 1 the violations were nearly all on met1::
+
+    Viol/Layer        mcon   met1    via   met2   met3   met4   met5
+    Cut Spacing        110      0      3      0      0      0      0
+    Metal Spacing        0  10995      0   1448   1066     37     34
+    Short                1  48152      4   3068    917     35     56
+
+met1 also carried 2.30 of the 5.53 m of wire. Global route derated every
+layer by the platform's stock 0.2, so it planned met1 as if four fifths of
+its tracks were free, though cell pins and the rails take much of it. The
+next attempt reserves more of met1 and met2 in the hook before global route
+(0.45 and 0.35, with 0.1 on met3), so that global route moves wires to met3
+and above, and is judged by the first detailed-routing passes. Pass 2 was
+running when this record was written. The run could not finish within this
+working session, so r1 has no GDS yet and the whole sign-off run has not
+happened.

@@ -79,8 +79,10 @@ Closed:
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
 - detailed routing, fill, GDS and the whole `signoff run` in both modes on
-  run r1: routing was in its first passes (99,576 violations after the
-  first) when this was written
+  run r1: detailed routing left 99,576 and then 65,935 violations after its
+  first two passes (30 minutes each), nearly all shorts and spacing on met1,
+  and could not finish within the session; global route is to reserve more
+  of met1 and met2 next (`runs/09_first_route.rst`)
 - the scripted trunk misses insertion at ss by 0.34 ns without synthesis
   clock gating (run t1), and loses its balance with it (run r2: 7.30 ns,
   skew 4.54 ns), so the clock tree must balance registers behind nested
@@ -89,8 +91,8 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   chain 0, which crosses both lockup latches, comes out one cycle short
 - idle power of 6.0% is measured on a synthesized netlist only; the routed
   run r1 has no synthesis clock gates and reads 22.0%
-- a scripted timing repair on the routed database: a first attempt crashed
-  the incremental global router and is not in the flow
+- the timing repair on the routed database (`flow/route_fix.tcl`, a stage
+  between route and finish) has run only on a small design
 - fences for the strips cost 0.48 ns on the lanes (run f1) and are not used;
   the lanes' `segment_first` control must be registered in each lane first
 - the cell count is 2.8 times the 34,000 estimate (window buffers in
