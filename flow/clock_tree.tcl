@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set balance_step 0.30                   ;# ns, below this a tap is left alone
 
 proc tree_sinks {net} {
@@ -72,18 +72,23 @@ proc mean_arrival {iterms} {
   return [expr {$total / $count}]
 }
 
-# Puts a chain of cells between a net's driver and its loads.
-proc delay_chain {net master count name} {
+# Puts a chain of cells between a net's driver and its loads, or only the
+# given loads, in which case the chain stands at the first of them.
+proc delay_chain {net master count name {loads {}}} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
+  if {[llength $loads]} {
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+  } elseif {$driver ne "NULL"} {
     lassign [[$driver getInst] getLocation] x y
   } else {
     set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
     set x [$box xMin]
     set y [$box yMin]
   }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {![llength $loads]} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  }
   set input $net
   for {set index 0} {$index < $count} {incr index} {
     set inst [odb::dbInst_create $block $master ${name}_$index]
@@ -110,21 +115,54 @@ proc delay_chain {net master count name} {
   }
 }
 
+proc is_clock_gate {inst} {
+  return [string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]]
+}
+
+# Cells from a net up to its clock port, nearest first.
+proc clock_path {net} {
+  set cells {}
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    lappend cells $inst
+    set net [[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet]
+  }
+  return [list $cells [[lindex [$net getBTerms] 0] getName]]
+}
+
+proc registers_of {iterms} {
+  return [lmap iterm $iterms {expr {[is_clock_gate [$iterm getInst]] ? [continue] : $iterm}}]
+}
+
 # TAPS
-# A tap is a net of the scripted trunk that the tree builder gave a root
-# buffer.
+# A tap is a clk net of the scripted trunk, or the output of a gate on clk,
+# that the tree builder took over. Registers behind a nested gate are counted
+# at that gate's own tap and not at the tap above it.
 set ::delay_cells {}
 set taps {}
+set free_taps {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clock_* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match clock_* [$inst getName]] && ![is_clock_gate $inst]} {
     continue
   }
   set loads [lmap iterm [$net getITerms] {
     expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}
   }]
-  if {[llength $loads] == 1 && [string match clkbuf_* [[lindex $loads 0] getName]]} {
-    lappend taps $net
+  if {![llength $loads] || [lsearch -glob [lmap load $loads {$load getName}] clock_*] >= 0} {
+    continue
+  }
+  lassign [clock_path $net] cells port
+  if {$port ne "clk" || ![llength [registers_of [tree_sinks $net]]]} {
+    continue
+  }
+  lappend taps $net
+  if {![llength [lmap cell $cells {expr {[is_clock_gate $cell] ? $cell : [continue]}}]]} {
+    lappend free_taps $net
   }
 }
 
@@ -133,10 +171,10 @@ set_propagated_clock [all_clocks]
 
 # MACRO CLOCK PINS
 # Every macro clock pin left open before the tree joins the nearest register
-# leaf of clk, so the macros are clocked with the registers.
+# leaf of clk behind no gate, so the macros are clocked with the registers.
 estimate_parasitics -placement
 set leaves {}
-foreach tap $taps {
+foreach tap $free_taps {
   lappend leaves {*}[tree_leaves $tap]
 }
 set macro_pins {}
@@ -167,16 +205,23 @@ foreach iterm $macro_pins {
 utl::info FLW 930 "Clock tree: [llength $macro_pins] macro clock pins joined to register leaves."
 
 # BALANCE
-# Branches whose every tap is early are delayed first at the gate or group
-# buffer, and then each tap on its own, by buffers until its mean arrival is
-# within one step of the latest tap. A buffer's delay depends on its load, so
-# the arrivals are measured again before every round.
+# Branches whose every tap is early are delayed first, and then each tap on
+# its own, by buffers until the mean arrival of its own registers is within
+# one step of the latest tap. A buffer's delay depends on its load, so the
+# arrivals are measured again before every round.
+#
+# A gate's branch is delayed ahead of the gate, so that its enable is checked
+# against a later edge. A nested gate's branch gets only what its parents
+# were not already given.
 proc tap_arrivals {taps} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set arrivals {}
   foreach tap $taps {
-    dict set arrivals [$tap getName] [mean_arrival [tree_sinks $tap]]
+    set arrival [mean_arrival [registers_of [tree_sinks $tap]]]
+    if {$arrival ne ""} {
+      dict set arrivals [$tap getName] $arrival
+    }
   }
   return $arrivals
 }
@@ -185,7 +230,10 @@ proc tree_nets {net} {
   set nets [list [$net getName]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match sky130_fd_sc_hd__clk* [[$inst getMaster] getName]]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![string match sky130_fd_sc_hd__clk* [[$inst getMaster] getName]] && ![is_clock_gate $inst]} {
       continue
     }
     foreach output [$inst getITerms] {
@@ -197,31 +245,52 @@ proc tree_nets {net} {
   return $nets
 }
 
+proc delay_branch {net count name} {
+  set driver [[$net getFirstOutput] getInst]
+  if {[is_clock_gate $driver]} {
+    set input [$driver findITerm CLK]
+    delay_chain [$input getNet] $::buffer_master $count $name [list $input]
+  } else {
+    delay_chain $net $::buffer_master $count $name
+  }
+}
+
 set branches {}
 foreach inst [$block getInsts] {
-  if {[string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]] ||
-      [string match clock_free_*_stage [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend branches [$iterm getNet]
-      }
-    }
+  if {![is_clock_gate $inst] && ![string match clock_free_*_stage [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]] getNet]
+  lassign [clock_path $output] cells port
+  if {$port eq "clk"} {
+    lappend branches [list [llength $cells] $output]
   }
 }
 
 set arrivals [tap_arrivals $taps]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set added 0
-foreach branch $branches {
+set given {}
+foreach branch [lsort -integer -index 0 $branches] {
+  set branch [lindex $branch 1]
   set own [lmap name [tree_nets $branch] {expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : [continue]}}]
   if {![llength $own]} {
     continue
   }
   set count [expr {int(($latest - [tcl::mathfunc::max {*}$own]) / $balance_step)}]
-  if {$count > 0} {
-    delay_chain $branch $buffer_master $count clock_[regsub -all {[^A-Za-z0-9]+} [$branch getName] _]_delay
-    incr added $count
+  foreach cell [lindex [clock_path $branch] 0] {
+    set output [[lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {[dict exists $given [$output getName]]} {
+      incr count -[dict get $given [$output getName]]
+    }
   }
+  if {$count <= 0} {
+    continue
+  }
+  set name [$branch getName]
+  delay_branch $branch $count clock_[regsub -all {[^A-Za-z0-9]+} $name _]_delay
+  dict set given $name $count
+  incr added $count
 }
 utl::info FLW 931 [format "Clock tree: latest tap %.3f ns, %d delay buffers on %d branches." $latest $added [llength $branches]]
 
@@ -232,7 +301,7 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {name arrival} $arrivals {
     set count [expr {int(($latest - $arrival) / $balance_step)}]
     if {$count > 0} {
-      delay_chain [$block findNet $name] $buffer_master $count ${name}_delay$round
+      delay_branch [$block findNet $name] $count ${name}_delay$round
       incr added $count
     }
   }
@@ -245,7 +314,7 @@ for {set round 0} {$round < 3} {incr round} {
 # they exchange data with.
 set clk_registers {}
 foreach tap $taps {
-  lappend clk_registers {*}[tree_sinks $tap]
+  lappend clk_registers {*}[registers_of [tree_sinks $tap]]
 }
 set axi_net [[$block findBTerm axi_clk] getNet]
 for {set round 0} {$round < 3} {incr round} {
@@ -256,7 +325,7 @@ for {set round 0} {$round < 3} {incr round} {
   set count [expr {int(round(($target - $current) / $balance_step))}]
   utl::info FLW 933 [format "Clock tree: axi_clk at %.3f ns against clk at %.3f ns, %d buffers." $current $target $count]
   if {$count > 0} {
-    delay_chain $axi_net $buffer_master $count axi_clk_delay$round
+    delay_chain $axi_net $::buffer_master $count axi_clk_delay$round
   }
 }
 

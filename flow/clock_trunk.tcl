@@ -5,7 +5,7 @@ set clock_net [[$block findBTerm clk] getNet]
 set ::inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::tap_size 120                      ;# registers below one tap net
-set gate_branch_size 200                ;# smaller gates ride on the free branch
+set ::gate_branch_size 200              ;# smaller gates ride on their parent's tree
 set ::clock_reach 0.15                  ;# share of the way to its sinks for an upper inverter
 set free_group_size 600                 ;# free registers behind one group buffer
 
@@ -139,6 +139,10 @@ proc clock_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
 
+proc is_clock_gate {inst} {
+  return [string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]]
+}
+
 # SINKS OF THE CLOCK PORT
 set ::clock_macro_pins {}
 set gates {}
@@ -151,7 +155,7 @@ foreach iterm [$clock_net getITerms] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend ::clock_macro_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-  } elseif {[string match sky130_fd_sc_hd__*dlclkp_* [$master getName]]} {
+  } elseif {[is_clock_gate $inst]} {
     lappend gates $inst
   } else {
     lappend free_points [clock_point $iterm]
@@ -166,23 +170,44 @@ foreach name $::clock_macro_pins {
   [$block findITerm $name] disconnect
 }
 
-# GATE PLACEMENT
+# Registers and gates on the output of a gate.
+proc gate_sinks {gate} {
+  set points {}
+  set nested {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend nested [$iterm getInst]
+    } else {
+      lappend points [clock_point $iterm]
+    }
+  }
+  return [list $points $nested]
+}
+
+# Registers behind a gate through every nested gate.
+proc gate_points {gate} {
+  lassign [gate_sinks $gate] points nested
+  foreach child $nested {
+    lappend points {*}[gate_points $child]
+  }
+  return $points
+}
+
+# GATES ON CLK
 set ::clock_tap_nets {}
+set ::clock_branch_nets {}
 set branches {}
 set small_gates {}
 foreach gate $gates {
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set points [lmap iterm [$gated_net getITerms] {
-    expr {[$iterm isOutputSignal] ? [continue] : [clock_point $iterm]}
-  }]
-  if {[llength $points] < $gate_branch_size} {
+  set points [gate_points $gate]
+  if {[llength $points] < $::gate_branch_size} {
     lappend small_gates $gate
-    lappend ::clock_tap_nets [$gated_net getName]
     continue
   }
-  lassign [clock_free_spot {*}[clock_centre $points]] x y
-  $gate setLocation $x $y
-  lappend branches [list $gate $gated_net $points]
+  lappend branches [list $gate $points]
 }
 utl::info FLW 920 "Clock trunk: [llength $branches] gated branches,\
   [llength $small_gates] small gates, [llength $free_points] free sinks,\
@@ -209,36 +234,17 @@ proc clock_branch {name stage_net points} {
   clock_fan_out $root $points $depth $name
 }
 
-# GATED BRANCHES
-foreach branch $branches {
-  lassign $branch gate gated_net points
-  set name clock_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-  set feed [clock_cell $::inverter_master ${name}_feed $pin_net $pin_x $pin_y]
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $feed
-  clock_branch $name $gated_net $points
-}
-
-# FREE GROUPS
-set index 0
-foreach points [clock_groups $free_points $free_group_size] {
-  set name clock_free_$index
-  set feed [clock_cell $::inverter_master ${name}_feed $pin_net $pin_x $pin_y]
-  set stage [clock_cell $buffer_master ${name}_stage $feed {*}[clock_centre $points]]
-  clock_branch $name $stage $points
-  incr index
-}
-
-# Small gates join the free branch two stages above its taps, where the
-# polarity is the same, so that the gate's own delay takes the place of theirs.
-foreach gate $small_gates {
+# A small nested gate joins its parent's tree two stages above the nearest
+# tap, where the polarity is the same, so that the gate's own delay takes the
+# place of theirs. Without a tap it stays on the parent's output.
+proc clock_hang {gate taps} {
+  if {![llength $taps]} {
+    return
+  }
   lassign [clock_point [$gate findITerm CLK]] x y
   set nearest ""
-  foreach name $::clock_tap_nets {
-    set driver [[[$block findNet $name] getFirstOutput] getInst]
-    if {![string match clock_free_* [$driver getName]]} {
-      continue
-    }
+  foreach name $taps {
+    set driver [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
     lassign [$driver getLocation] tap_x tap_y
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
@@ -251,6 +257,71 @@ foreach gate $small_gates {
   [$gate findITerm CLK] connect $upper
 }
 
+# A gate stands at the centre of every register behind it. A large nested gate
+# stands beside its parent on the parent's output and drives its own tree from
+# there, so that no run of inverters adds to the two gates' delay.
+proc clock_gate_branch {gate name x y} {
+  lassign [clock_free_spot $x $y] x y
+  $gate setLocation $x $y
+  set gated_net [[$gate findITerm GCLK] getNet]
+  lappend ::clock_branch_nets [$gated_net getName]
+  lassign [gate_sinks $gate] points nested
+  set small {}
+  foreach child $nested {
+    if {[llength [gate_points $child]] < $::gate_branch_size} {
+      lappend small $child
+      continue
+    }
+    set child_name clock_[regsub -all {[^A-Za-z0-9]+} [$child getName] _]
+    clock_gate_branch $child $child_name $x $y
+  }
+  set first [llength $::clock_tap_nets]
+  if {[llength $points]} {
+    clock_branch $name $gated_net $points
+  }
+  foreach child $small {
+    clock_hang $child [lrange $::clock_tap_nets $first end]
+    lappend ::clock_small_gates $child
+  }
+}
+
+# GATED BRANCHES
+set ::clock_small_gates {}
+foreach branch $branches {
+  lassign $branch gate points
+  set name clock_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  set feed [clock_cell $::inverter_master ${name}_feed $pin_net $pin_x $pin_y]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $feed
+  clock_gate_branch $gate $name {*}[clock_centre $points]
+}
+
+# FREE GROUPS
+set index 0
+foreach points [clock_groups $free_points $free_group_size] {
+  set name clock_free_$index
+  set feed [clock_cell $::inverter_master ${name}_feed $pin_net $pin_x $pin_y]
+  set stage [clock_cell $buffer_master ${name}_stage $feed {*}[clock_centre $points]]
+  clock_branch $name $stage $points
+  incr index
+}
+
+# SMALL GATES ON CLK
+# The small gates on clk are spread over the whole block. They get a feed of
+# their own and two levels of inverters toward them, because on the free
+# registers' tree they loaded its root with runs to every corner. The nets at
+# the gates are no taps and come off the tree builder's list again.
+if {[llength $small_gates]} {
+  set first [llength $::clock_tap_nets]
+  set feed [clock_cell $::inverter_master clock_gates_feed $pin_net $pin_x $pin_y]
+  clock_fan_out $feed [lmap gate $small_gates {clock_point [$gate findITerm CLK]}] 2 clock_gates
+  set ::clock_tap_nets [lrange $::clock_tap_nets 0 [expr {$first - 1}]]
+  lappend ::clock_small_gates {*}$small_gates
+}
+foreach gate $::clock_small_gates {
+  lappend ::clock_tap_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+
 # TREE BUILDER ARGUMENTS
 # Only the taps and the other clocks' ports are listed, so the trunk above
 # them stays as built. The flow passes this string to clock_tree_synthesis.
@@ -259,20 +330,19 @@ foreach port {axi_clk fe_clk} {
   lappend other_clocks [[[$block findBTerm $port] getNet] getName]
 }
 
-# A gate below a tap, or on another clock, drives its registers from a net
-# that the tree builder leaves unbuffered unless it is listed too. The gates
-# of the trunk's branches drive the trunk itself and stay unlisted.
-set branch_nets [lmap branch $branches {[lindex $branch 1] getName}]
+# Gates on the other clocks drive their registers from nets that the tree
+# builder leaves unbuffered unless they are listed too.
 foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]]} {
+  if {![is_clock_gate $inst]} {
     continue
   }
   set gated_net [[$inst findITerm GCLK] getNet]
-  if {$gated_net eq "NULL" || [$gated_net getName] in $branch_nets} {
+  if {$gated_net eq "NULL"} {
     continue
   }
-  if {[lsearch -exact $::clock_tap_nets [$gated_net getName]] < 0} {
-    lappend other_clocks [$gated_net getName]
+  set name [$gated_net getName]
+  if {$name ni $::clock_branch_nets && $name ni $::clock_tap_nets} {
+    lappend other_clocks $name
   }
 }
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets\
