@@ -103,3 +103,38 @@ Run r2 was stopped after the tree. What follows is balancing on the
 registers' own arrivals, gates nested below a tap placed at their
 registers' centre with their own delay counted, and a look at which
 enables are worth gating under the detector's gate.
+
+Balance with nested gates
+-------------------------
+
+Run t2 repeated the tree step on r2's placement in an OpenROAD session that
+follows the flow's, with the scripts of commit eb6811a. A gate is now judged
+by every register behind it, the four large gates nested under the
+detector's gate stand beside it with inverter trees of their own, and the
+balancing measures each tap by its own registers' mean arrival and puts any
+delay ahead of a gate's clock pin.
+
+======================================  ==========  ==========  =====
+figure (ns)                             t2 at ss    t2 at ff    limit
+======================================  ==========  ==========  =====
+``clk`` insertion, registers            4.90        2.09        3.5
+``clk`` skew, registers                 0.60        0.43        0.7
+``clk`` insertion, macros               4.94        2.01        3.5
+``axi_clk`` insertion                   5.07        1.96        3.5
+``fe_clk`` insertion                    2.84        1.12        3.5
+``clk`` to ``axi_clk`` at crossings     0.68        0.30        0.7
+======================================  ==========  ==========  =====
+
+After the repair, single-corner sessions gave setup +0.253 ns and hold
++0.026 ns at ss, and hold -0.235 ns at ff on 63 endpoints (the
+``u_registers`` crossings and scan data pins), which the flow's two-corner
+repair reports as met. The gate that missed by 2.03 ns in r2 had a 10.3 ns
+slew on its enable, which repair_design ahead of repair_timing mends. The
+step took 18 minutes, 12 of them in repair.
+
+Insertion still misses at ss by 1.4 ns: the detector's registers pass the
+RTL gate and a synthesis gate in series below a 2.4 mm trunk. Folding the
+detector's enable into its nested synthesis gates, so that they sit on the
+trunk directly, is the next change. 238 delay cells stand ahead of gates
+and toggle while the gates are closed; their idle power was not measured.
+Not run: the flow through make, extracted parasitics.

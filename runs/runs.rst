@@ -19,6 +19,7 @@ r1     c0df116  clock tree       -0.58    -1.39      +0.12   -         -      3,
 r1     c0df116  global route     -2.74    -9.76      -0.12   0         -      3,952,400       09_first_route.rst
 t1     cb0dc30  clock tree       +0.001   0          +0.15   -         -      -               06_clock_trunk.rst
 r2     0f32192  clock tree       -2.03    -51.5      -       -         -      -               06_clock_trunk.rst
+t2     eb6811a  clock tree       +0.253   0          -0.235  -         -      -               06_clock_trunk.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -30,8 +31,10 @@ Run r1's clock-tree row is from our own single-corner OpenSTA sessions with
 the SDC of commit c5d84e7; its global-route row is the flow's own report
 with the SDC of commit c0df116, in which one scan link from a lockup latch
 was timed across asynchronous clocks at -2.7 ns. Run t1 is an OpenROAD
-session on r1's placement with the scripted trunk, both corners loaded. Run
-r2 is the flow at the frozen RTL with synthesis clock gating, its tree at
+session on r1's placement with the scripted trunk, both corners loaded. Run t2 repeats r2's
+tree in such a session with the balancing of commit eb6811a, setup at ss
+and hold at ff each from a single-corner session. Run r2 is the flow at the
+frozen RTL with synthesis clock gating, its tree at
 commit 31744ab, timed in a single-corner session at ss; it was stopped
 after the tree. Run r1 was in detailed routing at the time of writing: the
 router's first pass left 99,576 violations.

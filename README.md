@@ -42,7 +42,7 @@ from our own single-corner OpenSTA sessions with estimated parasitics.
 | cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,398 synthesized (r1); 94,910 at the frozen RTL | sign-off size, `runs/01_window_length.rst` |
 | detector window | 20 to 40, planned 32 | 20 | `runs/01_window_length.rst` |
 | idle standard-cell power | at most 15% of full load | 22.0% ungated (r1); 6.0% with synthesis clock gating, synthesized netlist without parasitics | `scripts/idle_power.py`, `runs/07_clock_gating.rst` |
-| insertion delay, skew | 3.5 ns, 0.7 ns | stock tree of r1 at ss: 7.30 ns and 1.50 ns, 5.60 ns to `axi_clk`; scripted trunk (t1): 3.84, 0.40 and 0.34 ns; with clock gating (r2): 7.30, 4.54 and 1.34 ns | `scripts/clock_report.sh`, `runs/06_clock_trunk.rst` |
+| insertion delay, skew | 3.5 ns, 0.7 ns | at ss, stock tree of r1: 7.30 ns and 1.50 ns, 5.60 ns to `axi_clk`; scripted trunk without synthesis gates (t1): 3.84, 0.40 and 0.34 ns; with them (t2): 4.90, 0.60 and 0.68 ns | `scripts/clock_report.sh`, `runs/06_clock_trunk.rst` |
 | routing | met1 to met5, no overflow | global route with no overflow; detailed routing in progress | run r1, `runs/08_first_route_congestion.txt` |
 | IR drop, DRC, LVS, antennas | 3% per rail, clean | not run yet | |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (commit 7e1506b); passing in CI since | sign-off function checks |
@@ -83,10 +83,10 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   first two passes (30 minutes each), nearly all shorts and spacing on met1,
   and could not finish within the session; global route is to reserve more
   of met1 and met2 next (`runs/09_first_route.rst`)
-- the scripted trunk misses insertion at ss by 0.34 ns without synthesis
-  clock gating (run t1), and loses its balance with it (run r2: 7.30 ns,
-  skew 4.54 ns), so the clock tree must balance registers behind nested
-  gates; gated enables also lose the tree's depth (-2.03 ns at ss)
+- clock insertion at ss: 4.90 ns with the synthesis gates (run t2, limit
+  3.5 ns), because the detector's registers pass two gates in series; hold
+  at ff misses by 0.235 ns in a single-corner session; the balanced tree
+  has not yet run through make
 - the scan flush of run r1 after global route passes seven chains, and
   chain 0, which crosses both lockup latches, comes out one cycle short
 - idle power of 6.0% is measured on a synthesized netlist only; the routed
