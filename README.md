@@ -23,7 +23,8 @@ a report, a review or a failing test. The routed run r1 was built from the
 flow and RTL of commit c0df116, before the two detector arrays were packed
 for sign-off's RTL comparison (commits 270998f and 0f32192, same function,
 1.6% more cells) and before synthesis clock gating and the scripted trunk.
-The current flow has been run through the clock tree only (run r2).
+The current flow has been run through the clock tree only (run r2, and
+run t2 for the balanced tree in a session that follows the flow's step).
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ from our own single-corner OpenSTA sessions with estimated parasitics.
 | detector window | 20 to 40, planned 32 | 20 | `runs/01_window_length.rst` |
 | idle standard-cell power | at most 15% of full load | 22.0% ungated (r1); 6.0% with synthesis clock gating, synthesized netlist without parasitics | `scripts/idle_power.py`, `runs/07_clock_gating.rst` |
 | insertion delay, skew | 3.5 ns, 0.7 ns | at ss, stock tree of r1: 7.30 ns and 1.50 ns, 5.60 ns to `axi_clk`; scripted trunk without synthesis gates (t1): 3.84, 0.40 and 0.34 ns; with them (t2): 4.90, 0.60 and 0.68 ns | `scripts/clock_report.sh`, `runs/06_clock_trunk.rst` |
-| routing | met1 to met5, no overflow | global route with no overflow; detailed routing in progress | run r1, `runs/08_first_route_congestion.txt` |
+| routing | met1 to met5, no overflow | global route with no overflow; detailed routing did not finish (65,935 violations after two passes) | run r1, `runs/08_first_route_congestion.txt` |
 | IR drop, DRC, LVS, antennas | 3% per rail, clean | not run yet | |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (commit 7e1506b); passing in CI since | sign-off function checks |
 | coverage | 90% lines and branches | 99.70% lines, 98.78% branches (commit 7e1506b); in CI from commit 25ae406 | same |
@@ -68,13 +69,13 @@ Closed:
 - sign-off's logic checks on r1's netlist after global route: size,
   structure, crossings, equivalence and gate-level simulation pass; the
   RTL comparison passes on a synthesis of the frozen RTL
-- own checks, each seen to fail on a bad input, all run by `make signoff`:
+- own checks, each seen to fail on a bad input and run by `make signoff`:
   reset X-propagation in Icarus (`scripts/xprop_reset.sh`), idle power
   (`scripts/idle_power.py`), floorplan, utilization and scan chains
   (`scripts/check_floorplan.py`), scan flush through every chain
   (`scripts/scan_flush.sh`), clock insertion and skew
-  (`scripts/clock_report.sh`), and FIFO channel alignment under random
-  synchronizer delays (`tests/run_ingest_skew.sh`)
+  (`scripts/clock_report.sh`); besides them, FIFO channel alignment under
+  random synchronizer delays (`tests/run_ingest_skew.sh`)
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
@@ -97,6 +98,11 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   the lanes' `segment_first` control must be registered in each lane first
 - the cell count is 2.8 times the 34,000 estimate (window buffers in
   flip-flops, four-bit estimator lanes, the flow's fast-adder mapping)
+- the scan enable reaches its 356 distribution buffers with about 17.7 ns
+  of slew at ss (run t2), which repair leaves alone
+- with both corners loaded, the flow's repair reports -12.7 ns on the
+  enables of `fe_clk` gates that a single-corner session times at +25.6 ns,
+  and spends about 11 minutes on them
 - the GDS, LEF, Liberty, netlist, SPEF and SDC hand-off views are not built
   yet
 
@@ -116,7 +122,7 @@ Other targets:
 
 | target | does |
 |---|---|
-| `make synth floorplan place cts route finish` | flow stages into `build/base/`, each rerun when its inputs' content changes |
+| `make synth floorplan place cts route route_fix finish` | flow stages into `build/base/`, each rerun when its inputs' content changes |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and our own checks on the result; takes hours |
 | `make check` | flow checks and the floorplan and scan check on the placed design |
 | `make ci` | what CI runs: sign-off function checks, the CI placement (global placement, scan chains and legalization), flow checks, floorplan and scan check, early sign-off; about 20 minutes at four threads |
