@@ -55,13 +55,15 @@ Detailed route
 --------------
 
 Detailed routing started at eight threads after 2 hours 39 minutes of
-global route and repair. Each of its first passes took about 30 minutes:
+global route and repair. Each of its first passes took about 30 minutes, and
+the third barely gained:
 
 =========  ===========
 pass       violations
 =========  ===========
 0          99,576
 1          65,935
+2          62,112
 =========  ===========
 
 After pass 1 the violations were nearly all on met1::
@@ -73,10 +75,17 @@ After pass 1 the violations were nearly all on met1::
 
 met1 also carried 2.30 of the 5.53 m of wire. Global route derated every
 layer by the platform's stock 0.2, so it planned met1 as if four fifths of
-its tracks were free, though cell pins and the rails take much of it. The
-next attempt reserves more of met1 and met2 in the hook before global route
-(0.45 and 0.35, with 0.1 on met3), so that global route moves wires to met3
-and above, and is judged by the first detailed-routing passes. Pass 2 was
-running when this record was written. The run could not finish within this
-working session, so r1 has no GDS yet and the whole sign-off run has not
-happened.
+its tracks were free, though cell pins and the rails take much of it, and
+the cells are packed into the central band (``r1_placed.png``).
+
+A trial global route on r1's tree database that reserved more of met1 and
+met2 (0.45 and 0.35, with 0.1 on met3) was still in its extra iterations
+after 48 minutes, against 35.5 for r1, so those adjustments alone make
+global routing harder without showing that detailed routing gains. The next
+run is to spread the central band (a lower placement density there, or the
+strips fenced once the lanes register their control) before the layer
+derating is raised.
+
+Pass 3 was running when this record was written. The run could not finish
+within this working session, so r1 has no GDS yet and the whole sign-off run
+has not happened.

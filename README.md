@@ -44,7 +44,7 @@ from our own single-corner OpenSTA sessions with estimated parasitics.
 | detector window | 20 to 40, planned 32 | 20 | `runs/01_window_length.rst` |
 | idle standard-cell power | at most 15% of full load | 22.0% ungated (r1); 6.0% with synthesis clock gating, synthesized netlist without parasitics | `scripts/idle_power.py`, `runs/07_clock_gating.rst` |
 | insertion delay, skew | 3.5 ns, 0.7 ns | at ss, stock tree of r1: 7.30 ns and 1.50 ns, 5.60 ns to `axi_clk`; scripted trunk without synthesis gates (t1): 3.84, 0.40 and 0.34 ns; with them (t2): 4.90, 0.60 and 0.68 ns | `scripts/clock_report.sh`, `runs/06_clock_trunk.rst` |
-| routing | met1 to met5, no overflow | global route with no overflow; detailed routing did not finish (65,935 violations after two passes) | run r1, `runs/08_first_route_congestion.txt` |
+| routing | met1 to met5, no overflow | global route with no overflow; detailed routing did not converge (62,112 violations after three passes) | run r1, `runs/08_first_route_congestion.txt` |
 | IR drop, DRC, LVS, antennas | 3% per rail, clean | not run yet | |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (commit 7e1506b); passing in CI since | sign-off function checks |
 | coverage | 90% lines and branches | 99.70% lines, 98.78% branches (commit 7e1506b); in CI from commit 25ae406 | same |
@@ -80,10 +80,10 @@ Closed:
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
 - detailed routing, fill, GDS and the whole `signoff run` in both modes on
-  run r1: detailed routing left 99,576 and then 65,935 violations after its
-  first two passes (30 minutes each), nearly all shorts and spacing on met1,
-  and could not finish within the session; global route is to reserve more
-  of met1 and met2 next (`runs/09_first_route.rst`)
+  run r1: detailed routing left 99,576, 65,935 and 62,112 violations after
+  its first three passes (30 minutes each), nearly all shorts and spacing on met1,
+  and could not finish within the session; the cells must be spread out of
+  the central band before routing again (`runs/09_first_route.rst`)
 - clock insertion at ss: 4.90 ns with the synthesis gates (run t2, limit
   3.5 ns), because the detector's registers pass two gates in series; hold
   at ff misses by 0.235 ns in a single-corner session; the balanced tree
