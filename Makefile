@@ -56,7 +56,7 @@ $(eval $(call stage_inputs,floorplan,flow/floorplan.py flow/pins.csv flow/floorp
 $(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl flow/scan_stitch.tcl,$(call settings_before,CLOCK TREE),floorplan))
 $(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/config.mk,,floorplan))
 $(eval $(call stage_inputs,cts,flow/clock_trunk.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/padding.tcl $(wildcard constraints/*.sdc),$(call settings_before,ROUTING),place))
-$(eval $(call stage_inputs,route,flow/padding.tcl flow/config.mk,,cts))
+$(eval $(call stage_inputs,route,flow/route_pre.tcl flow/padding.tcl flow/config.mk,,cts))
 $(eval $(call stage_inputs,route_fix,flow/route_fix.tcl flow/padding.tcl $(wildcard constraints/*.sdc) flow/config.mk,,route))
 $(eval $(call stage_inputs,finish,flow/config.mk,,route_fix))
 
@@ -113,14 +113,19 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(ORFS) do-route
 	cp $< $@
 
-# The last timing misses are repaired on the routed database. The stage
-# reads 5_3_fillcell.odb and writes 5_route.odb, which finish reads. ORFS's
-# run target hides the script's exit status behind tee, so the old
-# 5_route.odb is removed first and a missing one fails the stage.
+# The last timing misses are repaired on the routed database, setup with the
+# slow corner alone and then hold with the fast corner alone. The stage reads
+# 5_3_fillcell.odb and writes 5_route.odb, which finish reads. ORFS's run
+# target hides the script's exit status behind tee, so old results are
+# removed first and a missing one fails the stage.
 route_fix: $(STAMPS)/route_fix.done
 $(STAMPS)/route_fix.done: $(STAMPS)/route_fix.sum
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix_setup \
+		CORNERS=slow ROUTE_FIX_STEP=setup ROUTE_FIX_INPUT=5_3_fillcell.odb ROUTE_FIX_OUTPUT=5_4_route_setup.odb
+	@test -s $(RESULTS)/5_4_route_setup.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix_hold \
+		CORNERS=fast ROUTE_FIX_STEP=hold ROUTE_FIX_INPUT=5_4_route_setup.odb ROUTE_FIX_OUTPUT=5_route.odb
 	@test -s $(RESULTS)/5_route.odb
 	cp $< $@
 
@@ -158,14 +163,14 @@ function:
 	signoff run signoff/wexford_dmd.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # SIGN-OFF
-# The whole sign-off run on the finished layout, then our own checks on the
-# same layout. Every check runs even when an earlier one fails, and the
+# The whole sign-off run on the finished layout, which records its figures
+# in runs/signoff.csv, then our own checks on the same layout. Every check runs even when an earlier one fails, and the
 # target fails if any did.
 FINAL := $(RESULTS)/6_final
 CHECKS := $(CURDIR)/build/checks/$(VARIANT)
 signoff: $(STAMPS)/finish.done
 	@status=0; \
-	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/$(VARIANT) || status=1; \
+	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) -j $(NUM_CORES) --record --out build/signoff/$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

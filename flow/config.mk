@@ -57,7 +57,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Timing-driven placement stalled in its first repair_design for over ten
 # minutes at this size, so placement is driven by wire length and timing is
 # repaired after it.
-export PLACE_DENSITY = 0.55
+# At 0.55 the placer packed the logic into the central band between the
+# SRAM rows at that density and left the east strip, the west band and the
+# edges empty (run r1, runs/r1_placed.png), and detailed routing there did
+# not converge. Cells and taps cover about 30% of the core outside the
+# macros, so 0.40 spreads them over most of it.
+export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 
@@ -79,7 +84,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 
 # CI
 # CI legalizes the global placement without sizing or timing repair, so its

@@ -369,5 +369,97 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $table
 close $order
 
-global_connect
 utl::info FLW 920 "Stitched [llength $ordered] flops into $chain_count chains with $latch_count lockup latches."
+
+# SCAN ENABLE TREE
+# The floorplan hook fed the scan enable to its loads through one buffer for
+# every 64 of them in name order, so each buffer's net spans the core. Both
+# modes hold scan_en by case analysis, so repair leaves the net alone, and
+# the port then drove those buffers with about 17.7 ns of slew at ss (run t2).
+# Now that the loads have places, the buffers are replaced by a tree built
+# by halving each group of loads across its longer side: leaf buffers drive
+# at most 24 pins, and each level above at most 16 buffers.
+proc scan_enable_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set items [lsort -integer -index $axis $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [scan_enable_groups [lrange $items 0 [expr {$half - 1}]] $limit] \
+                 [scan_enable_groups [lrange $items $half end] $limit]]
+}
+
+set scan_enable [$block findNet scan_en]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  if {![string match scan_enable_buffer_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      set box [[$load getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend loads [list $x $y $load]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+if {![llength $loads]} {
+  utl::error FLW 922 "The scan enable has no distribution buffers to replace."
+}
+set load_count [llength $loads]
+set level 0
+set limit 24
+set masters [list sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8]
+set tree_buffers 0
+while {[llength $loads] > 16} {
+  set master [$db findMaster [lindex $masters [expr {$level ? 1 : 0}]]]
+  set next {}
+  set index 0
+  foreach group [scan_enable_groups $loads $limit] {
+    set name scan_enable_tree_${level}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr index
+    incr tree_buffers
+  }
+  set loads $next
+  set limit 16
+  incr level
+}
+foreach item $loads {
+  set iterm [lindex $item 2]
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+utl::info FLW 923 "Scan enable: $load_count loads under $tree_buffers buffers in $level levels, [llength $loads] on the port."
+
+global_connect
