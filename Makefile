@@ -73,6 +73,11 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	python3 flow/cell_count.py $(BUILD)/reports/synth_stat.txt
 	cp $< $@
 
+# The floorplan hook rebuilds every flop as a scan flop. OpenSTA drops the
+# old flops' pins from the exceptions, and an exception that loses its whole
+# -to list then covers every path from its clock: the SDC that ORFS wrote
+# here held hold as false from all of clk and bounded all of fe_clk to
+# 12.82 ns. Placement and later stages read the committed SDC instead.
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
 	rm -f $(RESULTS)/2_*
@@ -80,6 +85,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
 		--odb $(RESULTS)/1_synth.odb --pins flow/pins.csv --out $(BUILD)/floorplan \
 		$(if $(ASSUMED_CELL_AREA),--assume-cell-area $(ASSUMED_CELL_AREA))
 	$(ORFS) do-floorplan
+	echo "source $(CURDIR)/constraints/func.sdc" > $(RESULTS)/2_floorplan.sdc
 	cp $< $@
 
 place: $(STAMPS)/place.done

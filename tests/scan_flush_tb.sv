@@ -4,7 +4,7 @@ module scan_flush_tb;
 
   localparam int CHAINS     = 8;
   localparam int MAX_CYCLES = 8192;
-  localparam int MIN_BITS   = 10;   // compared bits that prove a delay
+  localparam int MIN_BITS   = 32;   // compared bits that prove a delay
 
   // PORTS
   logic             clock = 1'b0;
@@ -91,8 +91,10 @@ module scan_flush_tb;
       $finish;
     end
 
-    // One 15-bit LFSR a chain, seeded apart. Its period is far longer than
-    // a shift, so no other delay can reproduce the pattern.
+    // One 15-bit LFSR a chain, seeded apart. Any 15 successive bits give its
+    // state, so 15 or more compared bits fix the delay. Fewer can fall in the
+    // 14 zeros that open chain 0's pattern, and the zeros a chain holds from
+    // power-on then let a delay one or two short match.
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic [14:0] lfsr;
       lfsr = 15'h1 + 15'(chain * 4099);
