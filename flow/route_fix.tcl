@@ -95,7 +95,22 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_${step}_antennas.l
 
 # FILL
 filler_placement $::env(FILL_CELLS)
+
+# SUPPLIES
+# global_connect skips dont_touch cells (ODB-0383), which left the supply
+# pins of the clock trunk, its taps and delay cells on no net. The hold is
+# lifted for the connection only.
+set held [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[$inst isDoNotTouch] ? $inst : ""}
+}] ""]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 940 "Joined the supplies of [llength $held] dont_touch cells."
 
 # EXTRACTION
 # OpenRCX rewrites every wire in a form that detailed_route rejects
