@@ -84,7 +84,14 @@ export HOLD_SLACK_MARGIN = 0.15
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+
+# Raised derating on met1 and met2 (0.45 and 0.35, with 0.1 on met3) left
+# global route of run r3 still removing overflow after 40 minutes, while the
+# platform's 0.2 routed the same tree with no overflow in 27. Repair after
+# global route ran 97 minutes in run r1, so it is left to route_fix, which
+# repairs on the detailed routes, setup at ss and hold at ff.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # CI
 # CI legalizes the global placement without sizing or timing repair, so its
