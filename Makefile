@@ -119,19 +119,14 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(ORFS) do-route
 	cp $< $@
 
-# The last timing misses are repaired on the routed database, setup with the
-# slow corner alone and then hold with the fast corner alone. The stage reads
-# 5_3_fillcell.odb and writes 5_route.odb, which finish reads. ORFS's run
-# target hides the script's exit status behind tee, so old results are
-# removed first and a missing one fails the stage.
+# The last timing misses are repaired on the routed database. The stage
+# reads 5_3_fillcell.odb and writes 5_route.odb, which finish reads. ORFS's
+# run target hides the script's exit status behind tee, so the old
+# 5_route.odb is removed first and a missing one fails the stage.
 route_fix: $(STAMPS)/route_fix.done
 $(STAMPS)/route_fix.done: $(STAMPS)/route_fix.sum
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix_setup \
-		CORNERS=slow ROUTE_FIX_STEP=setup ROUTE_FIX_INPUT=5_3_fillcell.odb ROUTE_FIX_OUTPUT=5_4_route_setup.odb
-	@test -s $(RESULTS)/5_4_route_setup.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix_hold \
-		CORNERS=fast ROUTE_FIX_STEP=hold ROUTE_FIX_INPUT=5_4_route_setup.odb ROUTE_FIX_OUTPUT=5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix
 	@test -s $(RESULTS)/5_route.odb
 	cp $< $@
 

@@ -1,16 +1,11 @@
 # DESIGN
-# The stage runs twice, setup at the slow corner alone and then hold at the
-# fast corner alone. With both corners loaded, axi_clk, which is divided from
-# clk, took the slow latency at the fast corner too, and the session hid hold
-# misses that a fast-only session showed (run t2: -0.235 ns at 63 endpoints).
-set step $::env(ROUTE_FIX_STEP)
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(RESULTS_DIR)/$::env(ROUTE_FIX_INPUT)
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set block [ord::get_db_block]
 
 # PORT BUDGETS ON THE BUILT TREE
@@ -42,11 +37,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-if {$step eq "setup"} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-} else {
-  repair_timing -hold -hold_margin 0.05
-}
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 
 # LEGALIZATION
 source [file join [file dirname [info script]] padding.tcl]
@@ -85,13 +77,13 @@ global_route -end_incremental
 global_connect
 
 if {[dict size $changed] > 0} {
-  set drc_report $::env(REPORTS_DIR)/5_4_route_fix_${step}_drc.rpt
+  set drc_report $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
   if {[repair_antennas]} {
     detailed_route -output_drc $drc_report -verbose 1
   }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_${step}_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -115,7 +107,7 @@ utl::info FLW 940 "Joined the supplies of [llength $held] dont_touch cells."
 # EXTRACTION
 # OpenRCX rewrites every wire in a form that detailed_route rejects
 # (DRT-1010), so the block is extracted only once routing is done.
-set spef $::env(RESULTS_DIR)/5_4_route_fix_$step.spef
+set spef $::env(RESULTS_DIR)/5_4_route_fix.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner $::env(CORNERS) {
@@ -128,4 +120,4 @@ report_tns -digits 3
 if {![design_is_routed -verbose]} {
   error "Design has unrouted nets."
 }
-write_db $::env(RESULTS_DIR)/$::env(ROUTE_FIX_OUTPUT)
+write_db $::env(RESULTS_DIR)/5_route.odb
