@@ -93,6 +93,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 # repairs on the detailed routes, setup at ss and hold at ff.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed routing of runs r1 and r3 did not converge: 99,576, 65,935 and
+# 62,112 violations after passes 0 to 2 in r1, 75,679 after pass 0 in r3,
+# about two thirds of them met1 shorts. The first pass to GDS stops after
+# three passes and keeps the violations, so that the layout and the whole
+# sign-off run exist. Antenna repair after detailed routing would rerun
+# those passes for each round, so antennas are left to the repair after
+# global route. route_fix routes its changed nets in one pass.
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export ROUTE_FIX_END_ITERATION = 1
+
 # CI
 # CI legalizes the global placement without sizing or timing repair, so its
 # hook after detailed placement only joins the port buffers to the supplies.

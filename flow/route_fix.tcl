@@ -78,10 +78,7 @@ global_connect
 
 if {[dict size $changed] > 0} {
   set drc_report $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
-  detailed_route -output_drc $drc_report -verbose 1
-  if {[repair_antennas]} {
-    detailed_route -output_drc $drc_report -verbose 1
-  }
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
 
