@@ -101,9 +101,15 @@ foreach inst $held {
 }
 utl::info FLW 940 "Joined the supplies of [llength $held] dont_touch cells."
 
+if {![design_is_routed -verbose]} {
+  error "Design has unrouted nets."
+}
+write_db $::env(RESULTS_DIR)/5_route.odb
+
 # EXTRACTION
 # OpenRCX rewrites every wire in a form that detailed_route rejects
-# (DRT-1010), so the block is extracted only once routing is done.
+# (DRT-1010) and drops the router's patches, so the database is written
+# first and the extraction serves the timing report only.
 set spef $::env(RESULTS_DIR)/5_4_route_fix.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -113,8 +119,3 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-
-if {![design_is_routed -verbose]} {
-  error "Design has unrouted nets."
-}
-write_db $::env(RESULTS_DIR)/5_route.odb
