@@ -104,6 +104,12 @@ export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ROUTE_FIX_END_ITERATION = 1
 
+# The routed-database repair of run r3 met setup and hold on the global
+# routes, but its rerouting stopped with DRT-1231 on a pin that no edit had
+# touched. The first pass goes to GDS without it, and its timing misses
+# stand in signoff/pending.
+export ROUTE_FIX_REPAIR = 0
+
 # CI
 # CI legalizes the global placement without sizing or timing repair, so its
 # hook after detailed placement only joins the port buffers to the supplies.

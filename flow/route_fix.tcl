@@ -27,58 +27,64 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The incremental session must be open before repair edits a routed block,
-# or OpenROAD crashes in the first resize. Repair works on global-route
-# estimates, because with the extracted SPEF loaded it cannot rebuild the
-# edited nets from their global routes (RSZ-0074).
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+# In run r3 the rerouting of 1,433 changed nets stopped after one pass with
+# DRT-1231 on a pin that no edit had touched (a reset pin of
+# u_sequencer.pass_cycles_max[4]), so the repair can be switched off by
+# ROUTE_FIX_REPAIR.
+if {$::env(ROUTE_FIX_REPAIR)} {
+  # The incremental session must be open before repair edits a routed block,
+  # or OpenROAD crashes in the first resize. Repair works on global-route
+  # estimates, because with the extracted SPEF loaded it cannot rebuild the
+  # edited nets from their global routes (RSZ-0074).
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
 
-# LEGALIZATION
-source [file join [file dirname [info script]] padding.tcl]
-detailed_placement -incremental
-check_placement -verbose
+  # LEGALIZATION
+  source [file join [file dirname [info script]] padding.tcl]
+  detailed_placement -incremental
+  check_placement -verbose
 
-# REROUTING
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+  # REROUTING
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name]
-      || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]])} {
-    dict set changed $name $net
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name]
+        || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]])} {
+      dict set changed $name $net
+    }
   }
-}
-foreach net [dict values $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-puts "Routing [dict size $changed] changed nets again"
-global_route -end_incremental
-global_connect
+  puts "Routing [dict size $changed] changed nets again"
+  global_route -end_incremental
+  global_connect
 
-if {[dict size $changed] > 0} {
-  set drc_report $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) -verbose 1
+  if {[dict size $changed] > 0} {
+    set drc_report $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) -verbose 1
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
 
