@@ -430,9 +430,8 @@ while {[llength $loads] > 16} {
   set next {}
   set index 0
   foreach group [scan_enable_groups $loads $limit] {
-    set name scan_enable_tree_${level}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master scan_enable_tree_${level}_$index]
+    set net [odb::dbNet_create $block scan_enable_${level}_$index]
     [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0
