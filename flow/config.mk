@@ -20,6 +20,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export ADDITIONAL_LEFS = $(KIT_DIR)/$(SRAM).lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(KIT_DIR)/$(SRAM).lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
@@ -60,8 +61,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # At 0.55 the placer packed the logic into the central band between the
 # SRAM rows at that density and left the east strip, the west band and the
 # edges empty (run r1, runs/r1_placed.png), and detailed routing there did
-# not converge. Cells and taps cover about 30% of the core outside the
-# macros, so 0.40 spreads them over most of it.
+# not converge. Cells and taps cover about 18% of the core outside the
+# macros after placement (run r3), so 0.40 spreads them over most of it.
 export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
@@ -96,8 +97,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing of runs r1 and r3 did not converge: 99,576, 65,935 and
 # 62,112 violations after passes 0 to 2 in r1, 75,679 after pass 0 in r3,
 # about two thirds of them met1 shorts. The first pass to GDS stops after
-# three passes and keeps the violations, so that the layout and the whole
-# sign-off run exist. Antenna repair after detailed routing would rerun
+# iteration 3 (four passes) and keeps the violations, so that the layout
+# and the whole sign-off run exist. Antenna repair after detailed routing would rerun
 # those passes for each round, so antennas are left to the repair after
 # global route. route_fix routes its changed nets in one pass.
 export DETAILED_ROUTE_END_ITERATION = 3

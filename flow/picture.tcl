@@ -10,6 +10,7 @@ gui::show {
     foreach layer {met1 met2 met3 met5} {
       gui::set_display_controls "Layers/$layer" visible true
     }
+    gui::set_display_controls "Nets/*" visible true
   } else {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
   }
