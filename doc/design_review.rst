@@ -120,15 +120,16 @@ Findings of the review
      - Prior and extrinsic macros unrotated and side by side at the east end
        of the central band, so the rows end near 3,020 um. The floorplan
        script reports its width margin and fails when the plan does not fit.
-     - ``scripts/check_floorplan.py`` in CI, and run r1 (routed at the
-       synthesized area, 3,691.04 x 2,306.56 um, east margin 707.5 um)
+     - ``scripts/check_floorplan.py`` in CI, and runs r1 and r3 (r3 routed
+       at the frozen RTL's synthesized area: 3,642.28 x 2,276.64 um, rows
+       ending at 2,973.44 um, east strip 658.7 um)
    * - D10
      - A macro turned by 90 or 270 degrees has its met4 supply pins parallel
        to the met5 straps, so no via can join them.
      - serious
      - No macro is rotated.
      - CI flow's unconnected-supply check, ``scripts/check_floorplan.py``
-       (orientation), and sign-off layout (macros, grid) on run r1
+       (orientation), and sign-off layout (macros, grid) on runs r1 and r3
    * - D11
      - A stock tree from the ``clk`` pin in the middle of the south edge to
        sinks 3.7 mm away, through a clock gate, reaches about 4.1 ns at ss,
@@ -139,8 +140,9 @@ Findings of the review
        the gates, and a script balances gated against free branches.
      - ``scripts/clock_report.sh`` at ss and ff and sign-off timing
        (clocks): the stock tree of run r1 misses (7.30 ns at ss), the
-       scripted trunk of run t1 reaches 3.84 ns, still 0.34 ns over
-       (``runs/06_clock_trunk.rst``)
+       scripted trunk of run t1 reaches 3.84 ns (``runs/06_clock_trunk.rst``);
+       with synthesis gates, run r3 reads 4.71 ns before and 5.18 ns after
+       routing, and trial t3 3.88 ns (``runs/10_second_route.rst``); open
    * - D12
      - The ``axi_clk`` sinks near the south pins see about 1.3 ns of
        insertion against 3.5 to 4.1 ns on ``clk``. The crossing registers
@@ -151,8 +153,9 @@ Findings of the review
        cell types and matched to the ``clk`` latency at the crossing
        registers at ss and ff.
      - ``scripts/clock_report.sh`` at the crossing registers (5.60 ns at ss
-       in run r1, 0.34 ns with the matched root delay of run t1), and
-       sign-off hold at the fast corner on run r1
+       in run r1, 0.34 ns with the matched root delay of run t1, 0.62 ns
+       before and 0.77 ns after routing in run r3), and sign-off hold at
+       both corners on run r3
    * - D13
      - In scan shift the outside divider gave ``axi_clk`` 5 MHz against
        10 MHz on ``clk``, so a chain passing from ``clk`` into ``axi_clk``
@@ -162,9 +165,10 @@ Findings of the review
        integration notes require, and a lockup latch sits wherever a chain
        changes clock.
      - ``scripts/scan_flush.sh`` through every chain, and the chain rules
-       of ``scripts/check_floorplan.py`` in CI. On run r1 after global route
-       seven chains pass and chain 0, which crosses both lockup latches,
-       comes out one cycle short (open)
+       of ``scripts/check_floorplan.py`` in CI and on run r3's final layout.
+       On run r1 after global route all eight chains pass, chain 0 across
+       both lockup latches included, once the flush compares 32 bits. Run
+       r3's netlist could not be simulated (``runs/10_second_route.rst``)
    * - D14
      - The 64-bit preamble pattern takes two register writes. A start flag
        between them made pass 0 correlate against half of a new pattern.
@@ -180,10 +184,10 @@ Findings of the review
      - Memory table corrected, and these nets run in the side channels. The
        address and mask pins are listed as macro pins in the sign-off
        configuration, with an SDC slew limit that the channel routes meet.
-     - Global-route congestion in the side channels (runs c1 and r1 ended
-       global route with no overflow; r1's last dump kept one tile at one
-       track over, beside the prior macro), sign-off timing (electrical) on
-       run r1
+     - Global-route congestion in the side channels (runs c1, r1 and r3
+       ended global route with no overflow; r3 overflowed on the way in the
+       channel east of the south-west macro and cleared it after 27
+       minutes), sign-off timing (electrical) on run r3
 
 Later reading of the plan
 -------------------------

@@ -5,7 +5,8 @@ Run r3 took the frozen RTL through the current flow at eight threads:
 synthesis with clock gating (93,872 cells), scan replacement, placement at a
 density of 0.40, the scripted trunk and balanced tree, global and detailed
 routing, the routed-database repair (``flow/route_fix.tcl``), fill and GDS.
-Its flow is that of commit d9f8d8c. Two steps were restarted by hand from saved databases and are noted
+Its flow is that of commit 4c0731e, with the SRAM's GDS named for the
+merge as in commit 52df4a7. Two steps were restarted by hand from saved databases and are noted
 below where they differ from a clean ``make``.
 
 Widened exceptions in the flow's SDC
@@ -128,3 +129,55 @@ combiner's capture registers sit at the macros' port-1 pins::
     Cut Spacing          7      0      1      0      3      0      0      0
     Metal Spacing        0   1498      0    276      0     36      3     18
     Short                0   2817      0    280      0     18      0     11
+
+Routed-database stage and GDS
+-----------------------------
+
+The repair on the routed database worked from the global routes. It met
+setup (-1.316 to +0.001 ns: 261 cells resized, 48 buffers, 5 clones, 7
+buffers removed) and hold (187 buffers, +0.051 ns). Its rerouting of the
+1,433 changed nets then reached 90% of its one pass at 9,104 violations
+and stopped with DRT-1231 (no access point) on
+``u_sequencer.pass_cycles_max[4]/RESET_B``, a pin that no edit had
+touched. The repair is therefore switched off for this pass
+(``ROUTE_FIX_REPAIR = 0``), and the stage only joins the supplies of the
+700 dont_touch clock cells, whose 2,800 supply pins ``global_connect`` had
+skipped, and writes the database ahead of its extraction.
+
+The first GDS merge failed because the flow did not name the SRAM's GDS.
+``ADDITIONAL_GDS`` now points at the kit's file, and the merge was rerun on
+its own. Changing the settings file made ``make`` rebuild r3 from
+synthesis to the tree, at eight threads: the tree's database came out
+bit-identical to the first one (SHA-1 cc5455b50fc34795d5bf), so r3 is
+reproducible up to the tree.
+
+Timing at the end of the routed-database stage (OpenRCX extraction, both
+corners loaded): setup -0.948 ns (TNS -39.8 ns), hold -0.733 ns.
+
+Our own checks on the finished layout
+-------------------------------------
+
+===========================  =========================================
+check                        result on r3
+===========================  =========================================
+floorplan and scan chains    pass: utilization 47.4%, eight chains
+reset X-propagation          pass: 844 cycles, no unknown control output
+clock insertion and skew     fail: at ss 5.183 ns, skew 1.312 ns,
+                             macros 4.534 ns, crossing 0.774 ns; at ff
+                             skew 1.169 ns
+idle power                   not run: Verilator rejects the netlist
+scan flush                   not run: Verilator rejects the netlist
+===========================  =========================================
+
+The scan enable tree gave each buffer and its output net one name
+(``scan_enable_tree_0_0``), which the netlist declares as both a cell and
+a wire. Verilator and Yosys refuse that, so the idle-power and scan-flush
+simulations and sign-off's netlist checks did not run on r3. The tree's
+nets are named apart from commit b707ff9 on.
+
+The skew grew from 0.608 ns on the tree's estimate to 1.312 ns after
+routing at ss. The latest registers are estimator lane 1's
+``sample_hold`` registers in the south strip (5.183 ns), the earliest
+``u_extrinsic_sender.sent_count`` (3.871 ns). We have not yet traced the
+lane's clock route, which global route had to take through the channel
+east of the south-west macro or round it.

@@ -20,6 +20,11 @@ r1     c0df116  global route     -2.74    -9.76      -0.12   0         -      3,
 t1     cb0dc30  clock tree       +0.001   0          +0.15   -         -      -               06_clock_trunk.rst
 r2     0f32192  clock tree       -2.03    -51.5      -       -         -      -               06_clock_trunk.rst
 t2     eb6811a  clock tree       +0.253   0          -0.235  -         -      -               06_clock_trunk.rst
+r3     4c0731e  placement        +0.03    0          -       -         -      3,783,254       10_second_route.rst
+r3     4c0731e  clock tree       +0.010   0          +0.150  -         -      -               10_second_route.rst
+r3     4c0731e  global route     -1.316   -101.7     -0.764  0         -      -               10_second_route.rst
+r3     4c0731e  GDS              -0.948   -39.8      -0.733  0         4,978  -               10_second_route.rst
+t3     -        clock tree       -        -          -       -         -      -               10_second_route.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -38,3 +43,15 @@ frozen RTL with synthesis clock gating, its tree at
 commit 31744ab, timed in a single-corner session at ss; it was stopped
 after the tree. Run r1 was in detailed routing at the time of writing: the
 router's first pass left 99,576 violations.
+
+Run r3's placement row has ideal clocks. Its tree row is the flow's own
+repair report with both corners loaded, hold as the margin left above
+0.15 ns. Its global-route row is from our single-corner sessions on the
+global routes; hold there is the worse of ss (-0.764 ns) and ff
+(-0.541 ns). Its GDS row is the extraction at the end of the
+routed-database stage, both corners loaded, and the DRC column counts the
+detailed router's violations. The flow SDC of every run before r3 lost the
+``-to`` lists of its crossing exceptions after scan replacement, so the
+flow's own repair in r1, r2 and t2 never saw hold on paths from ``clk``.
+Trial t3 is the tree step on r3's placement with changed trunk scripts
+that are not in the flow; it reached 3.875 ns of insertion at ss.

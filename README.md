@@ -9,43 +9,43 @@ maximal ratio, runs a four-state max* forward-backward detector and returns
 extrinsic LLRs. It is one flat sky130hd block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 78 MHz at ss, 1.60 V, 100 C.
 
-![Placed layout of run r1: macros in red, cell density from blue to red](runs/r1_placed.png)
+![Routed layout of run r3: macros, signal routing and the met4 and met5 grid](runs/r3_routed.png)
 
-The design is **not signed off**. The first pass (run r1) has been placed,
-clock-tree built and globally routed, and its detailed routing, the GDS and
-the whole `signoff run` are still to come. The logic checks of sign-off
-pass on r1's netlist (see Status).
+The design is **not signed off**. Run r3 took the frozen RTL through the
+whole flow to a GDS, and sign-off ran whole on it in both modes. The
+layout still has 4,978 routing violations, because detailed routing was
+stopped after four passes, and its timing, clock tree and netlist checks
+miss (see Status and `signoff/pending`).
 
 ## RTL freeze
 
 The RTL is frozen at commit 0f32192. Later RTL changes need a reason from
-a report, a review or a failing test. The routed run r1 was built from the
-flow and RTL of commit c0df116, before the two detector arrays were packed
-for sign-off's RTL comparison (commits 270998f and 0f32192, same function,
-1.6% more cells) and before synthesis clock gating and the scripted trunk.
-The current flow has been run through the clock tree only (run r2, and
-run t2 for the balanced tree in a session that follows the flow's step).
+a report, a review or a failing test. Run r3 was built from it with the
+flow of commit 4c0731e, its GDS merged with the SRAM's GDS that commit
+52df4a7 names (`runs/10_second_route.rst`). Commit b707ff9 renamed the scan
+enable tree's nets, which r3's netlist shared with their buffers, so a
+rebuild starts again at placement.
 
 ## Targets and results
 
 Figures name their run (`runs/runs.rst`). The design is flat, so sign-off's
-own timing will be the flat timing; until its whole run, slack figures come
-from our own single-corner OpenSTA sessions with estimated parasitics.
+own timing is the flat timing. Sign-off figures are from its whole run on
+r3 (`runs/signoff.csv`); the others from the flow and our own scripts.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | longest pass | at most 2,200 cycles | 2,170 | testbench workload, commit 0f32192 |
 | block, five passes | at most 11,000 cycles | 10,825 (10,829 bounded at the pins) | same |
 | throughput | at least 14.5 Mb/s | 14.76 Mb/s | 2048 x 78 MHz / 10,825 |
-| core clock | 12.82 ns at ss | WNS -0.58 ns, TNS -1.39 ns after the stock tree (estimated parasitics) | run r1, `runs/09_first_route.rst` |
-| hold at ff | no negative slack | +0.12 ns after the stock tree (estimated parasitics) | run r1 |
-| outline | 1.6:1 at 46% utilization | 3,691.04 x 2,306.56 um die (8.514 mm2), core 3,670.80 x 2,284.80 um, 46.0% after placement, 47.1% after global route | run r1 |
-| cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,398 synthesized (r1); 94,910 at the frozen RTL | sign-off size, `runs/01_window_length.rst` |
+| core clock | 12.82 ns at ss | WNS -0.948 ns, TNS -39.8 ns after routing (flow's extraction, both corners) | run r3, `runs/10_second_route.rst` |
+| hold | no negative slack | -0.733 ns after routing (same session) | run r3 |
+| outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um (8,292,160 um2), core 3,622.04 x 2,254.88 um; 46.3% after placement, 47.4% routed | run r3, `scripts/check_floorplan.py` |
+| cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,872 synthesized | sign-off size on r3 |
 | detector window | 20 to 40, planned 32 | 20 | `runs/01_window_length.rst` |
-| idle standard-cell power | at most 15% of full load | 22.0% ungated (r1); 6.0% with synthesis clock gating, synthesized netlist without parasitics | `scripts/idle_power.py`, `runs/07_clock_gating.rst` |
-| insertion delay, skew | 3.5 ns, 0.7 ns | at ss, stock tree of r1: 7.30 ns and 1.50 ns, 5.60 ns to `axi_clk`; scripted trunk without synthesis gates (t1): 3.84, 0.40 and 0.34 ns; with them (t2): 4.90, 0.60 and 0.68 ns | `scripts/clock_report.sh`, `runs/06_clock_trunk.rst` |
-| routing | met1 to met5, no overflow | global route with no overflow; detailed routing did not converge (62,112 violations after three passes) | run r1, `runs/08_first_route_congestion.txt` |
-| IR drop, DRC, LVS, antennas | 3% per rail, clean | not run yet | |
+| idle standard-cell power | at most 15% of full load | 6.0% with synthesis clock gating, synthesized netlist without parasitics; r3's routed netlist could not be simulated | `scripts/idle_power.py`, `runs/07_clock_gating.rst` |
+| insertion delay, skew | 3.5 ns, 0.7 ns | r3 routed, at ss: 5.18 ns and 1.31 ns on `clk` registers, 4.53 ns at the macros, 0.77 ns to `axi_clk`; at ff 2.70 ns and 1.17 ns | `scripts/clock_report.sh` with r3's SPEF |
+| routing | met1 to met5, no overflow | global route with no overflow; 4,978 detailed-routing violations after four passes | run r3 |
+| IR drop, DRC, LVS, antennas | 3% per rail, clean | see `signoff/pending` for r3 | sign-off on r3 |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (commit 7e1506b); passing in CI since | sign-off function checks |
 | coverage | 90% lines and branches | 99.70% lines, 98.78% branches (commit 7e1506b); in CI from commit 25ae406 | same |
 
@@ -58,17 +58,18 @@ Closed:
 - RTL of every unit at full size, `WINDOW_LENGTH` 20, frozen (`rtl/`)
 - self-checking testbench, ten runs, under 6 s together (`tb/`)
 - constraints for the `func` and `shift` modes (`constraints/`), with the
-  crossing, lockup-link and reset exceptions scoped to pins
+  crossing, lockup-link and reset exceptions scoped to pins; every flow
+  stage reads them as committed
 - OpenROAD-flow-scripts flow with a Python floorplan generator and hooks:
-  scan replacement and stitching (eight chains, two lockup latches),
-  synthesis clock gating, the scripted `clk` trunk with macro clock pins on
-  the register tree and a matched `axi_clk` root delay
+  synthesis clock gating, scan replacement and stitching (eight chains, two
+  lockup latches), a scan enable tree built by location, the scripted
+  `clk` trunk with macro clock pins on the register tree and a matched
+  `axi_clk` root delay, a routed-database stage (`flow/route_fix.tcl`)
+- a first layout to GDS (run r3) and a whole `signoff run` on it in both
+  modes, recorded in `runs/signoff.csv`
 - CI: sign-off's lock, design, bench, coverage and mutant checks, the CI
   placement with scan chains, flow checks, the floorplan and scan check,
   early sign-off
-- sign-off's logic checks on r1's netlist after global route: size,
-  structure, crossings, equivalence and gate-level simulation pass; the
-  RTL comparison passes on a synthesis of the frozen RTL
 - own checks, each seen to fail on a bad input and run by `make signoff`:
   reset X-propagation in Icarus (`scripts/xprop_reset.sh`), idle power
   (`scripts/idle_power.py`), floorplan, utilization and scan chains
@@ -79,30 +80,25 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
-- detailed routing, fill, GDS and the whole `signoff run` in both modes on
-  run r1: detailed routing left 99,576, 65,935 and 62,112 violations after
-  its first three passes (30 minutes each), nearly all shorts and spacing on met1,
-  and could not finish within the session; the cells must be spread out of
-  the central band before routing again (`runs/09_first_route.rst`)
-- clock insertion at ss: 4.90 ns with the synthesis gates (run t2, limit
-  3.5 ns), because the detector's registers pass two gates in series; hold
-  at ff misses by 0.235 ns in a single-corner session; the balanced tree
-  has not yet run through make
-- the scan flush of run r1 after global route passes seven chains, and
-  chain 0, which crosses both lockup latches, comes out one cycle short
-- idle power of 6.0% is measured on a synthesized netlist only; the routed
-  run r1 has no synthesis clock gates and reads 22.0%
-- the timing repair on the routed database (`flow/route_fix.tcl`, a stage
-  between route and finish) has run only on a small design
-- fences for the strips cost 0.48 ns on the lanes (run f1) and are not used;
-  the lanes' `segment_first` control must be registered in each lane first
+- detailed routing stops after four passes with 4,978 violations (75,679,
+  47,335, 44,560 and 4,978 after passes 0 to 3); the limit must go once
+  routing converges within the time
+- r3's netlist gives each scan enable tree buffer and its net one name, so
+  sign-off's rtl, structure, equiv and crossings checks and our idle power
+  and scan flush simulations could not read it; fixed in the flow at
+  commit b707ff9, not yet rebuilt
+- setup and hold after routing: the routed-database repair met both on the
+  global routes, but its rerouting stopped with DRT-1231 on a pin that no
+  edit had touched, so it is switched off (`ROUTE_FIX_REPAIR`)
+- clock insertion and skew: 5.18 ns and 1.31 ns at ss after routing; a
+  trial with taps driven straight from the trunk reached 3.88 ns at ss
+  before routing (trial t3), still over 3.5 ns because the detector's
+  registers pass two gates in series
+- the estimator lane of the south strip is split across the macro row, so
+  its clock and data cross the 60 um channel east of the south-west macro
+  (global route needed 27 minutes of extra iterations there)
 - the cell count is 2.8 times the 34,000 estimate (window buffers in
   flip-flops, four-bit estimator lanes, the flow's fast-adder mapping)
-- the scan enable reaches its 356 distribution buffers with about 17.7 ns
-  of slew at ss (run t2), which repair leaves alone
-- with both corners loaded, the flow's repair reports -12.7 ns on the
-  enables of `fe_clk` gates that a single-corner session times at +25.6 ns,
-  and spends about 11 minutes on them
 - the GDS, LEF, Liberty, netlist, SPEF and SDC hand-off views are not built
   yet
 
