@@ -12,10 +12,12 @@ extrinsic LLRs. It is one flat sky130hd block with ten
 ![Routed layout of run r3: macros, signal routing and the met4 and met5 grid](runs/r3_routed.png)
 
 The design is **not signed off**. Run r3 took the frozen RTL through the
-whole flow to a GDS, and sign-off ran whole on it in both modes. The
-layout still has 4,978 routing violations, because detailed routing was
-stopped after four passes, and its timing, clock tree and netlist checks
-miss (see Status and `signoff/pending`).
+whole flow to a GDS, and the whole `signoff run` was started on it in both
+modes. Its routing, DRC and LVS checks were still running when this was
+written, so it has no verdict and no `runs/signoff.csv` yet. The layout has
+4,978 routing violations, because detailed routing was stopped after four
+passes, and its timing, clock tree and netlist checks miss (see Status,
+`signoff/pending` and `runs/10_worst_paths.txt`).
 
 ## RTL freeze
 
@@ -30,22 +32,24 @@ rebuild starts again at placement.
 
 Figures name their run (`runs/runs.rst`). The design is flat, so sign-off's
 own timing is the flat timing. Sign-off figures are from its whole run on
-r3 (`runs/signoff.csv`); the others from the flow and our own scripts.
+r3, read from its printed results, since the run had not ended; the others
+are from the flow and our own scripts.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | longest pass | at most 2,200 cycles | 2,170 | testbench workload, commit 0f32192 |
 | block, five passes | at most 11,000 cycles | 10,825 (10,829 bounded at the pins) | same |
 | throughput | at least 14.5 Mb/s | 14.76 Mb/s | 2048 x 78 MHz / 10,825 |
-| core clock | 12.82 ns at ss | WNS -0.948 ns, TNS -39.8 ns after routing (flow's extraction, both corners) | run r3, `runs/10_second_route.rst` |
-| hold | no negative slack | -0.733 ns after routing (same session) | run r3 |
+| core clock | 12.82 ns at ss | setup -1.364 ns at ss, 217 of 23,176 endpoints | sign-off slack on r3, `runs/10_worst_paths.txt` |
+| hold | no negative slack at any corner | -1.195 ns at ss, -0.728 ns at tt, -0.421 ns at ff | same |
 | outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um (8,292,160 um2), core 3,622.04 x 2,254.88 um; 46.3% after placement, 47.4% routed | run r3, `scripts/check_floorplan.py` |
 | cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,872 synthesized | sign-off size on r3 |
 | detector window | 20 to 40, planned 32 | 20 | `runs/01_window_length.rst` |
 | idle standard-cell power | at most 15% of full load | 6.0% with synthesis clock gating, synthesized netlist without parasitics; r3's routed netlist could not be simulated | `scripts/idle_power.py`, `runs/07_clock_gating.rst` |
 | insertion delay, skew | 3.5 ns, 0.7 ns | r3 routed, at ss: 5.18 ns and 1.31 ns on `clk` registers, 4.53 ns at the macros, 0.77 ns to `axi_clk`; at ff 2.70 ns and 1.17 ns | `scripts/clock_report.sh` with r3's SPEF |
 | routing | met1 to met5, no overflow | global route with no overflow; 4,978 detailed-routing violations after four passes | run r3 |
-| IR drop, DRC, LVS, antennas | 3% per rail, clean | see `signoff/pending` for r3 | sign-off on r3 |
+| IR drop, DRC, LVS, antennas | 3% per rail, clean | IR not run (workload could not read the netlist); 286 nets over the antenna rule; DRC and LVS unfinished | sign-off on r3 |
+| grid, macros, placement, constraints | sign-off checks | pass | sign-off on r3 |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (commit 7e1506b); passing in CI since | sign-off function checks |
 | coverage | 90% lines and branches | 99.70% lines, 98.78% branches (commit 7e1506b); in CI from commit 25ae406 | same |
 
@@ -65,8 +69,7 @@ Closed:
   lockup latches), a scan enable tree built by location, the scripted
   `clk` trunk with macro clock pins on the register tree and a matched
   `axi_clk` root delay, a routed-database stage (`flow/route_fix.tcl`)
-- a first layout to GDS (run r3) and a whole `signoff run` on it in both
-  modes, recorded in `runs/signoff.csv`
+- a first layout to GDS (run r3)
 - CI: sign-off's lock, design, bench, coverage and mutant checks, the CI
   placement with scan chains, flow checks, the floorplan and scan check,
   early sign-off
@@ -79,6 +82,10 @@ Closed:
   random synchronizer delays (`tests/run_ingest_skew.sh`)
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
+
+- the whole `signoff run` on r3 had not ended at the time of writing: its
+  routing, DRC and LVS checks were still running, and `runs/signoff.csv`
+  is not recorded
 
 - detailed routing stops after four passes with 4,978 violations (75,679,
   47,335, 44,560 and 4,978 after passes 0 to 3); the limit must go once
