@@ -181,3 +181,39 @@ routing at ss. The latest registers are estimator lane 1's
 ``u_extrinsic_sender.sent_count`` (3.871 ns). We have not yet traced the
 lane's clock route, which global route had to take through the channel
 east of the south-west macro or round it.
+
+Sign-off
+--------
+
+The whole ``signoff run`` started on r3 at eight threads, both modes at
+ss, tt and ff. Up to the time of writing it printed these results (lines in
+``10_worst_paths.txt``):
+
+* pass: lock, design, bench, coverage, mutants, size, grid (7 of 7, so
+  every supply pin is on its net), macros, placement, corners, constrained,
+  exceptions, sdc
+* could not read the final netlist, because of the scan enable tree's
+  names: rtl, structure, equiv, crossings, gatesim (the synthesized netlist
+  passes), power and ir
+* fail: antenna (286 nets), parasitics (the 546 tree nets), electrical
+  (slew at the scan enable port's loads, up to 3.594 ns at ss; SRAM output
+  load up to 39.4 fF), slack (setup -1.364 ns at ss; hold -1.195, -0.728
+  and -0.421 ns at ss, tt and ff on lane 1's scan data pins) and clocks
+  (clock slew at tt, and 0.604 ns of port skew at ss)
+
+Routing, DRC and LVS were still running, so the run has no verdict yet and
+``runs/signoff.csv`` is not recorded.
+
+Next
+----
+
+* Rebuild from placement with the renamed scan enable nets, so that the
+  netlist checks, power, IR and our simulations can read the netlist.
+* Let detailed routing run to convergence: pass 3 took 44,560 violations
+  to 4,978.
+* Keep estimator lane 1 on one side of the south macro row, and buffer the
+  scan enable at its port.
+* Take trial t3's trunk scripts into the flow, and take the detector's
+  registers off one of their two gates.
+* Mend DRT-1231 in the routed-database repair by destroying the named net's
+  wires and routing again, as the repair needs it for setup and hold.
