@@ -201,8 +201,10 @@ ss, tt and ff. Up to the time of writing it printed these results (lines in
   and -0.421 ns at ss, tt and ff on lane 1's scan data pins) and clocks
   (clock slew at tt, and 0.604 ns of port skew at ss)
 
-Routing, DRC and LVS were still running, so the run has no verdict yet and
-``runs/signoff.csv`` is not recorded.
+Routing then failed on the router's violations (2,582 met1 shorts in
+sign-off's own check) and LVS on 437 shorts between nets. DRC was still
+running, so the run has no verdict yet and ``runs/signoff.csv`` is not
+recorded.
 
 Next
 ----

@@ -13,8 +13,8 @@ extrinsic LLRs. It is one flat sky130hd block with ten
 
 The design is **not signed off**. Run r3 took the frozen RTL through the
 whole flow to a GDS, and the whole `signoff run` was started on it in both
-modes. Its routing, DRC and LVS checks were still running when this was
-written, so it has no verdict and no `runs/signoff.csv` yet. The layout has
+modes. Its DRC check was still running when this was written, so the run
+has no verdict and no `runs/signoff.csv` yet. The layout has
 4,978 routing violations, because detailed routing was stopped after four
 passes, and its timing, clock tree and netlist checks miss (see Status,
 `signoff/pending` and `runs/10_worst_paths.txt`).
@@ -48,7 +48,7 @@ are from the flow and our own scripts.
 | idle standard-cell power | at most 15% of full load | 6.0% with synthesis clock gating, synthesized netlist without parasitics; r3's routed netlist could not be simulated | `scripts/idle_power.py`, `runs/07_clock_gating.rst` |
 | insertion delay, skew | 3.5 ns, 0.7 ns | r3 routed, at ss: 5.18 ns and 1.31 ns on `clk` registers, 4.53 ns at the macros, 0.77 ns to `axi_clk`; at ff 2.70 ns and 1.17 ns | `scripts/clock_report.sh` with r3's SPEF |
 | routing | met1 to met5, no overflow | global route with no overflow; 4,978 detailed-routing violations after four passes | run r3 |
-| IR drop, DRC, LVS, antennas | 3% per rail, clean | IR not run (workload could not read the netlist); 286 nets over the antenna rule; DRC and LVS unfinished | sign-off on r3 |
+| IR drop, DRC, LVS, antennas | 3% per rail, clean | IR not run (workload could not read the netlist); 286 nets over the antenna rule; LVS finds 437 shorts; DRC unfinished | sign-off on r3 |
 | grid, macros, placement, constraints | sign-off checks | pass | sign-off on r3 |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (commit 7e1506b); passing in CI since | sign-off function checks |
 | coverage | 90% lines and branches | 99.70% lines, 98.78% branches (commit 7e1506b); in CI from commit 25ae406 | same |
@@ -84,8 +84,7 @@ Closed:
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
 - the whole `signoff run` on r3 had not ended at the time of writing: its
-  routing, DRC and LVS checks were still running, and `runs/signoff.csv`
-  is not recorded
+  DRC check was still running, and `runs/signoff.csv` is not recorded
 
 - detailed routing stops after four passes with 4,978 violations (75,679,
   47,335, 44,560 and 4,978 after passes 0 to 3); the limit must go once
