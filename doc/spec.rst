@@ -524,11 +524,14 @@ Each clock has one tree from its pin.
   3.7 mm away reaches about 4.1 ns of insertion delay at ss, over the 3.5 ns
   that the top level allows. A scripted trunk of large inverters therefore
   runs up the nearest channel to the four clock gates, which are placed at
-  the centres of their subtrees, and to taps for the free registers. The tree
-  builder works only below the gates and taps, and a script balances the
-  gated branches against the free ones. The macros' clock pins join register
-  leaves after the tree, so they are clocked with the registers. Gates that
-  synthesis adds below a tap get a tree of their own from the tree builder.
+  the centres of their subtrees, and to the free registers. Below each gate
+  the inverters split down to taps of at most 40 registers, which drive their
+  registers directly, and a script balances the gated branches against the
+  free ones. The macros' clock pins join register leaves after the tree, so
+  they are clocked with the registers. A gate that synthesis adds gets a
+  scripted tree of its own, except that one below the four gates with fewer
+  registers than a tap drives them itself. The tree builder works only on
+  ``axi_clk`` and ``fe_clk``.
 * ``axi_clk`` sinks lie near the south pins, so their tree is short. A
   scripted delay at its root, built from the ``clk`` trunk's cell types,
   matches its latency to that of ``clk`` at the crossing registers at ss and

@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::gate_delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 set balance_step 0.30                   ;# ns, below this a tap is left alone
 
 proc tree_sinks {net} {
@@ -245,11 +246,13 @@ proc tree_nets {net} {
   return $nets
 }
 
+# A chain ahead of a gate is built from small buffers, because every chain
+# input loads the parent gate's output.
 proc delay_branch {net count name} {
   set driver [[$net getFirstOutput] getInst]
   if {[is_clock_gate $driver]} {
     set input [$driver findITerm CLK]
-    delay_chain [$input getNet] $::buffer_master $count $name [list $input]
+    delay_chain [$input getNet] $::gate_delay_master $count $name [list $input]
   } else {
     delay_chain $net $::buffer_master $count $name
   }

@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] padding.tcl]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set ::inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set ::tap_size 120                      ;# registers below one tap net
-set ::gate_branch_size 200              ;# smaller gates ride on their parent's tree
+set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::tap_size 40                       ;# registers on one tap net
+set ::gate_branch_size 200              ;# smaller gates on clk share one feed
 set ::clock_reach 0.15                  ;# share of the way to its sinks for an upper inverter
 set free_group_size 600                 ;# free registers behind one group buffer
 
@@ -217,8 +217,10 @@ utl::info FLW 920 "Clock trunk: [llength $branches] gated branches,\
 # Each branch gets its own inverter at the south pin, behind a shared one, to
 # drive the long run to its gate. Free registers are split into groups of the
 # same kind, with a buffer at each group's centre in place of a gate's delay.
-# One or two inverters beside the gate then drive the branch's tree of
-# inverters down to its taps.
+# An inverter or a buffer beside the gate then drives the branch's tree of
+# inverters down to its taps. The buffer loads the gate with a fifth of an
+# inverter's input capacitance. A branch of a single tap keeps a pair of
+# inverters, since a small gate hangs two inverters above a tap.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -227,16 +229,21 @@ set pin_net [clock_cell $::inverter_master clock_pin $clock_net $pin_x $pin_y]
 proc clock_branch {name stage_net points} {
   lassign [[[$stage_net getFirstOutput] getInst] getLocation] x y
   set depth [clock_depth [llength $points]]
-  if {$depth % 2 == 0} {
+  if {$depth == 0} {
     set stage_net [clock_cell $::inverter_master ${name}_a $stage_net $x $y]
+    set root [clock_cell $::inverter_master ${name}_b $stage_net $x $y]
+  } elseif {$depth % 2 == 0} {
+    set root [clock_cell $::buffer_master ${name}_b $stage_net $x $y]
+  } else {
+    set root [clock_cell $::inverter_master ${name}_b $stage_net $x $y]
   }
-  set root [clock_cell $::inverter_master ${name}_b $stage_net $x $y]
   clock_fan_out $root $points $depth $name
 }
 
-# A small nested gate joins its parent's tree two stages above the nearest
-# tap, where the polarity is the same, so that the gate's own delay takes the
-# place of theirs. Without a tap it stays on the parent's output.
+# A nested gate with fewer registers than a tap joins its parent's tree two
+# stages above the nearest tap, where the polarity is the same, and drives its
+# registers itself, so that the gate's own delay takes the place of the two
+# inverters. Without a tap it stays on the parent's output.
 proc clock_hang {gate taps} {
   if {![llength $taps]} {
     return
@@ -257,9 +264,10 @@ proc clock_hang {gate taps} {
   [$gate findITerm CLK] connect $upper
 }
 
-# A gate stands at the centre of every register behind it. A large nested gate
-# stands beside its parent on the parent's output and drives its own tree from
-# there, so that no run of inverters adds to the two gates' delay.
+# A gate stands at the centre of every register behind it. A nested gate with
+# at least a tap's worth of registers stands beside its parent on the parent's
+# output and drives its own tree from there, so that no run of inverters adds
+# to the two gates' delay.
 proc clock_gate_branch {gate name x y} {
   lassign [clock_free_spot $x $y] x y
   $gate setLocation $x $y
@@ -268,7 +276,7 @@ proc clock_gate_branch {gate name x y} {
   lassign [gate_sinks $gate] points nested
   set small {}
   foreach child $nested {
-    if {[llength [gate_points $child]] < $::gate_branch_size} {
+    if {[llength [gate_points $child]] < $::tap_size} {
       lappend small $child
       continue
     }
@@ -301,7 +309,7 @@ set index 0
 foreach points [clock_groups $free_points $free_group_size] {
   set name clock_free_$index
   set feed [clock_cell $::inverter_master ${name}_feed $pin_net $pin_x $pin_y]
-  set stage [clock_cell $buffer_master ${name}_stage $feed {*}[clock_centre $points]]
+  set stage [clock_cell $::buffer_master ${name}_stage $feed {*}[clock_centre $points]]
   clock_branch $name $stage $points
   incr index
 }
@@ -310,21 +318,29 @@ foreach points [clock_groups $free_points $free_group_size] {
 # The small gates on clk are spread over the whole block. They get a feed of
 # their own and two levels of inverters toward them, because on the free
 # registers' tree they loaded its root with runs to every corner. The nets at
-# the gates are no taps and come off the tree builder's list again.
+# the gates are no taps and come off the tap list again. Each gate drives a
+# tree of its own, since some of their registers spread over 1.7 mm.
 if {[llength $small_gates]} {
   set first [llength $::clock_tap_nets]
   set feed [clock_cell $::inverter_master clock_gates_feed $pin_net $pin_x $pin_y]
   clock_fan_out $feed [lmap gate $small_gates {clock_point [$gate findITerm CLK]}] 2 clock_gates
   set ::clock_tap_nets [lrange $::clock_tap_nets 0 [expr {$first - 1}]]
+  foreach gate $small_gates {
+    set name clock_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+    clock_branch $name [[$gate findITerm GCLK] getNet] [lindex [gate_sinks $gate] 0]
+  }
   lappend ::clock_small_gates {*}$small_gates
 }
 foreach gate $::clock_small_gates {
-  lappend ::clock_tap_nets [[[$gate findITerm GCLK] getNet] getName]
+  lappend ::clock_branch_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 
 # TREE BUILDER ARGUMENTS
-# Only the taps and the other clocks' ports are listed, so the trunk above
-# them stays as built. The flow passes this string to clock_tree_synthesis.
+# Every tap and small gate of clk drives its registers directly, because the
+# tree builder put at least two clkbuf_16 levels below each net that it was
+# given, which cost 0.8 to 1.5 ns at ss. Only the other clocks are listed, so
+# the clk tree stays as built. The flow passes this string to
+# clock_tree_synthesis.
 set other_clocks {}
 foreach port {axi_clk fe_clk} {
   lappend other_clocks [[[$block findBTerm $port] getNet] getName]
@@ -347,5 +363,5 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets\
   -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16\
-  -clk_nets {[join [concat $::clock_tap_nets $other_clocks] { }]}"
-utl::info FLW 921 "Clock trunk: [llength $::clock_tap_nets] tap nets and [llength $other_clocks] other clock nets for the tree builder."
+  -clk_nets {[join $other_clocks { }]}"
+utl::info FLW 921 "Clock trunk: [llength $::clock_tap_nets] tap nets, [llength $other_clocks] other clock nets for the tree builder."

@@ -75,8 +75,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # CLOCK TREE
 # Port delays follow the built tree, so the SDC is read again after it and
-# timing is repaired there. The hook before the tree builds the clk trunk and
-# hands its tap nets to the tree builder in CTS_ARGS.
+# timing is repaired there. The hook before the tree builds the whole clk
+# tree and hands only the other clocks to the tree builder in CTS_ARGS.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
@@ -94,22 +94,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 # repairs on the detailed routes, setup at ss and hold at ff.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing of runs r1 and r3 did not converge: 99,576, 65,935 and
-# 62,112 violations after passes 0 to 2 in r1, 75,679 after pass 0 in r3,
-# about two thirds of them met1 shorts. The first pass to GDS stops after
-# iteration 3 (four passes) and keeps the violations, so that the layout
-# and the whole sign-off run exist. Antenna repair after detailed routing would rerun
-# those passes for each round, so antennas are left to the repair after
-# global route. route_fix routes its changed nets in one pass.
-export DETAILED_ROUTE_END_ITERATION = 3
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export ROUTE_FIX_END_ITERATION = 1
+# Detailed routing of run r3 stopped after iteration 3 with 4,978 violations
+# and still falling (75,679, 47,335, 44,560 and 4,978 after passes 0 to 3),
+# so it now runs until it converges, within a bound of 30 passes. Antennas
+# are repaired after global route with a margin, and again after detailed
+# routing, where a repair reroutes only the nets that gained a diode.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+export DETAILED_ROUTE_END_ITERATION = 30
+export ROUTE_FIX_END_ITERATION = 30
 
 # The routed-database repair of run r3 met setup and hold on the global
 # routes, but its rerouting stopped with DRT-1231 on a pin that no edit had
-# touched. The first pass goes to GDS without it, and its timing misses
-# stand in signoff/pending.
-export ROUTE_FIX_REPAIR = 0
+# touched. route_fix now reroutes that pin's net and tries again.
+export ROUTE_FIX_REPAIR = 1
 
 # CI
 # CI legalizes the global placement without sizing or timing repair, so its

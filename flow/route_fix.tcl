@@ -7,6 +7,8 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set block [ord::get_db_block]
+source $::env(FASTROUTE_TCL)
+remove_fillers
 
 # PORT BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1
@@ -26,22 +28,43 @@ foreach net [$block getNets] {
   }
 }
 
+# REROUTING
+# A detailed route of a repaired block can stop with DRT-1231 on a pin that
+# no edit touched (run r3, a reset pin in u_sequencer), where a new or moved
+# neighbour took the pin's access. The net on that pin loses its wires and
+# the route runs again.
+proc route_fix_route {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) -verbose 1} message]} {
+      return
+    }
+    if {![regexp {No access point for (.+)/([^/ ]+) \(} $message -> inst_name pin_name]} {
+      error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 941 "No access point at $inst_name/$pin_name, routing net [$net getName] again."
+  }
+  error "Detailed routing failed five times on pins without access points."
+}
+
 # REPAIR
-# In run r3 the rerouting of 1,433 changed nets stopped after one pass with
-# DRT-1231 on a pin that no edit had touched (a reset pin of
-# u_sequencer.pass_cycles_max[4]), so the repair can be switched off by
-# ROUTE_FIX_REPAIR.
+# Slew and capacitance come first, because run r3 went to sign-off with
+# repeaters from placement that routing detours left with up to 2 ns of slew.
 if {$::env(ROUTE_FIX_REPAIR)} {
   # The incremental session must be open before repair edits a routed block,
   # or OpenROAD crashes in the first resize. Repair works on global-route
   # estimates, because with the extracted SPEF loaded it cannot rebuild the
   # edited nets from their global routes (RSZ-0074).
-  remove_fillers
   global_route -start_incremental
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
+  repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
 
@@ -83,8 +106,15 @@ if {$::env(ROUTE_FIX_REPAIR)} {
 
   if {[dict size $changed] > 0} {
     set drc_report $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) -verbose 1
+    route_fix_route $drc_report
   }
+}
+
+# ANTENNAS
+# Diodes for new nets go in before the fill, and the router then joins them.
+if {[check_antennas]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  route_fix_route $::env(REPORTS_DIR)/5_4_route_fix_antenna_drc.rpt
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
 

@@ -378,7 +378,10 @@ utl::info FLW 920 "Stitched [llength $ordered] flops into $chain_count chains wi
 # the port then drove those buffers with about 17.7 ns of slew at ss (run t2).
 # Now that the loads have places, the buffers are replaced by a tree built
 # by halving each group of loads across its longer side: leaf buffers drive
-# at most 24 pins, and each level above at most 16 buffers.
+# at most 24 pins, the next level 16 buffers and every level above it 4.
+# Run r3 stopped at 16 buffers and left them and the RTL clock gates' test
+# enables on the port net, with 3.6 ns of slew at ss across the die. The tree
+# now takes every load and ends in one root, which a buffer at the pin drives.
 proc scan_enable_groups {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -398,35 +401,41 @@ proc scan_enable_groups {items limit} {
                  [scan_enable_groups [lrange $items $half end] $limit]]
 }
 
+proc scan_enable_load {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}
+
 set scan_enable [$block findNet scan_en]
 set loads {}
+set buffers 0
 foreach iterm [$scan_enable getITerms] {
   set inst [$iterm getInst]
   if {![string match scan_enable_buffer_* [$inst getName]]} {
+    if {[$iterm isInputSignal]} {
+      lappend loads [scan_enable_load $iterm]
+    }
     continue
   }
   set net [[$inst findITerm X] getNet]
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} {
-      set box [[$load getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      lappend loads [list $x $y $load]
+      lappend loads [scan_enable_load $load]
     }
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
+  incr buffers
 }
-if {![llength $loads]} {
+if {!$buffers} {
   utl::error FLW 922 "The scan enable has no distribution buffers to replace."
 }
 set load_count [llength $loads]
 set level 0
 set limit 24
-set masters [list sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8]
 set tree_buffers 0
-while {[llength $loads] > 16} {
-  set master [$db findMaster [lindex $masters [expr {$level ? 1 : 0}]]]
+while {[llength $loads] > 1} {
+  set master [$db findMaster [lindex {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16} [expr {min($level, 2)}]]]
   set next {}
   set index 0
   foreach group [scan_enable_groups $loads $limit] {
@@ -451,14 +460,25 @@ while {[llength $loads] > 16} {
     incr tree_buffers
   }
   set loads $next
-  set limit 16
+  set limit [expr {$level ? 4 : 16}]
   incr level
 }
-foreach item $loads {
-  set iterm [lindex $item 2]
-  $iterm disconnect
-  $iterm connect $scan_enable
-}
-utl::info FLW 923 "Scan enable: $load_count loads under $tree_buffers buffers in $level levels, [llength $loads] on the port."
+
+# The root's run from the pin is driven by a buffer beside the pin.
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set root_input [lindex $loads 0 2]
+set pin_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] scan_enable_pin]
+set pin_net [odb::dbNet_create $block scan_enable_root]
+[$pin_buffer findITerm A] connect $scan_enable
+[$pin_buffer findITerm X] connect $pin_net
+$root_input disconnect
+$root_input connect $pin_net
+set core [$block getCoreArea]
+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+$pin_buffer setLocation $x $y
+$pin_buffer setPlacementStatus PLACED
+incr tree_buffers
+utl::info FLW 923 "Scan enable: $load_count loads under $tree_buffers buffers in $level levels and a pin buffer."
 
 global_connect

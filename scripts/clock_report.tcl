@@ -36,24 +36,20 @@ proc is_skipped {instance} {
   return 0
 }
 
-# Late latency of a sink, taken over both transitions at its pin. Each arrival
-# is measured from its own source edge, so a falling edge counts from half a
-# period, and clock gates on the way are part of the path.
+# Late latency of a sink at its active edge, the falling one for a pin named
+# CLK_N or GATE_N and the rising one otherwise. The arrival is measured from
+# the source edge that launches it, and clock gates on the way are part of
+# the path. The inactive edge is left out, because the non-inverting axi_clk
+# root delay runs long on its falling edge only, which no register uses.
 proc sink_latency {pin} {
   set vertex [lindex [$pin vertices] 0]
-  set latency ""
-  foreach transition {rise fall} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
-    if {$path eq "NULL"} {
-      continue
-    }
-    set source [$path start_path]
-    set time [expr {([$path arrival] - [$source arrival]) * 1e9}]
-    if {$latency eq "" || $time > $latency} {
-      set latency $time
-    }
+  set transition [expr {[get_property $pin lib_pin_name] in {CLK_N GATE_N} ? "fall" : "rise"}]
+  set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
+  if {$path eq "NULL"} {
+    return ""
   }
-  return $latency
+  set source [$path start_path]
+  return [expr {([$path arrival] - [$source arrival]) * 1e9}]
 }
 
 proc check {label value limit} {
