@@ -56,7 +56,7 @@ $(eval $(call stage_inputs,floorplan,flow/floorplan.py flow/pins.csv flow/floorp
 $(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl flow/scan_stitch.tcl,$(call settings_before,CLOCK TREE),floorplan))
 $(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/config.mk,,floorplan))
 $(eval $(call stage_inputs,cts,flow/clock_trunk.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/padding.tcl $(wildcard constraints/*.sdc),$(call settings_before,ROUTING),place))
-$(eval $(call stage_inputs,route,flow/padding.tcl flow/grt_post.tcl flow/config.mk,,cts))
+$(eval $(call stage_inputs,route,flow/padding.tcl flow/grt_post.tcl,$(call settings_before,ROUTED DATABASE),cts))
 $(eval $(call stage_inputs,route_fix,flow/route_fix.tcl flow/padding.tcl $(wildcard constraints/*.sdc) flow/config.mk,,route))
 $(eval $(call stage_inputs,finish,flow/config.mk,,route_fix))
 

@@ -101,12 +101,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # routing, where a repair reroutes only the nets that gained a diode.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
-export ROUTE_FIX_END_ITERATION = 30
 
-# The routed-database repair of run r3 met setup and hold on the global
-# routes, but its rerouting stopped with DRT-1231 on a pin that no edit had
-# touched. route_fix now reroutes that pin's net and tries again.
-export ROUTE_FIX_REPAIR = 1
+# ROUTED DATABASE
+# The repair on the routed database resizes about 2,000 cells, and their
+# 10,000 nets are routed again, which took over an hour at four threads on
+# r3's routes. Run r4 went to sign-off without it, and the repair was
+# measured on r4's routes apart from the flow. route_fix reroutes a net whose
+# pin loses its access point (DRT-1231) and tries again.
+export ROUTE_FIX_REPAIR = 0
+export ROUTE_FIX_END_ITERATION = 30
 
 # CI
 # CI legalizes the global placement without sizing or timing repair, so its
