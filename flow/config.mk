@@ -105,9 +105,9 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # ROUTED DATABASE
 # The repair on the routed database resizes about 2,000 cells, and their
 # 10,000 nets are routed again, which took over an hour at four threads on
-# r3's routes. Run r4 went to sign-off without it, and the repair was
-# measured on r4's routes apart from the flow. route_fix reroutes a net whose
-# pin loses its access point (DRT-1231) and tries again.
+# r3's routes, measured apart from the flow. Run r4 went to sign-off without
+# it. route_fix reroutes a net whose pin loses its access point (DRT-1231)
+# and tries again.
 export ROUTE_FIX_REPAIR = 0
 export ROUTE_FIX_END_ITERATION = 30
 

@@ -111,9 +111,13 @@ if {$::env(ROUTE_FIX_REPAIR)} {
 }
 
 # ANTENNAS
-# Diodes for new nets go in before the fill, and the router then joins them.
-if {[check_antennas]} {
-  repair_antennas -iterations 5 -ratio_margin 30
+# Diodes go in before the fill, and the router then joins them. The check
+# now reads detailed routes, so the repair takes no margin. With the global
+# route's 30% margin here, the one net over the rule in run r4's first
+# attempt became 194 nets and 375 diodes, and their reroute was still at 801
+# violations after three passes.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -iterations 1
   route_fix_route $::env(REPORTS_DIR)/5_4_route_fix_antenna_drc.rpt
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
