@@ -120,9 +120,9 @@ Findings of the review
      - Prior and extrinsic macros unrotated and side by side at the east end
        of the central band, so the rows end near 3,020 um. The floorplan
        script reports its width margin and fails when the plan does not fit.
-     - ``scripts/check_floorplan.py`` in CI, and runs r1 and r3 (r3 routed
-       at the frozen RTL's synthesized area: 3,642.28 x 2,276.64 um, rows
-       ending at 2,973.44 um, east strip 658.7 um)
+     - ``scripts/check_floorplan.py`` in CI, and runs r1, r3 and r4 (r4
+       routed at the frozen RTL's synthesized area: 3,642.28 x 2,276.64 um,
+       rows ending at 2,973.44 um, east strip 658.7 um, 47.1% utilization)
    * - D10
      - A macro turned by 90 or 270 degrees has its met4 supply pins parallel
        to the met5 straps, so no via can join them.
@@ -142,7 +142,10 @@ Findings of the review
        (clocks): the stock tree of run r1 misses (7.30 ns at ss), the
        scripted trunk of run t1 reaches 3.84 ns (``runs/06_clock_trunk.rst``);
        with synthesis gates, run r3 reads 4.71 ns before and 5.18 ns after
-       routing, and trial t3 3.88 ns (``runs/10_second_route.rst``); open
+       routing, and trial t3 3.88 ns (``runs/10_second_route.rst``); run r4,
+       with t3's taps in the flow, reads 3.84 ns after the tree and 4.81 ns
+       and 1.76 ns of skew after routing, the detector's subtree the latest
+       (``runs/11_third_route.rst``); open
    * - D12
      - The ``axi_clk`` sinks near the south pins see about 1.3 ns of
        insertion against 3.5 to 4.1 ns on ``clk``. The crossing registers
@@ -154,8 +157,9 @@ Findings of the review
        registers at ss and ff.
      - ``scripts/clock_report.sh`` at the crossing registers (5.60 ns at ss
        in run r1, 0.34 ns with the matched root delay of run t1, 0.62 ns
-       before and 0.77 ns after routing in run r3), and sign-off hold at
-       both corners on run r3
+       before and 0.77 ns after routing in run r3, 0.68 ns at ss and
+       0.84 ns at ff after routing in run r4), and sign-off hold at both
+       corners on runs r3 and r4; open at ff
    * - D13
      - In scan shift the outside divider gave ``axi_clk`` 5 MHz against
        10 MHz on ``clk``, so a chain passing from ``clk`` into ``axi_clk``
@@ -168,7 +172,9 @@ Findings of the review
        of ``scripts/check_floorplan.py`` in CI and on run r3's final layout.
        On run r1 after global route all eight chains pass, chain 0 across
        both lockup latches included, once the flush compares 32 bits. Run
-       r3's netlist could not be simulated (``runs/10_second_route.rst``)
+       r3's netlist could not be simulated (``runs/10_second_route.rst``).
+       Run r4's final netlist passes all eight chains (1,407 or 1,408 flops
+       each, ``runs/11_third_route.rst``)
    * - D14
      - The 64-bit preamble pattern takes two register writes. A start flag
        between them made pass 0 correlate against half of a new pattern.

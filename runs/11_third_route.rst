@@ -1,8 +1,12 @@
 Third pass to GDS
 =================
 
-Run r4 took the frozen RTL through the flow of commit 6bb1b62 at eight
-threads, from the placement of r3's floorplan on. It carries the fixes that
+Run r4 took the frozen RTL through the flow of commit deb94da at eight
+threads, from synthesis on. A first attempt, with the flow of commit
+6bb1b62, was lost with its machine in the routed-database stage. The
+rebuild from a clean checkout repeated every figure of that attempt up to
+the end of the route stage, as expected at a fixed thread count, and only
+the routed-database stage's antenna repair differs (see below). It carries the fixes that
 r3's reports called for:
 
 * the ``clk`` taps of 40 registers and the small synthesis gates drive
@@ -85,4 +89,58 @@ pass       r3           r4
 The detailed routes still broke the antenna rule on 223 nets, so the
 margin on the global routes was not enough. The repair after detailed
 routing put in 412 diodes, and the reroute took 9,788 violations back to
-none in seven passes.
+none in seven passes. Four more rounds followed (23 nets and 76 diodes, 4
+and 24, 3 and 18, 1 and 11), each of them rerunning the router's first
+passes, and one net was left (GRT-0243, no repair on a net that already has
+diodes). The route stage took 2 hours 39 minutes, about an hour of it in
+the antenna rounds.
+
+Routed-database stage and GDS
+-----------------------------
+
+The routed-database stage ran with its repair switched off
+(``ROUTE_FIX_REPAIR`` = 0). In the first attempt its antenna repair still
+took the global route's 30% margin, which turned the one net left over the
+rule into 194 nets and 375 diodes, and the reroute stood at 801 violations
+after three passes when the machine was lost. The stage now repairs the
+detailed routes without a margin, for at most three rounds. Here each round
+found the same one net, which already had its diodes (GRT-0243), and each
+reroute converged to no violations in four or five passes. The three rounds
+took about 35 of the stage's 49 minutes, so the loop must stop once a round
+removes nothing.
+
+The extraction at the end of the stage, both corners loaded::
+
+    worst slack max -0.956
+    worst slack min -0.790
+    tns max -25.699
+
+The whole flow, synthesis to GDS, took 4 hours 34 minutes at eight
+threads: synthesis 4 minutes, floorplan 2, placement 17, tree 13, global
+route 21, route stage 159 (about an hour of antenna rounds), routed-database
+stage 49 and finish 9.
+
+Clock tree after routing
+------------------------
+
+``scripts/clock_report.sh`` with r4's SPEF, the active edge only:
+
+=====================================  ========  ========  ========  =======
+figure (ns)                            r3 ss     r4 ss     r4 ff     limit
+=====================================  ========  ========  ========  =======
+``clk`` insertion, registers           5.183     4.809     2.349     3.5
+``clk`` skew, registers                1.312     1.757     1.104     0.7
+``clk`` insertion, macros              4.534     3.921     2.050     3.5
+``axi_clk`` insertion, registers       4.675     3.868     1.492     3.5
+``clk`` to ``axi_clk`` at crossings    0.774     0.682     0.836     0.7
+=====================================  ========  ========  ========  =======
+
+Routing added about a nanosecond to the detector's subtree alone. Its 6,273
+registers reach their clock at 4.14 to 4.81 ns at ss, LLR scaling's at 4.20
+to 4.62 ns, while the estimator (3.34 to 3.79 ns), the combiner (3.32 to
+3.65 ns) and the macros' capture registers (3.29 to 3.69 ns on bank 0) stay
+close to the tree's estimate. The detector and LLR scaling pass two gates in
+series. The balancing on placement estimates therefore no longer holds
+after routing, and the skew comes from that one subtree. Which part of its
+path (trunk wire, the two gates or the leaves) took the extra nanosecond
+was not broken down in this run.

@@ -25,6 +25,10 @@ r3     4c0731e  clock tree       +0.010   0          +0.150  -         -      - 
 r3     4c0731e  global route     -1.316   -101.7     -0.764  0         -      -               10_second_route.rst
 r3     4c0731e  GDS              -0.948   -39.8      -0.733  0         4,978  -               10_second_route.rst
 t3     -        clock tree       -        -          -       -         -      -               10_second_route.rst
+r4     deb94da  placement        +0.02    0          -       -         -      3,783,555       11_third_route.rst
+r4     deb94da  clock tree       +0.016   0          +0.150  -         -      3,810,303       11_third_route.rst
+r4     deb94da  global route     -        -          -       0         -      3,842,661       11_third_route.rst
+r4     deb94da  GDS              -0.956   -25.7      -0.790  0         0      3,846,495       11_third_route.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -55,3 +59,10 @@ detailed router's violations. The flow SDC of every run before r3 lost the
 flow's own repair in r1, r2 and t2 never saw hold on paths from ``clk``.
 Trial t3 is the tree step on r3's placement with changed trunk scripts
 that are not in the flow; it reached 3.875 ns of insertion at ss.
+
+Run r4 was built from a clean checkout. Its tree row is the flow's own
+repair report with both corners loaded, hold as the margin left above
+0.15 ns. Its global-route row has no timing, because the repair after global
+route is skipped. Its GDS row is the extraction at the end of the
+routed-database stage, both corners loaded, with the routed-database repair
+switched off, and the DRC column counts the detailed router's violations.
