@@ -193,7 +193,9 @@ Findings of the review
      - Global-route congestion in the side channels (runs c1, r1 and r3
        ended global route with no overflow; r3 overflowed on the way in the
        channel east of the south-west macro and cleared it after 27
-       minutes), sign-off timing (electrical) on run r3
+       minutes; r4 in nine extra iterations), sign-off timing (electrical)
+       on runs r3 and r4; open, because 36 address pins of r4 exceed the
+       0.5 ns limit at ss (35 of them ``addr1``, up to 0.93 ns)
 
 Later reading of the plan
 -------------------------

@@ -144,3 +144,97 @@ series. The balancing on placement estimates therefore no longer holds
 after routing, and the skew comes from that one subtree. Which part of its
 path (trunk wire, the two gates or the leaves) took the extra nanosecond
 was not broken down in this run.
+
+Sign-off
+--------
+
+The whole ``signoff run`` was started on the final layout, base variant,
+both modes at the ss, tt and ff corners, eight jobs, with ``--record``.
+Its DRC check, the longest, was still running at the time of writing: it
+started 22 minutes into the run and had reached line 555 of the kit's 912-line
+KLayout deck after 41 minutes. The run therefore has no verdict yet, and
+``runs/signoff.csv`` is not recorded. The checks
+that could not read r3's final netlist now run, and structure, equivalence,
+crossings and gate-level simulation pass on r4's, as do parasitics (every
+net extracted), power, IR drop and antennas. Its verdict lines (times in
+seconds from the start)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        15 of 15 items passed, 26 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  coverage     3 of 3 items passed, 36 s
+    FAIL  structure    7 of 8 items passed, 85 s
+    FAIL  equiv        6 of 7 items passed, 169 s
+    FAIL  antenna      1 of 2 items passed, 419 s
+    FAIL  gatesim      20 of 21 items passed, 449 s
+    PASS  mutants      2 of 2 items passed, 599 s
+    PASS  placement    4 of 4 items passed, 886 s
+    FAIL  crossings    5 of 6 items passed, 1180 s
+    FAIL  parasitics   3 of 4 items passed, 1304 s
+    OPEN  electrical   7 of 19 items passed, 1306 s
+    OPEN  slack        32 of 42 items passed, 1308 s
+    PASS  corners      12 of 12 items passed, 1309 s
+    PASS  grid         7 of 7 items passed, 1329 s
+    PASS  macros       7 of 7 items passed, 1454 s
+    FAIL  power        5 of 6 items passed, 1457 s
+    PASS  constrained  19 of 19 items passed, 1752 s
+    PASS  exceptions   3 of 3 items passed, 1752 s
+    OPEN  clocks       18 of 22 items passed, 1752 s
+    PASS  sdc          22 of 22 items passed, 1753 s
+    FAIL  ir           2 of 3 items passed, 1877 s
+    FAIL  routing      6 of 7 items passed, 2470 s
+    FAIL  rtl          7 of 8 items passed, 2673 s
+    FAIL  lvs          10 of 11 items passed, 2731 s
+
+Each FAIL above has one failing item, the stale pending row of r3 (for
+example "nothing fails under the pending row wexford_dmd:structure: remove
+the row"), and every other item of the check passes. Those rows are removed
+with this run. The equivalence check of the RTL against the final netlist
+notes that 45 of 35,171 compare points rest on 20,000 random cycles rather
+than a proof (estimator lane 1's ``energy`` registers), and it compares with
+``scan_en`` and ``scan_mode`` at 0 only.
+
+Timing (``runs/11_worst_paths.txt``) misses by about the margin that the
+routed-database repair removed on r3's routes. Setup misses at ss only
+(-1.210 ns, 133 endpoints, detector state metrics), hold at every corner
+(-1.003 ns at ss, the combiner's prior entries into the detector's scan
+data pins), and removal on three reset pins of the detector fed from the
+core reset synchronizer. The electrical misses are the scan enable tree's
+leaves (up to 1.94 ns of slew at the scan flops), the ``scan_mode`` port
+net, which drives its loads with no buffer (2.76 ns), and 87 SRAM
+read-data pins loaded beyond the macro's 27.56 fF.
+
+Own checks
+----------
+
+``make -k final_layout final_clock final_scan final_power`` and
+``make final_xprop`` on the same layout:
+
+==================================  ========================================
+check                               result
+==================================  ========================================
+flow checks and floorplan           pass, utilization 47.1% (limit 46 +- 2)
+clock insertion and skew            fail (table above)
+scan flush                          pass, 8 chains of 1,407 or 1,408 flops
+idle power                          pass, 9.3% (8.10 of 86.70 mW at ss)
+reset X-propagation (RTL)           pass, 844 cycles
+==================================  ========================================
+
+What is open
+------------
+
+* timing, slew and the clock tree, as listed in ``signoff/pending``; the
+  routed-database repair must come back in the flow, which costs a reroute
+  of about 10,000 nets (over an hour at four threads on r3's routes)
+* the scan enable tree's leaves and the ``scan_mode`` net need buffering
+  to the same slew as the tree above them
+* the detector's clock branch after routing (two gates in series)
+* the routed-database stage's antenna loop must stop once a round removes
+  nothing (35 minutes spent here on one net)
+* the repair trial on r4's routes was not run; the only measurement of the
+  routed-database repair is on r3's routes
+* sign-off's DRC on r4 and with it the run's verdict and
+  ``runs/signoff.csv``; the whole run must be repeated on this layout
