@@ -148,51 +148,62 @@ was not broken down in this run.
 Sign-off
 --------
 
-The whole ``signoff run`` was started on the final layout, base variant,
+The whole ``signoff run`` was run on the final layout twice, base variant,
 both modes at the ss, tt and ff corners, eight jobs, with ``--record``.
-Its DRC check, the longest, was still running at the time of writing: it
-started 22 minutes into the run and had reached line 555 of the kit's 912-line
-KLayout deck after 41 minutes. The run therefore has no verdict yet, and
-``runs/signoff.csv`` is not recorded. The checks
-that could not read r3's final netlist now run, and structure, equivalence,
-crossings and gate-level simulation pass on r4's, as do parasitics (every
-net extracted), power, IR drop and antennas. Its verdict lines (times in
-seconds from the start)::
+The first run was stopped after every check except DRC had reported; it
+showed the stale pending rows of r3. With those rows
+removed (commit dd6426e), the second run, on the same layout and with
+sign-off 1.6d, went to a verdict in 4,452 s and recorded
+``runs/signoff.csv``::
+
+    SIGNOFF OPEN wexford_dmd-base (not signed off): 26 passed; open: slack,
+    clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its verdict lines (times in seconds from the start)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 4 s
     PASS  bench        15 of 15 items passed, 26 s
-    PASS  size         2 of 2 items passed, 31 s
-    PASS  coverage     3 of 3 items passed, 36 s
-    FAIL  structure    7 of 8 items passed, 85 s
-    FAIL  equiv        6 of 7 items passed, 169 s
-    FAIL  antenna      1 of 2 items passed, 419 s
-    FAIL  gatesim      20 of 21 items passed, 449 s
-    PASS  mutants      2 of 2 items passed, 599 s
-    PASS  placement    4 of 4 items passed, 886 s
-    FAIL  crossings    5 of 6 items passed, 1180 s
-    FAIL  parasitics   3 of 4 items passed, 1304 s
-    OPEN  electrical   7 of 19 items passed, 1306 s
-    OPEN  slack        32 of 42 items passed, 1308 s
-    PASS  corners      12 of 12 items passed, 1309 s
-    PASS  grid         7 of 7 items passed, 1329 s
-    PASS  macros       7 of 7 items passed, 1454 s
-    FAIL  power        5 of 6 items passed, 1457 s
-    PASS  constrained  19 of 19 items passed, 1752 s
-    PASS  exceptions   3 of 3 items passed, 1752 s
-    OPEN  clocks       18 of 22 items passed, 1752 s
-    PASS  sdc          22 of 22 items passed, 1753 s
-    FAIL  ir           2 of 3 items passed, 1877 s
-    FAIL  routing      6 of 7 items passed, 2470 s
-    FAIL  rtl          7 of 8 items passed, 2673 s
-    FAIL  lvs          10 of 11 items passed, 2731 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  coverage     3 of 3 items passed, 34 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  equiv        6 of 6 items passed, 214 s
+    PASS  crossings    5 of 5 items passed, 365 s
+    PASS  antenna      1 of 1 items passed, 372 s
+    PASS  gatesim      20 of 20 items passed, 433 s
+    PASS  grid         7 of 7 items passed, 441 s
+    PASS  macros       7 of 7 items passed, 564 s
+    PASS  mutants      2 of 2 items passed, 567 s
+    PASS  power        5 of 5 items passed, 1125 s
+    PASS  placement    4 of 4 items passed, 1152 s
+    PASS  parasitics   3 of 3 items passed, 1310 s
+    OPEN  electrical   7 of 19 items passed, 1312 s
+    OPEN  slack        32 of 42 items passed, 1313 s
+    PASS  corners      12 of 12 items passed, 1314 s
+    PASS  ir           2 of 2 items passed, 1346 s
+    PASS  constrained  19 of 19 items passed, 1562 s
+    PASS  exceptions   3 of 3 items passed, 1562 s
+    OPEN  clocks       18 of 22 items passed, 1562 s
+    PASS  sdc          22 of 22 items passed, 1563 s
+    PASS  routing      6 of 6 items passed, 2084 s
+    PASS  rtl          7 of 7 items passed, 2423 s
+    PASS  lvs          10 of 10 items passed, 2424 s
+    PASS  drc          3 of 3 items passed, 4452 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
 
-Each FAIL above has one failing item, the stale pending row of r3 (for
-example "nothing fails under the pending row wexford_dmd:structure: remove
-the row"), and every other item of the check passes. Those rows are removed
-with this run. The equivalence check of the RTL against the final netlist
+DRC ran the kit's KLayout deck on the merged GDS for about 68 minutes of
+the run. It notes that the SRAMs are black boxes, not checked inside, and
+that density was not checked. Each OPEN check has its row in
+``signoff/pending``, and every miss it printed stands under that row with
+the figures above. The first run's other checks gave the same results, and
+each of its FAIL lines had one failing item, the stale r3 row.
+
+The equivalence check of the RTL against the final netlist
 notes that 45 of 35,171 compare points rest on 20,000 random cycles rather
 than a proof (estimator lane 1's ``energy`` registers), and it compares with
 ``scan_en`` and ``scan_mode`` at 0 only.
@@ -234,7 +245,8 @@ What is open
 * the detector's clock branch after routing (two gates in series)
 * the routed-database stage's antenna loop must stop once a round removes
   nothing (35 minutes spent here on one net)
-* the repair trial on r4's routes was not run; the only measurement of the
-  routed-database repair is on r3's routes
-* sign-off's DRC on r4 and with it the run's verdict and
-  ``runs/signoff.csv``; the whole run must be repeated on this layout
+* the repair trial on r4's routes was not run in the flow; the only
+  measurement of the routed-database repair in this record is on r3's
+  routes
+* DRC density is not checked by sign-off, and the SRAMs are black boxes
+  to DRC and LVS

@@ -12,14 +12,13 @@ extrinsic LLRs. It is one flat sky130hd block with ten
 ![Routed layout of run r4: macros, signal routing and the met4 and met5 grid](runs/r4_routed.png)
 
 The design is **not signed off**. Run r4 took the frozen RTL through the
-whole flow to a GDS, and the whole `signoff run` was started on it in both
-modes at every corner (`runs/11_third_route.rst`). Its DRC check was still
-running at the time of writing, so the run has no verdict and
-`runs/signoff.csv` is not recorded. Every other check has reported.
-Detailed routing converged with no violations, and sign-off's antenna,
-LVS, equivalence, structure and gate-level simulation checks pass on the
-final layout. Timing, slew and the clock tree still miss (see Status,
-`signoff/pending` and `runs/11_worst_paths.txt`).
+whole flow to a GDS, and the whole `signoff run` went to a verdict on it in
+both modes at every corner, recorded in `runs/signoff.csv`
+(`runs/11_third_route.rst`): `SIGNOFF OPEN`, 26 checks passed, and slack,
+clocks and electrical open. Detailed routing converged with no violations,
+and sign-off's DRC, LVS, antenna, equivalence, structure and gate-level
+simulation checks pass on the final layout. Timing, slew and the clock tree
+still miss (see Status, `signoff/pending` and `runs/11_worst_paths.txt`).
 
 ## RTL freeze
 
@@ -31,8 +30,8 @@ flow of commit deb94da, from a clean checkout through synthesis to the GDS.
 
 Figures name their run (`runs/runs.rst`). The design is flat, so sign-off's
 own timing is the flat timing. Sign-off figures are from its whole run on
-r4, read from its printed results; the others are from the flow and our
-own scripts on the same layout.
+r4 (verdict `SIGNOFF OPEN`, figures in `runs/signoff.csv`); the others
+are from the flow and our own scripts on the same layout.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -48,7 +47,7 @@ own scripts on the same layout.
 | insertion delay, skew | 3.5 ns, 0.7 ns | r4 routed, at ss: `clk` 4.81 ns and 1.76 ns at the registers, 3.92 ns at the macros, `axi_clk` 3.87 ns, 0.68 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 1.10 ns and 0.84 ns at the crossings | `scripts/clock_report.sh` with r4's SPEF |
 | routing | met1 to met5, no overflow | global route with no overflow, detailed routing converged with no violations in eleven passes | run r4 |
 | IR drop, antennas, routing | 3% per rail, clean | IR drop 0.05% on VDD and on VSS; antennas and routing clean | sign-off on r4 |
-| DRC, LVS | clean | LVS clean (SRAMs as black boxes); DRC not finished at the time of writing | sign-off on r4 |
+| DRC, LVS | clean | clean (SRAMs as black boxes; sign-off's DRC does not check density) | sign-off on r4 |
 | grid, macros, placement, constraints, equivalence, crossings | sign-off checks | pass | sign-off on r4 |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 | sign-off mutants on r4 (commit deb94da) |
 | coverage | 90% lines and branches | 99.70% lines, 98.78% branches (commit 7e1506b), passing in sign-off on r4; in CI from commit 25ae406 | sign-off coverage |
@@ -72,7 +71,8 @@ Closed:
   route and after detailed routing, a routed-database stage
   (`flow/route_fix.tcl`)
 - a layout to GDS from a clean checkout with converged detailed routing
-  (run r4)
+  (run r4), and the whole `signoff run` on it to a verdict, recorded in
+  `runs/signoff.csv`
 - CI: sign-off's lock, design, bench, coverage and mutant checks, the CI
   placement with scan chains, flow checks, the floorplan and scan check,
   early sign-off
@@ -86,13 +86,14 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
-- the whole `signoff run` on r4 to a verdict: its DRC check had not ended
-  at the time of writing, and `runs/signoff.csv` is not recorded
+- sign-off's verdict on r4 is `SIGNOFF OPEN`: slack, clocks and
+  electrical miss, as below
 - timing after routing: setup -1.210 ns at ss, hold down to -1.003 ns
   and removal -0.505 ns on three reset pins; the routed-database repair,
   which met setup and hold on r3's global routes, is switched off
   (`ROUTE_FIX_REPAIR`) because its reroute of about 10,000 nets took over an
   hour, and it was not measured on r4's routes
+- sign-off's DRC does not check density
 - slew: the scan enable tree's leaves reach 1.94 ns at the scan flops and
   the `scan_mode` port net, which has no buffer, 2.76 ns; 163 SRAM input
   pins exceed 0.5 ns at ss (36 of them address pins), and 87 SRAM read-data
