@@ -1,11 +1,10 @@
 Wexford-DMD design review
 =========================
 
-The plan was reviewed before any design work, by engineers who had only the
-requirements and the plan. Each finding below came with a case worked through
-the plan step by step, and the plan was fixed for every one of them before
-design work went on. A later reading of the plan added R1 to R6, listed in the
-second table in the same form.
+The review had the requirements and the plan, and nothing else. It found the
+faults in the first table, each shown by a case worked through the plan step
+by step, and a later reading of the plan found R1 to R6, listed in the second
+table in the same form.
 
 The last column names what covers the fix. That is a testbench run by its
 ``+test=`` name, a unit test, a CI check or a sign-off check group. Checks on
