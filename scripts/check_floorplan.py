@@ -130,6 +130,18 @@ def read_pin_file(path):
     return order
 
 
+def read_north_pins(path):
+    pins = []
+    with open(path) as handle:
+        rows = csv.DictReader(line for line in handle if not line.startswith("#"))
+        for row in rows:
+            pins.append((int(row["order"]), row["pin"], row["edge"], row["layer"], float(row["offset_um"])))
+    for _, name, edge, _, _ in pins:
+        if edge != "north":
+            fail(f"pin {name} is listed for the {edge} edge in the north pin file")
+    return sorted(pins)
+
+
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
@@ -329,6 +341,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--north-pins", help="pin file of the ECO revision, whose pins alone may stand on the north edge")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -402,7 +415,13 @@ def main():
         fail(f"{len(crowded)} cells lie within the {HALO} um keep-out of a macro")
 
     # PINS
+    # The ECO revision moves the pins of its own pin file to the north edge,
+    # in that file's order and at its offsets. Every other pin keeps its edge.
     expected = read_pin_file(args.pins)
+    north_pins = read_north_pins(args.north_pins) if args.north_pins else []
+    moved = {name for _, name, _, _, _ in north_pins}
+    expected = [(edge, name) for edge, name in expected if name not in moved]
+    expected += [("north", name) for _, name, _, _, _ in north_pins]
     tolerance = 1.0
     placed = {}
     for name, (layer, x, y, use) in design["pins"].items():
@@ -422,9 +441,15 @@ def main():
             fail(f"pin {name} is not on the die edge")
             continue
         placed[name] = (edge, along)
-    north = sorted(name for name, (edge, _) in placed.items() if edge == "north")
+    north = sorted(name for name, (edge, _) in placed.items() if edge == "north" and name not in moved)
     if north:
         fail(f"the north edge holds {len(north)} pins ({' '.join(north[:5])})")
+    for _, name, _, layer, offset in north_pins:
+        if name in placed and placed[name][0] == "north":
+            if abs(placed[name][1] - offset) > tolerance:
+                fail(f"pin {name} is at {placed[name][1]:.3f} um on the north edge, not at {offset:.3f} um")
+            if design["pins"][name][0] != layer:
+                fail(f"pin {name} is on {design['pins'][name][0]}, not on {layer}")
     listed = {name for _, name in expected}
     for name in sorted(set(placed) - listed):
         fail(f"pin {name} is not in the pin file")
