@@ -222,3 +222,4 @@ routed_picture: $(STAMPS)/finish.done
 
 clean:
 	rm -rf $(BUILD)
+include views/views.mk
