@@ -1,0 +1,106 @@
+include = "signoff/wexford_dmd.limits.toml"
+name = "wexford_dmd-eco"
+design = "design.json"
+patience = 4
+related_clocks = [["clk", "axi_clk"]]
+
+# The ECO adds no logic, so the synthesized netlist is the base's, copied
+# beside the ECO's layout by make eco.
+[files]
+synth = "build/eco/results/1_2_yosys.v"
+odb = "build/eco/results/6_final.odb"
+gds = "build/eco/results/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"   # the kit's LEF with antenna gate areas, made by flow/kit_views.py
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# FROZEN DESIGN
+# The ECO starts from the base's finished layout. Only the decoder pins
+# leave their edge, and only cells on their port paths may be added or
+# resized.
+[frozen]
+start = "build/base/results/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+    "dec_prior_*",                     # moved to the north edge
+    "dec_extrinsic_*",                 # moved to the north edge
+]
+reason = "The specification's change order moves both decoder buses to the north edge in the ECO revision. Their pins change edge, order and shape, and nothing else may change."
+
+# DECODER PORTS IN THE ECO REVISION
+# The first [[timing.port]] entry that matches a port binds, and the locked
+# dec_* entry at 40% comes first. An entry at 7.0 ns here would be read and
+# never used, so scripts/check_eco_sdc.py holds the ECO's SDC to 7.0 ns in
+# and out instead.
+
+# SHIFT MODE PORTS
+[[timing.port]]
+name = ["smp_*", "dec_*", "s_axi_*", "irq", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.128]
+output_ns = [0.0, 5.128]
+
+# MACRO PINS
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "The SRAM view limits its address and mask pins to 0.04 ns, which no sky130hd cell meets at ss. They are held to the SDC's 0.5 ns design limit."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops become scan flops after synthesis and are stitched into chains in the layout."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain changes clock, each clocked by the clock of the flop ahead of it."
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n", "fe_rst_n"]
+modes = ["func"]
+reason = "Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain it clears. rst_n and fe_rst_n both clear the sample FIFOs' pointer pairs."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.u_fifo_r.wr_gray", "u_ingest.u_fifo_l.wr_gray", "u_ingest.u_fifo_r.rd_gray", "u_ingest.u_fifo_l.rd_gray", "u_ingest.u_fifo_r.wr_binary[4]", "u_ingest.u_fifo_l.wr_binary[4]", "u_ingest.u_fifo_r.rd_binary[4]", "u_ingest.u_fifo_l.rd_binary[4]"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read, each bit through two flops in the reading domain. Synthesis merges the top bit of each binary pointer with the equal bit of its Gray copy, so the synchronizers also start at binary[4]."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_fifo_r.storage", "u_ingest.u_fifo_l.storage"]
+reason = "FIFO words are written in fe_clk and read in clk only once the synchronized write pointer shows them written, and are not rewritten until the synchronized read pointer shows them read."
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The block answers only OKAY (00) and SLVERR (10), so bit 0 of both responses is always 0."
+
+# ECO TARGETS
+# The change order allows 2% of the base's instances to be added, moved or
+# resized. Removed cells count as well.
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_moved + cells_resized + cells_removed) / (placed_cells - cells_added + cells_removed)"
+max = 2.0
