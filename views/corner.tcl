@@ -51,10 +51,37 @@ set_propagated_clock [all_clocks]
 set liberty $out/wexford_dmd_$corner.lib
 write_timing_model -library_name wexford_dmd_$corner -cell_name wexford_dmd $liberty
 
+# The timing groups of a pin with two clocks come out in either order from
+# one run to the next. They are sorted by clock and type, so that a rebuilt
+# view can be compared with the committed one.
 set file [open $liberty]
-set model [read $file]
+set lines [split [read $file] \n]
 close $file
+set sorted {}
+set groups {}
+set group {}
+foreach line $lines {
+  if {[llength $group]} {
+    lappend group $line
+    if {$line eq "      \}"} {
+      set clock ""
+      regexp {related_pin : "([^"]*)"} [join $group \n] -> clock
+      regexp {timing_type : (\w+)} [join $group \n] -> type
+      lappend groups [list "$clock $type" $group]
+      set group {}
+    }
+  } elseif {$line eq "      timing() \{"} {
+    set group [list $line]
+  } else {
+    foreach entry [lsort -index 0 $groups] {
+      lappend sorted {*}[lindex $entry 1]
+    }
+    set groups {}
+    lappend sorted $line
+  }
+}
+
 set file [open $liberty w]
 puts $file "/* Written by make views (views/views.mk, views/corner.tcl) from $::env(VIEWS_ODB) at $corner */"
-puts -nonewline $file $model
+puts -nonewline $file [join $sorted \n]
 close $file
