@@ -84,3 +84,13 @@ reason = "FIFO words are written in fe_clk and read in clk only once the synchro
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "The block answers only OKAY (00) and SLVERR (10), so bit 0 of both responses is always 0."
+
+# HAND-OFF MODELS
+# Written by make views into build/VARIANT/views and committed under views/.
+[[rebuilt]]
+committed = "views/$variant/wexford_dmd.lef"
+built = "build/$variant/views/wexford_dmd.lef"
+
+[[rebuilt]]
+committed = "views/$variant/wexford_dmd_*.lib"
+built = "build/$variant/views/wexford_dmd_*.lib"
