@@ -9,6 +9,17 @@ These notes give what the chip needs to place it, clock it, reset it and close
 timing and power around it. Ports and registers are specified in the interface
 document (*Wexford-DMD interface*).
 
+The block ships in two revisions. The base revision has the decoder buses on
+the east edge. The ECO revision moves them to the north edge and raises their
+budgets, and is otherwise the same layout.
+
+Figures below name the run they come from. Run r4 is the current base layout,
+built with the flow of commit deb94da from the RTL frozen at commit 0f32192.
+Its LEF and Liberty views were written by ``make views`` and committed at
+commit 3bb4fd8, and the figures of the views below are read from them. Run r4
+is not signed off (setup and hold still miss), so its figures will change when
+the base is closed, and the views will be written again from that run.
+
 Clocks
 ------
 
@@ -20,6 +31,35 @@ clock          frequency   source
 ``fe_clk``     20 MHz max  front end, asynchronous to the other two
 =============  ==========  =========================================================
 
+Each clock has its own tree inside the block, from its pin. The Liberty views
+carry the insertion delay of each tree as its earliest and latest path from
+the pin to a sink, without derate. The figures below are for a rising edge at
+the pin, read from the hand-off views of run r4.
+
+=========  ===========  ===============  ===============
+corner     clock        earliest (ns)    latest (ns)
+=========  ===========  ===============  ===============
+ss         ``clk``      2.780            4.919
+ss         ``axi_clk``  3.243            3.648
+ss         ``fe_clk``   1.704            2.058
+tt         ``clk``      1.578            2.835
+tt         ``axi_clk``  1.821            2.025
+tt         ``fe_clk``   0.961            1.138
+ff         ``clk``      1.080            1.839
+ff         ``axi_clk``  1.237            1.365
+ff         ``fe_clk``   0.648            0.754
+=========  ===========  ===============  ===============
+
+The specification caps insertion at 3.5 ns. Run r4 misses that on ``clk`` at
+ss, where the detector's and LLR scaling's registers sit behind two clock
+gates in series. Top-level budgets must use the figures of the views, not the
+cap, until the base is closed. The ``clk`` figures at ss and ff are estimates,
+because the macros on that tree have only a typical model (see SRAM timing
+model).
+
+Alignment of ``clk`` and ``axi_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 We time ``clk`` and ``axi_clk`` as related clocks, with no synchronizer
 between them. The chip must therefore bring them to our pins from one source:
 
@@ -27,13 +67,21 @@ between them. The chip must therefore bring them to our pins from one source:
   line up with every other rising edge of ``clk``.
 * At our pins the two rising edges may be at most 0.5 ns apart, in either
   direction. Our constraints add this to the uncertainty between the clocks
-  both ways, so a larger skew is not covered by our sign-off.
+  both ways (0.90 ns for setup, 0.55 ns for hold), so a larger skew is not
+  covered by our sign-off.
 * The AXI ports are timed to ``axi_clk`` at our pin, not to ``clk``.
 
-Inside the block the ``clk`` tree has at most 3.5 ns of insertion delay and
-0.7 ns of skew, and the ``axi_clk`` root carries a matching delay so that the
-crossing registers see both clocks together. The Liberty model carries the
-insertion delay of each clock.
+The 0.5 ns holds at the pins, whatever the views say about the trees inside.
+The block matches the two trees itself, with a delay at the ``axi_clk`` root,
+so that the crossing registers see both clocks together. Note that a chip tree
+builder that balances through the views' insertion delays would skew the two
+pins by their difference (1.27 ns at ss in run r4), which breaks the
+alignment. The two pins must be balanced to each other as pins.
+
+On run r4 our clock report (``scripts/clock_report.sh``) gives 0.68 ns at ss
+and 0.84 ns at ff between ``clk`` and ``axi_clk`` at the crossing registers
+inside the block, against a target of 0.7 ns. Sign-off times every crossing path with the propagated
+trees and the 0.5 ns at the pins together.
 
 Scan
 ----
@@ -51,16 +99,48 @@ Resets
 
 ``rst_n`` (core), ``axi_rst_n`` (registers) and ``fe_rst_n`` (front-end side
 of the sample FIFOs) are active low. Each is asserted asynchronously and
-released through a two-register synchronizer in its own domain, so its clock
-must run for the release to take effect. Any of them can be asserted alone at
-any time:
+released through a two-register synchronizer (``reset_sync``) in every domain
+that it clears, so the clock of that domain must run for the release to take
+effect. Any of them can be asserted alone at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 38
+
+   * - reset
+     - synchronizer
+     - clock
+     - clears
+   * - ``rst_n``
+     - ``u_core_reset``
+     - ``clk``
+     - sequencer, both sample banks, estimator, detector, decoder interface
+   * - ``rst_n``, ``fe_rst_n``
+     - ``u_ingest.u_read_reset``
+     - ``clk``
+     - read side of both sample FIFOs
+   * - ``rst_n``, ``fe_rst_n``
+     - ``u_ingest.u_write_reset``
+     - ``fe_clk``
+     - write side of both sample FIFOs, block framing
+   * - ``axi_rst_n``
+     - ``u_registers.u_axi_reset``
+     - ``axi_clk``
+     - register file, AXI4-Lite slave, ``irq``
+
+Both FIFO synchronizers take the AND of ``rst_n`` and ``fe_rst_n``, so either
+reset empties both FIFOs. In normal operation:
 
 * ``rst_n`` aborts the block in processing, frees both sample banks, empties
   both FIFOs and holds both decoder buses idle.
 * ``axi_rst_n`` returns the registers to their reset values, which stops the
   reception of new blocks. The block in processing completes with its own
   configuration.
-* ``fe_rst_n`` empties both FIFOs and discards the block being received.
+* ``fe_rst_n`` empties both FIFOs and discards the block being received. The
+  block in processing and a complete bank waiting for it are kept.
+
+The interface document (*Wexford-DMD interface*, section Resets) gives the
+exact cycle of every effect and of the first access after each reset.
 
 After ``rst_n`` the core's configuration is back at its reset values, so
 software must commit its configuration again once ``STATUS.CORE_RESET`` reads
@@ -127,79 +207,212 @@ The chip's share of each interface cycle, set as the external delay in our
 constraints:
 
 =======================  ===========  ===============  ===============
-ports                    clock        base revision    later revision
+ports                    clock        base revision    ECO revision
 =======================  ===========  ===============  ===============
 ``smp_*``                ``fe_clk``   20 ns in         20 ns in
-``dec_*``                ``clk``      5.1 ns (40%)     7.0 ns (55%)
+``dec_*``                ``clk``      5.128 ns (40%)   7.0 ns (55%)
 ``s_axi_*``, ``irq``     ``axi_clk``  11.5 ns          11.5 ns
 =======================  ===========  ===============  ===============
 
-Every output is driven by a register, and the decoder inputs are registered
-at the pins. The one exception is ``dec_extrinsic_ready``, which drives the
-load enables of the 33 extrinsic output registers through a mux. We budget
-about 2.3 ns for that path at ss, which fits inside the block in both
+Our constraints count these delays from the mean arrival of the port's clock
+at our registers. At the chip the Liberty views give the same paths as arcs at
+our pins, with the tree inside the block included. Every output is driven by a register, and the decoder inputs are
+registered at the pins. The one exception is ``dec_extrinsic_ready``, which
+drives the load enables of the 33 extrinsic output registers through a mux. We
+budget about 2.3 ns for that path at ss, which fits inside the block in both
 revisions.
 
-Pins and revisions
-------------------
+Pins
+----
 
-The outline is a 1.6:1 rectangle, wider than tall, with the pins on its edges
-as follows.
+The outline is a 1.6:1 rectangle, wider than tall, 3,642.28 um by 2,276.64 um.
+The base revision places its pins as follows, read from the LEF view of run
+r4. Positions are pin centres, measured along the edge from the die's
+south-west corner.
 
-=================================================  ================  ======================
-pins                                               base revision     later revision
-=================================================  ================  ======================
-``smp_*``, ``fe_clk``, ``fe_rst_n``                west              west
-``dec_prior_*``, ``dec_extrinsic_*``               upper east        north
-``s_axi_*``, ``irq``                               south             south
-``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``     south             south
-``scan_*``                                         south             south
-=================================================  ================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 10 34
 
-On the west edge the RHCP bits (``smp_data[31:16]``) are level with the
-northern half of the block and the LHCP bits with the southern half. ``clk``
-is in the middle of the south edge. The north edge is empty in the base
-revision.
+   * - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``smp_data[15:0]`` (LHCP)
+     - west
+     - met3
+     - 88.74 to 231.54
+   * - ``smp_valid``, ``smp_start``, ``fe_clk``, ``fe_rst_n``
+     - west
+     - met3
+     - 1,120.30 to 1,148.86
+   * - ``smp_data[31:16]`` (RHCP)
+     - west
+     - met3
+     - 2,041.70 to 2,184.50
+   * - ``dec_extrinsic_*``
+     - east
+     - met3
+     - 1,566.38 to 1,880.54
+   * - ``dec_prior_*``
+     - east
+     - met3
+     - 1,890.06 to 2,204.22
+   * - ``scan_in[7:0]``, ``scan_en``, ``scan_mode``, ``rst_n``
+     - south
+     - met2
+     - 872.39 to 968.99
+   * - ``clk``
+     - south
+     - met2
+     - 1,820.91
+   * - ``axi_clk``, ``axi_rst_n``
+     - south
+     - met2
+     - 2,161.31 to 2,170.97
+   * - ``s_axi_*``, ``irq``
+     - south
+     - met2
+     - 2,180.63 to 3,204.59
+   * - ``scan_out[7:0]``
+     - south
+     - met2
+     - 3,214.25 to 3,281.87
 
-The later revision moves both decoder buses to the north edge, in a pin order
-that we write and deliver with it, and raises their external delays to 55%.
+The pin order within each group is that of the flow's pin list
+(``flow/pins.csv``), and the LEF gives every pin's shape. The north edge is
+empty in the base revision.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision differs from the base revision in these points only:
+
+* The 68 decoder pins (``dec_prior_*`` and ``dec_extrinsic_*``) move from the
+  upper east edge on met3 to the north edge on met2, in the order below.
+* Their external delays rise from 5.128 ns (40%) to 7.0 ns (55%).
+* The east edge is then empty.
+
 The clock tree, the macros and every other pin stay where the base revision
-has them. It is an ECO on the routed base database, and both revisions ship.
+has them. The ECO is a script on the routed base database, and both revisions
+ship with their own views.
 
-Hand-off views
---------------
-
-The build gives these views for each revision:
-
-=============  =============================================================
-view           use
-=============  =============================================================
-GDS            final layout, for chip assembly and DRC
-LEF            abstract with pins, obstructions and supply pins, for placement
-Liberty        timing model at the slow and fast corners, for chip timing
-netlist        final Verilog netlist, for simulation and equivalence
-SPEF           extracted parasitics of the final layout
-SDC            our constraints in ``func`` and ``shift`` mode
-=============  =============================================================
-
-The SRAM macros have only a typical timing view, and we time them at the slow
-and fast corners with a 10% derate. Every figure that depends on macro timing,
-in the Liberty model as well, is therefore an estimate. Signals use met1 to
-met5, so the block obstructs every routing layer over its area.
+.. include:: eco_pins.rst
 
 Power and IR drop
 -----------------
 
 The power grid runs on met4 (vertical) and met5 (horizontal), with met5 straps
 over the macros tied to their met4 supply pins. The block's supply pins are
-``VDD`` and ``VSS`` on its met5 straps, where the chip's grid connects. Inside
-the block the static IR
-drop is at most 3% of the supply on each rail, at the workload's power and with
-6 mW assumed for each active macro.
+``VDD`` and ``VSS`` on its met5 straps, 82 shapes for ``VDD`` and 83 for
+``VSS``, across the whole width of the block. The chip must connect every one
+of them, because our drop figure assumes that each strap is fed.
 
-In a hierarchy the drops of the levels add. The drop from the chip's supply to
-our supply pins must therefore fit in the chip's own limit less our 3%.
+Sign-off's static IR check on run r4 gives the drop inside the block, from the
+supply pins to the cells, with every pin shape as an ideal source:
+
+=====  ==========  =========  =======================
+rail   drop (mV)   drop (%)   share of the 3% budget
+=====  ==========  =========  =======================
+VDD    0.912       0.051      1.7%
+VSS    0.926       0.051      1.7%
+=====  ==========  =========  =======================
+
+These figures are estimates. They are taken at tt and 1.8 V with the
+workload's 185.4 mW, of which 103.3 mW is the macros', counted from their
+typical view and the specification's assumed 6 mW for each active macro.
+
+In a hierarchy the drops of the levels add. Of a 3% limit per rail from the
+chip's supply to our cells, the block takes 0.05%, so the chip's grid may drop
+up to 2.95% on the way to our supply pins.
 
 Clock gates at the roots of the estimator, combiner and detector subtrees close
 when no pass runs. Standard-cell power while the block waits on priors with
 nothing queued is at most 15% of that in a pass.
+
+SRAM timing model
+-----------------
+
+The SRAM macro (``sky130_sram_2kbyte_1rw1r_32x512_8``) has only a typical
+timing view, at 1.8 V and 25 C. We time it at ss, tt and ff with that view,
+and our constraints give its cells a 10% derate (0.90 early, 1.10 late) on top
+of the 5% derate on every cell and net. The macro's read paths and its clock
+pins are inside the block, so at the chip they appear only through the views.
+Every figure that rests on the macro model is an estimate. That covers the ss
+and ff Liberty views, the block's internal slack at those corners, and the
+power and IR drop above.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base revision into
+``build/base/views`` from its final database, and ``make views VARIANT=eco``
+those of the ECO revision into ``build/eco/views``. ``make handoff_models``
+also copies the LEF and the three Liberty files into ``views/VARIANT``, where
+they are committed. Sign-off compares the committed copies with freshly built
+ones. The committed views of the base revision are those of run r4.
+
+===========  =================================  ============================================
+view         file                               use
+===========  =================================  ============================================
+GDS          ``wexford_dmd.gds``                final layout with the SRAM layouts merged,
+                                                top cell ``wexford_dmd``
+LEF          ``wexford_dmd.lef``                abstract for placement and routing
+Liberty      ``wexford_dmd_CORNER.lib``         timing model at ``ss_100C_1v60``,
+                                                ``tt_025C_1v80`` and ``ff_n40C_1v95``
+netlist      ``wexford_dmd.v``                  gate netlist for simulation and timing
+netlist      ``wexford_dmd.pg.v``               gate netlist with supply pins, for LVS
+SPEF         ``wexford_dmd_CORNER.spef``        parasitics at each corner
+SDC          ``wexford_dmd_func.sdc``,          constraints of the ``func`` and ``shift``
+             ``wexford_dmd_shift.sdc``          modes, for timing the block alone
+===========  =================================  ============================================
+
+GDS
+  The layout of the final database, with the SRAM macros' own GDS merged in.
+  It is the layout that sign-off's DRC and LVS check.
+
+LEF
+  Read after the technology LEF. The macro is ``CLASS BLOCK`` with the
+  outline above. Signal pins are on met2 (south edge) and met3 (east and west
+  edges), and ``VDD`` and ``VSS`` are ``USE POWER`` and ``USE GROUND`` pins
+  on the met5 straps. Signals use met1 to met5, so the obstructions cover
+  li1 to met5 over the area that the layout occupies. In run r4 that area
+  ends at y = 2,266 um, and the 10.6 um along the north edge are free.
+
+Liberty
+  One cell, ``wexford_dmd``, in a library named after its corner. Inputs
+  carry setup and hold against their clock pin, outputs a clock-to-output
+  table against load, and each clock pin its earliest and latest insertion
+  delay. Every figure includes the tree inside the block, so the chip times
+  to our pins. The views carry no derate, and the chip's own derates apply to
+  them. Each corner was written in its own session with only that
+  corner's libraries and parasitics loaded, and with no driving cell on the
+  clock pins. ``VDD`` and ``VSS`` appear as inputs without arcs, and the
+  LEF gives their use. The ss and ff views are estimates.
+
+  Note that the clock-to-output tables leave out part of the path that the
+  timer reports on the netlist with its parasitics. On run r4 at tt and
+  20 fF, ``dec_prior_ready`` gives 3.31 ns in the view and 3.46 ns in the
+  timer, and ``irq`` 2.31 ns and 2.46 ns, both without derate. Until the
+  views agree with the timer, chip timing of our outputs must keep 0.15 ns
+  in hand or time the block flat.
+
+Netlists
+  ``wexford_dmd.v`` leaves out the fill, decap and tap cells, which carry no
+  signal, and has no supply pins. ``wexford_dmd.pg.v`` keeps every cell and
+  connects ``VDD`` and ``VSS``. Both name the SRAM macro as a cell that the
+  reader supplies.
+
+SPEF
+  Extracted by OpenRCX from the final database, with the PDK's OpenRCX rules
+  for each corner: maximum RC at ss, nominal at tt and minimum at ff, with
+  coupling capacitance and the kit's via resistance. They are the same
+  parasitics that sign-off extracts. The OpenROAD flow's sky130hd platform
+  has one rule set only, with a single RC corner, so it was not used. Read
+  the SPEF after linking ``wexford_dmd.v``.
+
+SDC
+  Written by the timer after reading our constraints of each mode on the ss
+  parasitics. Port delays are set against a register at the mean clock
+  arrival (``-reference_pin``), which is why they need the netlist of the
+  same revision. At the chip the Liberty views take their place.
