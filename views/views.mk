@@ -1,13 +1,13 @@
 # HAND-OFF VIEWS
-# make views builds the kit copies and then the hand-off views of a revision
-# into build/VARIANT/views. make handoff_models also copies its LEF and
-# Liberty into views/VARIANT, where they are committed.
+# The kit copies of the Makefile are a stage named views as well, so make
+# views builds them and then these.
 VIEWS := $(BUILD)/views
 VIEWS_THREADS ?= 4
 VIEWS_ODB := $(RESULTS)/6_final.odb
 VIEWS_GDS := $(RESULTS)/6_final.gds
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES := func shift
+
 # The SRAM has only a typical view, which serves every corner with the
 # derate in the SDC.
 VIEWS_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
@@ -40,7 +40,8 @@ handoff: $(VIEWS)/handoff.done
 # CONTENT STAMP
 $(VIEWS)/inputs.sum: FORCE
 	@mkdir -p $(@D)/work
-	@{ sha256sum $(VIEWS_INPUTS); echo "$(VARIANT) $(VIEWS_SDC_func) $(VIEWS_SDC_shift)"; } > $@.new
+	@sha256sum $(VIEWS_INPUTS) > $@.new
+	@echo "$(VARIANT) $(VIEWS_SDC_func) $(VIEWS_SDC_shift)" >> $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "handoff: inputs changed"; fi
 
 # LAYOUT, ABSTRACT AND NETLISTS
