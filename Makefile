@@ -15,6 +15,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 UNMATCHED := WARNING STA-[0-9]+\] .*not found
+BASE_SDC := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -51,13 +52,13 @@ $(eval $(call stage_inputs,views,flow/kit_views.py $(SRAM_KIT)/lef/$(SRAM).lef $
 settings_before = $(shell sed '/^\# $(1)$$/,$$d' flow/config.mk | sha256sum | cut -c1-16)
 RTL_ENTRIES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["top"], d["files"], d["inc"], d.get("defines"))' | sha256sum | cut -c1-16)
 
-$(eval $(call stage_inputs,synth,$(RTL) flow/synth.tcl $(wildcard constraints/*.sdc),WINDOW_LENGTH=$(WINDOW_LENGTH) $(RTL_ENTRIES) $(call settings_before,FLOORPLAN),views))
+$(eval $(call stage_inputs,synth,$(RTL) flow/synth.tcl $(BASE_SDC),WINDOW_LENGTH=$(WINDOW_LENGTH) $(RTL_ENTRIES) $(call settings_before,FLOORPLAN),views))
 $(eval $(call stage_inputs,floorplan,flow/floorplan.py flow/pins.csv flow/floorplan_post.tcl flow/tapcell.tcl flow/pdn.tcl,ASSUMED_CELL_AREA=$(ASSUMED_CELL_AREA) $(call settings_before,PLACEMENT),synth))
 $(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl flow/scan_stitch.tcl,$(call settings_before,CLOCK TREE),floorplan))
 $(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/config.mk,,floorplan))
-$(eval $(call stage_inputs,cts,flow/clock_trunk.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/padding.tcl $(wildcard constraints/*.sdc),$(call settings_before,ROUTING),place))
+$(eval $(call stage_inputs,cts,flow/clock_trunk.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC),$(call settings_before,ROUTING),place))
 $(eval $(call stage_inputs,route,flow/padding.tcl flow/grt_post.tcl,$(call settings_before,ROUTED DATABASE),cts))
-$(eval $(call stage_inputs,route_fix,flow/route_fix.tcl flow/padding.tcl $(wildcard constraints/*.sdc) flow/config.mk,,route))
+$(eval $(call stage_inputs,route_fix,flow/route_fix.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC) flow/config.mk,,route))
 $(eval $(call stage_inputs,finish,flow/config.mk,,route_fix))
 
 # STAGES

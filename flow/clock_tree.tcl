@@ -208,7 +208,7 @@ utl::info FLW 930 "Clock tree: [llength $macro_pins] macro clock pins joined to 
 # BALANCE
 # Branches whose every tap is early are delayed first, and then each tap on
 # its own, by buffers until the mean arrival of its own registers is within
-# one step of the latest tap. A buffer's delay depends on its load, so the
+# one step of the target. A buffer's delay depends on its load, so the
 # arrivals are measured again before every round.
 #
 # A gate's branch is delayed ahead of the gate, so that its enable is checked
@@ -270,8 +270,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The target is the tap arrival that 97% of the taps reach. The few taps
+# above it belong to gates whose registers spread over more than 1.5 mm, and
+# balancing every tap up to them cost 0.45 ns of insertion and 1,500 delay
+# cells (trial on run r4's placement).
+proc balance_target {arrivals} {
+  set sorted [lsort -real [dict values $arrivals]]
+  return [lindex $sorted [expr {int(0.97 * ([llength $sorted] - 1))}]]
+}
+
 set arrivals [tap_arrivals $taps]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set latest [balance_target $arrivals]
 set added 0
 set given {}
 foreach branch [lsort -integer -index 0 $branches] {
@@ -295,11 +304,11 @@ foreach branch [lsort -integer -index 0 $branches] {
   dict set given $name $count
   incr added $count
 }
-utl::info FLW 931 [format "Clock tree: latest tap %.3f ns, %d delay buffers on %d branches." $latest $added [llength $branches]]
+utl::info FLW 931 [format "Clock tree: target %.3f ns, %d delay buffers on %d branches." $latest $added [llength $branches]]
 
 for {set round 0} {$round < 3} {incr round} {
   set arrivals [tap_arrivals $taps]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set latest [balance_target $arrivals]
   set added 0
   dict for {name arrival} $arrivals {
     set count [expr {int(($latest - $arrival) / $balance_step)}]
@@ -308,7 +317,7 @@ for {set round 0} {$round < 3} {incr round} {
       incr added $count
     }
   }
-  utl::info FLW 932 [format "Clock tree: round %d, latest tap %.3f ns, %d delay buffers on taps." $round $latest $added]
+  utl::info FLW 932 [format "Clock tree: round %d, target %.3f ns, %d delay buffers on taps." $round $latest $added]
 }
 
 # AXI_CLK ROOT DELAY

@@ -7,6 +7,8 @@ set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::tap_size 40                       ;# registers on one tap net
 set ::gate_branch_size 200              ;# smaller gates on clk share one feed
 set ::clock_reach 0.15                  ;# share of the way to its sinks for an upper inverter
+set ::enable_and_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_4]
+set ::clock_merged_gates 0
 set free_group_size 600                 ;# free registers behind one group buffer
 
 proc clock_cell {master name input x y} {
@@ -264,10 +266,32 @@ proc clock_hang {gate taps} {
   [$gate findITerm CLK] connect $upper
 }
 
+# A nested gate's enable is folded into its parent's by an AND gate, and the
+# nested gate moves from the parent's output to the parent's own clock. The
+# registers behind it then pass one gate instead of two, which cost the
+# detector's subtree about 0.6 ns at ss in run r4. Both latches are open while
+# the clock is low, so the latched product equals the product of the latches.
+proc clock_merge_gate {parent child} {
+  set block [ord::get_db_block]
+  set name [regsub -all {[^A-Za-z0-9]+} [$child getName] _]
+  set and [odb::dbInst_create $block $::enable_and_master merged_enable_$name]
+  set enable [odb::dbNet_create $block merged_enable_${name}_out]
+  [$and findITerm A] connect [[$parent findITerm GATE] getNet]
+  [$and findITerm B] connect [[$child findITerm GATE] getNet]
+  [$child findITerm GATE] disconnect
+  [$child findITerm GATE] connect $enable
+  [$and findITerm X] connect $enable
+  [$child findITerm CLK] disconnect
+  [$child findITerm CLK] connect [[$parent findITerm CLK] getNet]
+  lassign [$parent getLocation] x y
+  $and setLocation $x $y
+  $and setPlacementStatus PLACED
+  incr ::clock_merged_gates
+}
+
 # A gate stands at the centre of every register behind it. A nested gate with
-# at least a tap's worth of registers stands beside its parent on the parent's
-# output and drives its own tree from there, so that no run of inverters adds
-# to the two gates' delay.
+# at least a tap's worth of registers is merged with its parent, stands beside
+# it and drives its own tree from there.
 proc clock_gate_branch {gate name x y} {
   lassign [clock_free_spot $x $y] x y
   $gate setLocation $x $y
@@ -280,6 +304,7 @@ proc clock_gate_branch {gate name x y} {
       lappend small $child
       continue
     }
+    clock_merge_gate $gate $child
     set child_name clock_[regsub -all {[^A-Za-z0-9]+} [$child getName] _]
     clock_gate_branch $child $child_name $x $y
   }
@@ -334,6 +359,144 @@ if {[llength $small_gates]} {
 foreach gate $::clock_small_gates {
   lappend ::clock_branch_nets [[[$gate findITerm GCLK] getNet] getName]
 }
+
+utl::info FLW 924 "Clock trunk: $::clock_merged_gates nested gates merged with their parents."
+
+# LEAF CLUSTERS
+# A tap or small gate whose registers spread over more than a cluster's span
+# drives them through clkbuf_8 buffers, one at the centre of each cluster. In
+# run r4 such taps drove 45 registers over 2 mm with 1 ns of slew at ss.
+set ::cluster_span 250000               ;# dbu, half-perimeter of a leaf cluster
+set cluster_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+proc clock_clusters {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $::cluster_span || [llength $points] < 2} {
+    return [list $points]
+  }
+  set clusters {}
+  foreach half [clock_bisect $points] {
+    lappend clusters {*}[clock_clusters $half]
+  }
+  return $clusters
+}
+
+set leaf_nets $::clock_tap_nets
+foreach gate $::clock_small_gates {
+  lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+set split 0
+set cluster_buffers 0
+foreach name [lsort -unique $leaf_nets] {
+  set net [$block findNet $name]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match clock_* [[$iterm getInst] getName]]} {
+      lappend points [clock_point $iterm]
+    }
+  }
+  if {[llength $points] < 2} {
+    continue
+  }
+  set clusters [clock_clusters $points]
+  if {[llength $clusters] < 2} {
+    continue
+  }
+  set index 0
+  foreach cluster $clusters {
+    set output [clock_cell $cluster_master ${name}_cluster_$index $net {*}[clock_centre $cluster]]
+    foreach point $cluster {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr index
+    incr cluster_buffers
+  }
+  incr split
+}
+utl::info FLW 926 "Clock trunk: $split leaf nets split into $cluster_buffers clusters of at most [expr {$::cluster_span / 1000}] um."
+
+# REPEATERS
+# A run longer than the reach gets clkbuf_16 repeaters along its L-shaped
+# path. Run r4's detector feed, 1.7 mm unbuffered, was routed partly on met1
+# and met2 with 3.3 kOhm and took 1.7 ns at ss against 0.2 ns estimated.
+set ::repeater_reach 1500000              ;# dbu, longest unbuffered clock run
+proc clock_repeat {net} {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] from_x from_y
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal] || !([string match clock_* [$load getName]] || [is_clock_gate $load])} {
+      continue
+    }
+    lassign [$load getLocation] x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] anchor_x anchor_y members
+      if {abs($anchor_x - $x) + abs($anchor_y - $y) < 100000} {
+        lset groups $index 2 [concat $members [list $iterm]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  set added 0
+  foreach group $groups {
+    lassign $group to_x to_y members
+    set dx [expr {$to_x - $from_x}]
+    set dy [expr {$to_y - $from_y}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [expr {$length / $::repeater_reach}]
+    if {!$count} {
+      continue
+    }
+    set input $net
+    for {set index 1} {$index <= $count} {incr index} {
+      set along [expr {double($index) * $length / ($count + 1)}]
+      if {$along <= abs($dx)} {
+        set x [expr {int($from_x + ($dx < 0 ? -$along : $along))}]
+        set y $from_y
+      } else {
+        set x $to_x
+        set y [expr {int($from_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx)))}]
+      }
+      set input [clock_cell $::buffer_master [$driver getName]_repeat_[incr ::clock_repeaters] $input $x $y]
+      incr added
+    }
+    foreach iterm $members {
+      set held [[$iterm getInst] isDoNotTouch]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      [$iterm getInst] setDoNotTouch $held
+    }
+  }
+  return $added
+}
+
+set ::clock_repeaters 0
+set long_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[string match clock_* [$inst getName]] || ([is_clock_gate $inst] && [$net getName] in $::clock_branch_nets)} {
+    lappend long_nets $net
+  }
+}
+set repeated 0
+foreach net $long_nets {
+  incr repeated [clock_repeat $net]
+}
+utl::info FLW 925 "Clock trunk: $repeated repeaters on runs over [expr {$::repeater_reach / 1000}] um."
 
 # TREE BUILDER ARGUMENTS
 # Every tap and small gate of clk drives its registers directly, because the

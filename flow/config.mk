@@ -82,6 +82,18 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
+# From the tree on, the flow reads its own SDC, which leaves the scan enable
+# and test mode free. Repair keeps 20% below the slew and capacitance limits,
+# because sign-off's extraction at ss read up to 2 ns of slew on nets that
+# the placement estimates had passed (run r4).
+export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Setup is repaired to 0.2 ns above the target after the tree, because the
+# slack of run r4 fell from +0.016 ns there to -0.956 ns after routing.
+export SETUP_SLACK_MARGIN = 0.2
+
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
@@ -89,9 +101,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 
 # Raised derating on met1 and met2 (0.45 and 0.35, with 0.1 on met3) left
 # global route of run r3 still removing overflow after 40 minutes, while the
-# platform's 0.2 routed the same tree with no overflow in 27. Repair after
-# global route ran 97 minutes in run r1, so it is left to route_fix, which
-# repairs on the detailed routes, setup at ss and hold at ff.
+# platform's 0.2 routed the same tree with no overflow in 27. ORFS's repair
+# after global route ran 97 minutes in run r1, most of it in timing repair,
+# so the hook after global route repairs only slew and capacitance there.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing of run r3 stopped after iteration 3 with 4,978 violations

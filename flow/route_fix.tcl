@@ -116,9 +116,19 @@ if {$::env(ROUTE_FIX_REPAIR)} {
 # route's 30% margin here, the one net over the rule in run r4's first
 # attempt became 194 nets and 375 diodes, and their reroute was still at 801
 # violations after three passes.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+# A round that leaves as many nets over the rule as before ends the loop,
+# since run r4 repeated three rounds of about 12 minutes on one net that
+# already had its diodes.
+set violations [check_antennas]
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
   repair_antennas -iterations 1
   route_fix_route $::env(REPORTS_DIR)/5_4_route_fix_antenna_drc.rpt
+  set remaining [check_antennas]
+  if {$remaining >= $violations} {
+    utl::warn FLW 942 "Antenna round $round left $remaining nets over the rule, as many as before."
+    break
+  }
+  set violations $remaining
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
 

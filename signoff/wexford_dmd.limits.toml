@@ -76,3 +76,11 @@ max = 11000
 figure = "throughput_mbps"
 value = "2048 * 78.0 / bench_block_cycles"
 min = 14.5
+
+# OUTLINE
+# 1.6:1 at 46% utilization of the frozen RTL's cells, taps and macros:
+# die 3,642.28 x 2,276.64 um, core 3,622.04 x 2,254.88 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 8292160
