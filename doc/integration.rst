@@ -390,12 +390,15 @@ Liberty
   clock pins. ``VDD`` and ``VSS`` appear as inputs without arcs, and the
   LEF gives their use. The ss and ff views are estimates.
 
-  Note that the clock-to-output tables leave out part of the path that the
-  timer reports on the netlist with its parasitics. On run r4 at tt and
-  20 fF, ``dec_prior_ready`` gives 3.31 ns in the view and 3.46 ns in the
-  timer, and ``irq`` 2.31 ns and 2.46 ns, both without derate. Until the
-  views agree with the timer, chip timing of our outputs must keep 0.15 ns
-  in hand or time the block flat.
+  Note that the capacitance of an output pin in the views is the block's own
+  wire from its last driver to the pin (up to 0.22 pF, on
+  ``dec_prior_ready``). The clock-to-output tables are indexed by the whole
+  load, so the chip's timer must count that pin capacitance into the load,
+  as OpenSTA does. Read that way, the tt view of run r4 gives 3.469 ns for
+  ``dec_prior_ready`` and 2.459 ns for ``irq`` at 20 fF outside, against
+  3.455 ns and 2.463 ns from the timer on the netlist with its parasitics,
+  both without derate. A tool that leaves the pin capacitance out would be
+  about 0.15 ns optimistic on these outputs.
 
 Netlists
   ``wexford_dmd.v`` leaves out the fill, decap and tap cells, which carry no
