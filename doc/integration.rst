@@ -396,7 +396,7 @@ Liberty
   load, so the chip's timer must count that pin capacitance into the load,
   as OpenSTA does. Read that way, the tt view of run r4 gives 3.469 ns for
   ``dec_prior_ready`` and 2.459 ns for ``irq`` at 20 fF outside, against
-  3.455 ns and 2.463 ns from the timer on the netlist with its parasitics,
+  3.478 ns and 2.463 ns from the timer on the netlist with its parasitics,
   both without derate. A tool that leaves the pin capacitance out would be
   about 0.15 ns optimistic on these outputs.
 
