@@ -114,22 +114,25 @@ effect. Any of them can be asserted alone at any time.
    * - ``rst_n``
      - ``u_core_reset``
      - ``clk``
-     - sequencer, both sample banks, estimator, detector, decoder interface
+     - sequencer, bank state, estimator, combiner, detector, LLR scaling,
+       decoder interface
    * - ``rst_n``, ``fe_rst_n``
      - ``u_ingest.u_read_reset``
      - ``clk``
-     - read side of both sample FIFOs
+     - read side of both sample FIFOs, block framing
    * - ``rst_n``, ``fe_rst_n``
      - ``u_ingest.u_write_reset``
      - ``fe_clk``
-     - write side of both sample FIFOs, block framing
+     - write side of both sample FIFOs
    * - ``axi_rst_n``
      - ``u_registers.u_axi_reset``
      - ``axi_clk``
      - register file, AXI4-Lite slave, ``irq``
 
 Both FIFO synchronizers take the AND of ``rst_n`` and ``fe_rst_n``, so either
-reset empties both FIFOs. In normal operation:
+reset empties both FIFOs. The core's reset state reaches the register file
+through a further synchronizer on ``axi_clk`` (``u_registers.u_core_reset_level``),
+which drives ``STATUS.CORE_RESET``. A reset has these effects:
 
 * ``rst_n`` aborts the block in processing, frees both sample banks, empties
   both FIFOs and holds both decoder buses idle.
