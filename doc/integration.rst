@@ -382,6 +382,11 @@ LEF
   li1 to met5 over the area that the layout occupies. In run r4 that area
   ends at y = 2,266 um, and the 10.6 um along the north edge are free.
 
+  The LEF carries no antenna areas, so the chip's antenna check cannot see
+  the gates behind our pins. Every input pin drives exactly one cell input
+  (a buffer or a delay cell, a few with a diode beside it), and every output
+  is driven by a buffer.
+
 Liberty
   One cell, ``wexford_dmd``, in a library named after its corner. Inputs
   carry setup and hold against their clock pin, outputs a clock-to-output
