@@ -384,8 +384,9 @@ LEF
 
   The LEF carries no antenna areas, so the chip's antenna check cannot see
   the gates behind our pins. Every input pin drives exactly one cell input
-  (a buffer or a delay cell, a few with a diode beside it), and every output
-  is driven by a buffer.
+  (a buffer or a delay cell, a few with a diode beside it). Every output is
+  driven by a buffer, except ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``,
+  which are tied low by a tie cell.
 
 Liberty
   One cell, ``wexford_dmd``, in a library named after its corner. Inputs
