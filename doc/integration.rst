@@ -427,4 +427,7 @@ SDC
   Written by the timer after reading our constraints of each mode on the ss
   parasitics. Port delays are set against a register at the mean clock
   arrival (``-reference_pin``), which is why they need the netlist of the
-  same revision. At the chip the Liberty views take their place.
+  same revision. At the chip the Liberty views take their place. Read alone
+  with the netlist and the ss SPEF of run r4, they give sign-off's worst
+  slack at ss: setup -1.210 ns and hold -1.003 ns in ``func``, setup 9.774 ns
+  and hold -1.003 ns in ``shift``.
