@@ -219,8 +219,10 @@ ports                    clock        base revision    ECO revision
 
 Our constraints count these delays from the mean arrival of the port's clock
 at our registers. At the chip the Liberty views give the same paths as arcs at
-our pins, with the tree inside the block included. Every output is driven by a register, and the decoder inputs are
-registered at the pins. The one exception is ``dec_extrinsic_ready``, which
+our pins, with the tree inside the block included.
+
+Every output is driven by a register, and the decoder inputs are registered at
+the pins. The one exception is ``dec_extrinsic_ready``, which
 drives the load enables of the 33 extrinsic output registers through a mux. We
 budget about 2.3 ns for that path at ss, which fits inside the block in both
 revisions.
