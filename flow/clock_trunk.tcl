@@ -9,7 +9,8 @@ set ::gate_branch_size 200              ;# smaller gates on clk share one feed
 set ::clock_reach 0.15                  ;# share of the way to its sinks for an upper inverter
 set ::enable_and_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_4]
 set ::clock_merged_gates 0
-set free_group_size 600                 ;# free registers behind one group buffer
+set free_group_size 300                 ;# free registers behind one group buffer
+set free_group_span 0                   ;# dbu, half-perimeter of one free group
 
 proc clock_cell {master name input x y} {
   set block [ord::get_db_block]
@@ -117,13 +118,21 @@ proc clock_fan_out {net points depth name} {
   }
 }
 
-proc clock_groups {points size} {
-  if {[llength $points] <= $size} {
+proc clock_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Halves a set of sinks until every group holds at most size sinks within
+# the given span.
+proc clock_groups {points size {span 0}} {
+  if {[llength $points] < 2 || ([llength $points] <= $size && ($span == 0 || [clock_span $points] <= $span))} {
     return [list $points]
   }
   set groups {}
   foreach half [clock_bisect $points] {
-    lappend groups {*}[clock_groups $half $size]
+    lappend groups {*}[clock_groups $half $size $span]
   }
   return $groups
 }
@@ -197,6 +206,41 @@ proc gate_points {gate} {
   }
   return $points
 }
+
+# GATE CLONES
+# A small gate whose registers spread over more than the clone span is
+# copied, one copy at the centre of each group of its registers, since a
+# single gate's tree over 2 to 3 mm set the latest taps of the first trial
+# on run r4's placement. Every copy takes the gate's enable and scan enable.
+set ::clone_span 800000                 ;# dbu, half-perimeter of one gate's registers
+set clones 0
+foreach gate $gates {
+  lassign [gate_sinks $gate] points nested
+  if {[llength $nested] || [llength $points] >= $::gate_branch_size || [llength $points] < 2
+      || [clock_span $points] <= $::clone_span} {
+    continue
+  }
+  set groups [clock_groups $points $::gate_branch_size $::clone_span]
+  foreach group [lrange $groups 1 end] {
+    set name [$gate getName]_clone_[incr clones]
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {GATE SCE CLK} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block ${name}_out]
+    [$clone findITerm GCLK] connect $output
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [clock_free_spot {*}[clock_centre $group]] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    lappend gates $clone
+  }
+}
+utl::info FLW 927 "Clock trunk: $clones gate copies for registers spread over [expr {$::clone_span / 1000}] um."
 
 # GATES ON CLK
 set ::clock_tap_nets {}
@@ -331,7 +375,7 @@ foreach branch $branches {
 
 # FREE GROUPS
 set index 0
-foreach points [clock_groups $free_points $free_group_size] {
+foreach points [clock_groups $free_points $free_group_size $free_group_span] {
   set name clock_free_$index
   set feed [clock_cell $::inverter_master ${name}_feed $pin_net $pin_x $pin_y]
   set stage [clock_cell $::buffer_master ${name}_stage $feed {*}[clock_centre $points]]
@@ -368,20 +412,6 @@ utl::info FLW 924 "Clock trunk: $::clock_merged_gates nested gates merged with t
 # run r4 such taps drove 45 registers over 2 mm with 1 ns of slew at ss.
 set ::cluster_span 250000               ;# dbu, half-perimeter of a leaf cluster
 set cluster_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-proc clock_clusters {points} {
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= $::cluster_span || [llength $points] < 2} {
-    return [list $points]
-  }
-  set clusters {}
-  foreach half [clock_bisect $points] {
-    lappend clusters {*}[clock_clusters $half]
-  }
-  return $clusters
-}
-
 set leaf_nets $::clock_tap_nets
 foreach gate $::clock_small_gates {
   lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
@@ -399,7 +429,7 @@ foreach name [lsort -unique $leaf_nets] {
   if {[llength $points] < 2} {
     continue
   }
-  set clusters [clock_clusters $points]
+  set clusters [clock_groups $points [llength $points] $::cluster_span]
   if {[llength $clusters] < 2} {
     continue
   }
@@ -417,86 +447,6 @@ foreach name [lsort -unique $leaf_nets] {
   incr split
 }
 utl::info FLW 926 "Clock trunk: $split leaf nets split into $cluster_buffers clusters of at most [expr {$::cluster_span / 1000}] um."
-
-# REPEATERS
-# A run longer than the reach gets clkbuf_16 repeaters along its L-shaped
-# path. Run r4's detector feed, 1.7 mm unbuffered, was routed partly on met1
-# and met2 with 3.3 kOhm and took 1.7 ns at ss against 0.2 ns estimated.
-set ::repeater_reach 1500000              ;# dbu, longest unbuffered clock run
-proc clock_repeat {net} {
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] from_x from_y
-  set groups {}
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isOutputSignal] || !([string match clock_* [$load getName]] || [is_clock_gate $load])} {
-      continue
-    }
-    lassign [$load getLocation] x y
-    set joined 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] anchor_x anchor_y members
-      if {abs($anchor_x - $x) + abs($anchor_y - $y) < 100000} {
-        lset groups $index 2 [concat $members [list $iterm]]
-        set joined 1
-        break
-      }
-    }
-    if {!$joined} {
-      lappend groups [list $x $y [list $iterm]]
-    }
-  }
-  set added 0
-  foreach group $groups {
-    lassign $group to_x to_y members
-    set dx [expr {$to_x - $from_x}]
-    set dy [expr {$to_y - $from_y}]
-    set length [expr {abs($dx) + abs($dy)}]
-    set count [expr {$length / $::repeater_reach}]
-    if {!$count} {
-      continue
-    }
-    set input $net
-    for {set index 1} {$index <= $count} {incr index} {
-      set along [expr {double($index) * $length / ($count + 1)}]
-      if {$along <= abs($dx)} {
-        set x [expr {int($from_x + ($dx < 0 ? -$along : $along))}]
-        set y $from_y
-      } else {
-        set x $to_x
-        set y [expr {int($from_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx)))}]
-      }
-      set input [clock_cell $::buffer_master [$driver getName]_repeat_[incr ::clock_repeaters] $input $x $y]
-      incr added
-    }
-    foreach iterm $members {
-      set held [[$iterm getInst] isDoNotTouch]
-      [$iterm getInst] setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $input
-      [$iterm getInst] setDoNotTouch $held
-    }
-  }
-  return $added
-}
-
-set ::clock_repeaters 0
-set long_nets {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set inst [$driver getInst]
-  if {[string match clock_* [$inst getName]] || ([is_clock_gate $inst] && [$net getName] in $::clock_branch_nets)} {
-    lappend long_nets $net
-  }
-}
-set repeated 0
-foreach net $long_nets {
-  incr repeated [clock_repeat $net]
-}
-utl::info FLW 925 "Clock trunk: $repeated repeaters on runs over [expr {$::repeater_reach / 1000}] um."
 
 # TREE BUILDER ARGUMENTS
 # Every tap and small gate of clk drives its registers directly, because the

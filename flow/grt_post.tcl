@@ -2,8 +2,9 @@
 # The flow skips ORFS's repair after global route, whose timing repair ran
 # for 97 minutes in run r1. Slew and capacitance alone are repaired on the
 # global routes here, and the edited nets are routed again.
-global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

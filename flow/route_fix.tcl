@@ -64,8 +64,10 @@ if {$::env(ROUTE_FIX_REPAIR)} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  # Buffer removal is skipped, because removing a buffer from a routed net
+  # stopped the first setup pass on run r4 with GRT-0013.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05
 
   # LEGALIZATION

@@ -42,14 +42,13 @@ Changes
   items, compared with ``scan_en`` and ``scan_mode`` at 0).
 * Leaf nets whose registers spread over more than 250 um (half-perimeter)
   drive them through ``clkbuf_8`` cluster buffers (100 nets, 351 clusters).
-* Clock runs over 1.5 mm get ``clkbuf_16`` repeaters (28). At a reach of
-  0.9 mm there were 144, and every one cost about 0.5 ns at ss on the
-  estimates.
+* A small gate whose registers spread over more than 800 um is copied, one
+  copy at the centre of each group of its registers (33 copies). Each copy
+  takes the gate's enable and scan enable.
+* The free registers are split into groups of at most 300 behind their own
+  feed, in place of one group of 553.
 * Taps are balanced to the arrival that 97% of them reach instead of the
-  latest. Balancing to the latest put 2,274 delay cells into the tree and
-  raised the target from 3.78 to 4.61 ns, because the registers of a few
-  gates (``enable_gate_23`` in the sample ingest, the free group's
-  ``clock_free_0_3_3``) spread over more than 1.5 mm.
+  latest.
 * From the tree on, the flow reads ``flow/flow.sdc``: the functional
   constraints with ``scan_en`` and ``scan_mode`` free, so that repair
   buffers their nets and mends hold on the shift paths.
@@ -63,27 +62,40 @@ Changes
 Tree
 ----
 
+Three trees were built on r4's placement before r5 was routed. The first
+(commit f33d11e) had ``clkbuf_16`` repeaters on every clock run over
+0.9 mm (144) and balanced to the latest tap: the target rose from 3.78 to
+4.61 ns with 2,274 delay cells, because each repeater cost about 0.5 ns at
+ss on the estimates and the registers of a few gates (``enable_gate_23`` in
+the sample ingest, 75 registers over 3 mm, and the free group's
+``clock_free_0_3_3``) spread over more than 1.5 mm. The second kept
+repeaters on runs over 1.5 mm (28) and balanced to the 97% arrival. The
+third, which r5 routed, copies the spread gates and splits the free group,
+and drops the repeaters: without them the latest tap before balancing fell
+from 4.09 to 3.99 ns, and it is the long run's route, not its length, that
+cost r4 its nanosecond.
+
 Single-corner OpenSTA sessions on the tree's database, ``constraints/func.sdc``,
 parasitics estimated from placement. Clock figures are from
 ``scripts/clock_report.sh``.
 
-=========================================  ========  ========
-figure                                     r4        r5
-=========================================  ========  ========
-setup WNS at ss, ``clk`` (ns)              +0.006    +0.149
-hold WNS at ss, ``clk`` (ns)               +0.404    +0.408
-hold WNS at tt, ``clk`` (ns)               +0.213    +0.213
-pins over the 0.5 ns slew limit at ss      11,331    215
-pins over the 0.5 ns slew limit at tt      922       0
-clock pins over 150 ps at tt               1,429     515
-worst clock pin slew at tt (ns)            1.211     0.463
-``clk`` insertion at ss (ns)               3.840     4.268
-``clk`` skew at ss (ns)                    0.690     0.786
-``clk`` to ``axi_clk`` at crossings, ss    0.773     0.714
-hold buffers                               1,465     1,799
-=========================================  ========  ========
+=========================================  ========  ==========  ========
+figure                                     r4        second      r5
+=========================================  ========  ==========  ========
+setup WNS at ss, ``clk`` (ns)              +0.006    +0.149      +0.165
+hold WNS at ss, ``clk`` (ns)               +0.404    +0.408      +0.384
+hold WNS at tt, ``clk`` (ns)               +0.213    +0.213      +0.220
+pins over the 0.5 ns slew limit at ss      11,331    215         230
+pins over the 0.5 ns slew limit at tt      922       0           26
+clock pins over 150 ps at tt               1,429     515         400
+worst clock pin slew at tt (ns)            1.211     0.463       0.512
+``clk`` insertion at ss (ns)               3.840     4.268       4.010
+``clk`` skew at ss (ns)                    0.690     0.786       0.604
+``clk`` to ``axi_clk`` at crossings, ss    0.773     0.714       0.500
+balancing target (ns)                      3.749     3.778       3.721
+hold buffers                               1,465     1,799       1,562
+=========================================  ========  ==========  ========
 
-Slew at the scan enable leaves and at the clock pins fell as planned. The
-insertion and skew at ss got worse: the spread leaf sets above the target
-now reach 4.27 ns, 0.49 ns behind the balanced taps. The tree still misses
-3.5 ns of insertion at ss on the estimates.
+Slew at the scan enable leaves and at the clock pins fell as planned, and
+the skew is lower than r4's. The tree still misses 3.5 ns of insertion at
+ss on the estimates, by 0.51 ns at the latest register.
