@@ -41,7 +41,7 @@ all: place
 define stage_inputs
 $(STAMPS)/$(1).sum: FORCE $(if $(4),| $(STAMPS)/$(4).done)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "$(3)"; $(if $(4),cat $(STAMPS)/$(4).done;) } > $$@.new
+	@{ sha256sum $(2) && echo "$(3)" $(if $(4),&& cat $(STAMPS)/$(4).done); } > $$@.new || { rm -f $$@.new; exit 1; }
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -166,11 +166,13 @@ function:
 
 # SIGN-OFF
 # The whole sign-off run on the finished layout, which records its figures
-# in runs/signoff.csv, then our own checks on the same layout. Every check runs even when an earlier one fails, and the
-# target fails if any did.
+# in runs/signoff.csv, then our own checks on the same layout. Every check
+# runs even when an earlier one fails, and the target fails if any did. The
+# hand-off views come first, because sign-off compares them with the
+# committed ones.
 FINAL := $(RESULTS)/6_final
 CHECKS := $(CURDIR)/build/checks/$(VARIANT)
-signoff: $(STAMPS)/finish.done
+signoff: $(STAMPS)/finish.done handoff
 	@status=0; \
 	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) -j $(NUM_CORES) --record --out build/signoff/$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
