@@ -1,0 +1,362 @@
+# DESIGN
+# The base's 6_final.odb is read, because it is the database that sign-off
+# judged and that the ECO's [frozen] table starts from.
+source $::env(SCRIPTS_DIR)/util.tcl
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_BASE_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source $::env(FASTROUTE_TCL)
+
+# CONSTRAINTS ON THE BUILT TREE
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# BASE STATE
+set fill_masters $::env(FILL_CELLS)
+proc is_fill {inst} {
+  expr {[[$inst getMaster] getName] in $::fill_masters}
+}
+
+set base_cells {}
+set base_status {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    continue
+  }
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set base_status [$inst getName] [$inst getPlacementStatus]
+}
+set base_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set base_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# PIN MOVES
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set pin_file [open $::env(ECO_PINS)]
+set moved_ports {}
+foreach line [split [read $pin_file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+    continue
+  }
+  lassign [split $line ","] name edge order layer offset
+  if {$edge ne "north"} {
+    error "pin $name: only north pins are moved"
+  }
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin $name is not a port of the design"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $offset $die_top] -pin_size {0.14 1.0} -force_to_die_boundary
+  lappend moved_ports $name
+}
+close $pin_file
+utl::info FLW 950 "Moved [llength $moved_ports] pins to the north edge."
+
+# PORT PATHS
+# The repair may touch only the cells and nets between a moved pin and its
+# register. Everything else is held by dont_touch for the repair and
+# released after it. The registers and antenna diodes on these nets are
+# left free, because a held load pin stops the insertion of a buffer ahead
+# of it.
+proc is_sequential {inst} {
+  regexp {__(s?e?df|dlx|dlrt|dlrb|s?dlclkp)} [[$inst getMaster] getName]
+}
+
+proc port_path {net direction} {
+  set cells {}
+  set pending [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set cells [$inst getName] $inst
+      set onward [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {!$onward || [is_sequential $inst] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        set forward [expr {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        if {$forward && $next ne "NULL" && ![$next isSpecial] && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return [list [dict values $cells] [dict keys $seen]]
+}
+
+set free_cells {}
+set free_nets {}
+foreach name $moved_ports {
+  set bterm [$block findBTerm $name]
+  lassign [port_path [$bterm getNet] [$bterm getIoType]] cells nets
+  foreach inst $cells {
+    dict set free_cells [$inst getName] 1
+  }
+  foreach net $nets {
+    dict set free_nets $net 1
+  }
+}
+utl::info FLW 951 "Port paths hold [dict size $free_cells] cells and [dict size $free_nets] nets."
+
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && ![dict exists $free_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $free_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+# PORT SLACK
+proc report_ports {title} {
+  set worst {}
+  foreach port [get_ports {dec_*}] {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set slacks {}
+    foreach delay {max min} {
+      set path [find_timing_paths $side $port -path_delay $delay]
+      if {[llength $path] == 0} {
+        utl::warn FLW 955 "No $delay path at port [get_full_name $port]."
+        lappend slacks 1e30
+        continue
+      }
+      lappend slacks [get_property [lindex $path 0] slack]
+    }
+    lappend worst [list [get_full_name $port] {*}$slacks]
+  }
+  set by_setup [lsort -real -index 1 $worst]
+  set by_hold [lsort -real -index 2 $worst]
+  puts [format "%s: worst port setup %.3f ns (%s), worst port hold %.3f ns (%s)" $title \
+    [lindex $by_setup 0 1] [lindex $by_setup 0 0] [lindex $by_hold 0 2] [lindex $by_hold 0 0]]
+}
+
+# REPAIR
+# Parasitics are estimated from placement, because the moved nets have no
+# routes yet and a SPEF would cost the new nets by wire-load models. The
+# estimate reads the decoder ports 1.3 to 1.7 ns better than the extracted
+# layout at ss, most of it in the mean clock arrival that the budgets count
+# from (3.52 against 4.73 ns), so setup is repaired to a margin of 2.2 ns.
+# Hold keeps 0.1 ns, because dec_extrinsic_ready came out of the first
+# trial with 0.038 ns at ff.
+estimate_parasitics -placement
+report_ports "before repair"
+repair_design
+repair_timing -setup -setup_margin 2.2 -skip_last_gasp
+repair_timing -hold -hold_margin 0.1
+report_ports "after repair"
+
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# CHANGES AGAINST THE BASE
+set added {}
+set moved {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    lappend added $inst
+    continue
+  }
+  lassign [dict get $base_cells $name] master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend resized $inst
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    lappend moved $inst
+  }
+}
+
+# LEGALIZATION
+# Unchanged cells are locked, so only new and resized cells can move.
+set changed_names [lmap inst [concat $added $moved $resized] {$inst getName}]
+foreach inst [$block getInsts] {
+  if {[dict exists $base_status [$inst getName]] && [$inst getName] ni $changed_names} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+source $::env(ECO_FLOW_DIR)/padding.tcl
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_status $name]} {
+    $inst setPlacementStatus [dict get $base_status $name]
+  }
+}
+
+# The base already has one conb_1 within its padding of a neighbour
+# (u_macro_154 beside the north row's third macro), so legality is checked
+# without the padding.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+source $::env(ECO_FLOW_DIR)/padding.tcl
+
+# REROUTING
+set changed {}
+foreach name $moved_ports {
+  set net [[$block findBTerm $name] getNet]
+  dict set changed [$net getName] $net
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name] && [dict get $base_cells $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $base_pins $name]
+      || [dict get $base_pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]])} {
+    dict set changed $name $net
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 952 "Routing [dict size $changed] changed nets again."
+global_route -end_incremental
+
+# A detailed route on an edited block can stop with DRT-1231 on a pin that
+# no edit touched, where a new or moved neighbour took its access point. The
+# net on that pin loses its wires and the route runs again.
+proc route_changes {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $::env(ECO_END_ITERATION) -verbose 1} message]} {
+      return
+    }
+    if {![regexp {No access point for (.+)/([^/ ]+) \(} $message -> inst_name pin_name]} {
+      error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 953 "No access point at $inst_name/$pin_name, routing net [$net getName] again."
+  }
+  error "Detailed routing failed five times on pins without access points."
+}
+
+route_changes $::env(REPORTS_DIR)/6_eco_drc.rpt
+
+# ANTENNAS
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -iterations 1
+  route_changes $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+
+# SUPPLIES
+# global_connect skips dont_touch cells (ODB-0383), so the clock trunk's
+# hold is lifted for the connection only.
+set trunk [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[$inst isDoNotTouch] ? $inst : ""}
+}] ""]
+foreach inst $trunk {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $trunk {
+  $inst setDoNotTouch 1
+}
+
+if {![design_is_routed -verbose]} {
+  error "Design has unrouted nets."
+}
+
+# SHARE OF INSTANCES
+# Counted again after legalization, antenna repair and fill, against the
+# base's instances without fill.
+set added 0
+set moved 0
+set resized 0
+set present {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $base_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $base_cells $name] master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+  }
+}
+set removed [expr {[dict size $base_cells] - ([dict size $present] - $added)}]
+set share [expr {100.0 * ($added + $moved + $resized + $removed) / [dict size $base_cells]}]
+set summary [format "base %d instances: %d added, %d moved, %d resized, %d removed, %.3f%% changed (limit %.1f%%)" \
+  [dict size $base_cells] $added $moved $resized $removed $share $::env(ECO_CHANGE_LIMIT)]
+set report [open $::env(REPORTS_DIR)/6_eco_changes.txt w]
+puts $report $summary
+close $report
+utl::info FLW 954 $summary
+if {$share > $::env(ECO_CHANGE_LIMIT)} {
+  error [format "The ECO changes %.3f%% of the base's instances." $share]
+}
+
+# RESULTS
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+
+# EXTRACTION
+# OpenRCX rewrites the wires in a form that detailed_route rejects, so the
+# database is written first and the extraction serves the reports only.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_ports "extracted"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
