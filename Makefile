@@ -226,3 +226,4 @@ routed_picture: $(STAMPS)/finish.done
 clean:
 	rm -rf $(BUILD)
 include views/views.mk
+include eco/eco.mk
