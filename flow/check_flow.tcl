@@ -17,9 +17,11 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# The committed SDC is read again, and any name in it that matches nothing
-# shows up as a warning that the Makefile turns into a failure.
-read_sdc $::env(FLOW_SDC_FILE)
+# The committed functional SDC, which sign-off reads, is read again, and any
+# name in it that matches nothing shows up as a warning that the Makefile
+# turns into a failure. The flow's own SDC leaves the scan enable free, so
+# its scan enable pins would count as unconstrained here.
+read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
