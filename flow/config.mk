@@ -101,9 +101,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 
 # Raised derating on met1 and met2 (0.45 and 0.35, with 0.1 on met3) left
 # global route of run r3 still removing overflow after 40 minutes, while the
-# platform's 0.2 routed the same tree with no overflow in 27. ORFS's repair
-# after global route ran 97 minutes in run r1, most of it in timing repair,
-# so the hook after global route repairs only slew and capacitance there.
+# platform's 0.2 routed the same tree with no overflow in 27. Repair after
+# global route ran 97 minutes in run r1, so it is left to route_fix, which
+# repairs on the detailed routes, setup at ss and hold at ff.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing of run r3 stopped after iteration 3 with 4,978 violations

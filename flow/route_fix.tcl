@@ -71,8 +71,10 @@ if {$::env(ROUTE_FIX_REPAIR)} {
   repair_timing -hold -hold_margin 0.05
 
   # LEGALIZATION
+  # The incremental mode placed a repair buffer against a tie cell's padding
+  # in a trial on run r4's routes, which check_placement then failed.
   source [file join [file dirname [info script]] padding.tcl]
-  detailed_placement -incremental
+  detailed_placement
   check_placement -verbose
 
   # REROUTING

@@ -54,10 +54,13 @@ Changes
   buffers their nets and mends hold on the shift paths.
 * Repair keeps 20% margin on slew and capacitance, and setup is repaired to
   0.2 ns above the target after the tree.
-* After global route, slew and capacitance are repaired on the global
-  routes before the antenna repair.
+* A repair of slew and capacitance on the global routes, in the hook after
+  global route, stopped twice with EST-0104 (inconsistent parasitics
+  state), once inside an incremental session and once in ORFS's order after
+  its own antenna repair. It was taken out again, and r5 routes without it.
 * The routed-database stage ends its antenna loop when a round leaves as
-  many nets over the rule as before.
+  many nets over the rule as before. Its repair, still off in the flow,
+  skips buffer removal and legalizes with a full detailed placement.
 
 Tree
 ----
