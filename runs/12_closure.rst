@@ -102,3 +102,51 @@ hold buffers                               1,465     1,799       1,562
 Slew at the scan enable leaves and at the clock pins fell as planned, and
 the skew is lower than r4's. The tree still misses 3.5 ns of insertion at
 ss on the estimates, by 0.51 ns at the latest register.
+
+Global route
+------------
+
+Global route ended with no overflow. The antenna repair left 2 nets over
+the rule after its margin round (r4: none). Single-corner OpenSTA sessions
+on the global route's guides, ``constraints/func.sdc``, 661 pins of
+diodes and hold buffers placed after the guides without a route:
+
+==================================  ==========  ==========
+figure                              ss          ff
+==================================  ==========  ==========
+setup WNS (ns)                      -0.636      met
+setup TNS (ns), endpoints           -4.553, 22  0
+hold WNS (ns)                       -0.292      -0.253
+hold TNS (ns)                       -3.240      -5.882
+==================================  ==========  ==========
+
+The flow's own report, with both corners loaded, read setup -1.137 ns and
+hold -0.507 ns, and 1,393 slew pins (r4: -1.172 ns, -0.289 ns and 19,777).
+The three worst setup endpoints are ``u_sequencer.count_dropped[13:15]``
+on a path from ``axi_clk``: the repair after the tree put two
+``dlygate4sd3_1`` hold cells (2.5 ns at ss) right behind the launching
+register ``u_registers.u_reset_level.q``, on the stem that the long path
+shares with the short one it mended. The rest are the detector's
+``beta_backward`` registers, down to -0.45 ns.
+
+Detailed routing was started at this point, although setup at ss was
+0.5 ns short of the 0.1 ns that we require at global route and hold was
+not met, so that the run could reach sign-off within the session.
+
+Routed-database repair trial on r4
+----------------------------------
+
+``flow/route_fix.tcl`` with ``ROUTE_FIX_REPAIR=1`` ran on r4's routes at
+four threads (trial t4fix). On the global-route estimates, repair_design
+resized 11,941 cells and inserted 2,133 buffers, the setup repair took the
+worst slack from -0.953 to +0.027 ns (144 cells resized, 24 buffers) and
+the hold repair from -0.521 to +0.050 ns with 342 hold buffers.
+
+* The first attempt legalized with ``detailed_placement -incremental``,
+  which left a tie cell (``u_macro_154`` in the bank 1 wrapper) against a
+  repair buffer inside its padding, and ``check_placement`` stopped the
+  script (DPL-0033). A full detailed placement replaces it.
+* The second attempt had 44,426 nets to route again, nearly all of them
+  from the slew repair's resizing, and was stopped in its first detailed
+  routing pass to leave the cores to r5. Extracted figures were not
+  reached.
