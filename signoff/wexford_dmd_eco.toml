@@ -32,10 +32,15 @@ sdc = ["constraints/shift.sdc"]
 start = "build/base/results/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-    "dec_prior_*",                     # moved to the north edge
-    "dec_extrinsic_*",                 # moved to the north edge
+    "dec_prior_*",                     # pins moved to the north edge
+    "dec_extrinsic_*",
+    "input35*",                        # port-path repeaters, resized and legalized
+    "output36*",
+    "output37*",
+    "wire94*",
+    "wire107*",
 ]
-reason = "The specification's change order moves both decoder buses to the north edge in the ECO revision. Their pins change edge, order and shape, and nothing else may change."
+reason = "The specification's change order moves both decoder buses to the north edge in the ECO revision, so their pins change edge, order and shape. The repeaters between those pins and their registers are resized by the ECO's repair, and legalization shifts the larger ones by up to 30 um. Every other cell keeps its place."
 
 # DECODER PORTS IN THE ECO REVISION
 # The first [[timing.port]] entry that matches a port binds, and the locked
