@@ -1,0 +1,192 @@
+ECO trial on run r4
+===================
+
+The ECO revision moves both decoder buses (``dec_prior_*`` and
+``dec_extrinsic_*``, 68 pins) from the upper east edge to the north edge
+and raises their external delays to 7.0 ns (55% of ``clk``). We ran it on
+run r4's routed database, the current base, with ``make eco NUM_CORES=4``.
+``eco/eco.tcl`` reads ``build/base/results/6_final.odb``, moves the pins,
+repairs the port paths, legalizes and reroutes only what changed, repairs
+antennas, fills and writes ``build/eco``. The base is not timing-clean yet,
+so the ECO is judged on the decoder port paths and on leaving every other
+figure as the base has it. The final ECO will be run again on the closed
+base.
+
+Pin order
+---------
+
+``eco/pin_order.tcl`` follows each decoder port through its buffers to the
+register behind it, in the base database:
+
+* the prior registers (``u_prior_receiver.mem_wdata``) stand beside the
+  prior macro's port 0, at x = 1,670 to 2,359 um and y = 1,346 to 1,360
+  um, and ``valid_in`` and ``dec_prior_ready`` at x = 1,529 um, left of the
+  macro, so the prior bus reaches them through the base's chains of six to
+  eight repeaters along the north strip
+* the extrinsic registers stand in the east strip, at x = 3,277 to 3,546
+  um and y = 1,515 to 1,589 um
+
+The floorplan puts the decoder port registers in the north-east corner, but
+placement kept only the extrinsic ones there. The pins stand above the east
+strip, from x = 2,988 to 3,583 um at a pitch of 8.74 um (19 met2 tracks),
+the prior bus to the west, a gap of two pitches, then the extrinsic bus.
+Within each bus the pins follow their registers from west to east. The
+order is in ``eco/pins.csv`` and in the pin table of the integration notes,
+both generated.
+
+Repair held to the port paths
+-----------------------------
+
+Repair on the whole routed design would also work on the base's open slack
+and slew misses, which are not the ECO's to fix. The script therefore sets
+dont_touch on every cell and net except those between a moved pin and its
+register (453 cells and 310 nets, registers and antenna diodes on those
+nets included) and lifts it again after the repair. Parasitics come from
+placement, since the moved nets have no routes yet.
+
+The estimate and the extraction disagree on the port paths. Read alone at
+ss with the base's own SPEF, ``dec_extrinsic_ready`` has 0.102 ns of setup
+slack at 55%, while the placement estimate gives it 1.391 ns. Most of the
+difference is the mean clock arrival that the port budgets count from,
+3.515 ns estimated against 4.732 ns extracted. The trials differ only in
+the repair's margins:
+
+====  =============  ===========  ============================================
+run   setup margin   hold margin  outcome
+====  =============  ===========  ============================================
+e1    1.6 ns         0.05 ns      ``dec_prior_data[3]`` at -0.091 ns
+e2    2.2 ns         0.1 ns       ports met at ss, ``dec_extrinsic_ready``
+                                  at -0.122 ns of hold at ff
+e3    2.2 ns         0.5 ns       stopped after the repair (see below)
+e4    2.2 ns         0.5 ns,      as e2, output hold at ss
+                     setup kept   better
+                     at 2.2 ns
+====  =============  ===========  ============================================
+
+In e1, ``dec_prior_data[3]`` lost 0.78 ns against the base. Its pin is now
+890 um from the first repeater of its chain, the repair put two buf_8 on
+that wire, and an underdriven repeater deeper in the chain (``input3578``,
+buf_4 into 167 fF, 0.76 ns) stayed as the base had it. The larger setup
+margin of e2 upsized 57 repeaters of the chains, ``input3578`` among them,
+but it also swapped the base's delay cells on ``dec_extrinsic_ready``
+(``hold12440``, dlygate4sd3_1) for a clkbuf_2, and the hold repair, which
+read 0.1 ns of margin in the estimate, left the port at -0.122 ns at ff.
+In e3 the hold repair at 0.5 ns put its buffers ahead of the clock gate
+``enable_gate_56`` too, and the estimate's worst port setup fell from 2.04
+to 0.35 ns, about -1.2 ns once extracted, so the run was stopped before
+routing. e4 keeps the setup margin during the hold repair. It put 36 hold
+buffers on the output paths, which took their hold at ss from -0.206 to
+-0.095 ns, but it could not delay ``dec_extrinsic_ready`` within that margin,
+and the port stayed at -0.122 ns at ff. The committed script keeps e2's
+margins, and ``build/eco`` holds e2.
+
+Results
+-------
+
+Slack is from our own OpenSTA sessions, one corner each, on the design's
+OpenRCX SPEF, with ``constraints/eco_func.sdc`` read on the base as well.
+Hold of the outputs is worst at ss, where every port's hold counts from the
+late mean arrival. The design's worst slack and TNS are the whole design's,
+open misses of the base included.
+
+=========================================  ===========  ===========  ===========  ===========
+figure                                     r4 base      e1           e2           e4
+=========================================  ===========  ===========  ===========  ===========
+worst ``dec_*`` setup at ss (ns)           0.102        -0.091       0.416        0.416
+worst ``dec_*`` input hold at ff (ns)      0.086        0.038        -0.122       -0.122
+worst ``dec_*`` output hold at ss (ns)     -0.248       -0.205       -0.206       -0.095
+design setup at ss, WNS / TNS (ns)         -0.956 /     -0.956 /     -0.956 /     -0.956 /
+                                           -25.699      -25.790      -25.744      -25.744
+design hold at ss / ff (ns)                -0.527 /     -0.527 /     -0.527 /     -0.527 /
+                                           -0.790       -0.790       -0.790       -0.790
+instances added, moved, resized            -            18, 9, 35    20, 24, 63   56, 24, 63
+share of the base's 178,406 instances      -            0.035%       0.060%       0.080%
+nets routed again by the script            -            118          145          184
+router violations after the reroute        -            0            0            0
+antenna nets before the antenna round      -            5            7            7
+signal wire length (um)                    5,261,156    5,284,830    5,284,295    5,284,559
+=========================================  ===========  ===========  ===========  ===========
+
+The script counts changed instances against the base's instances without
+fill, and it fails above 2%. Fill is removed and placed again, so it is left
+out. The base's worst setup endpoint is untouched in every trial. In e2
+the same 79 endpoints miss setup at ss as in the base, and eight of them
+(``u_detector.branch_total[138:159]``) lose 5 to 8 ps to nets that the
+router rewired beside the changed ones.
+
+The 55% budgets are checked by ``scripts/check_eco_sdc.py``, which reads
+the ECO's SDC in OpenSTA and holds every ``dec_*`` port to an input and
+output delay of at least 7.0 ns at ``-max`` and at most 0 at ``-min``. It
+failed on ``constraints/func.sdc`` (68 ports at 5.128 ns) and passed on
+``constraints/eco_func.sdc``. Sign-off cannot hold the ECO to 55% by
+itself. The first ``[[timing.port]]`` entry that matches a port binds, and
+the locked ``dec_*`` entry at 40% comes first. A run of sign-off's ``sdc``
+check with a 7.0 ns ``dec_*`` entry in the ECO's own configuration passed
+on the base SDC's 5.128 ns (``build/signoff/eco_bind``).
+
+Sign-off on e2
+--------------
+
+``build/eco`` holds e2, and sign-off ran on it in parts:
+
+======================================  =============================  ======================================
+checks                                  out folder                     result
+======================================  =============================  ======================================
+frozen, placement, goals                ``build/signoff/eco_frozen``   frozen failed on 24 moved repeaters
+the same, repeaters under except        ``build/signoff/eco_frozen2``  frozen and placement pass, goal
+                                                                       ``eco_changed_pct`` 0.092% (at most 2)
+equiv, structure, crossings             ``build/signoff/eco_logic``    pass, every register, output and
+                                                                       macro input proved equal
+corners, parasitics, sdc, constrained,  ``build/signoff/eco_timing``   slack, clocks and electrical fail,
+exceptions, slack, clocks, electrical                                  the rest pass
+routing, antenna                        ``build/signoff/eco_layout``   pass, no open, short or rule
+                                                                       violation, no antenna violation
+======================================  =============================  ======================================
+
+The first frozen run failed on placement: legalization shifted 24 of the
+resized repeaters by up to 30 um. They are now listed under
+``frozen.except`` with the moved pins. ``goals`` fails in every partial run,
+because the bench figures are missing, and on the outline goal of the
+limits, which allows 8,292,160 um2 while the die measures 8,292,160.34
+um2 in the base too.
+
+Sign-off's slack and clocks figures equal the base's (setup -1.210 ns at
+ss, hold -1.004 ns at ss and -0.516 ns at ff, ``clk`` port skew 0.897 ns).
+Electrical is worse than the base by 18 slew pins at ss (19,462 against
+19,444) and 2 capacitance pins (89 against 87). In the reports 30 slew
+pins are new and 13 gone. The new misses are ``dec_extrinsic_valid`` (0.602 ns, driven by ``output3719``
+through 680 um of wire), 28 pins up to 0.522 ns on nets beside the
+upsized repeaters of the north strip, and ``dout0[8]`` and ``dout0[24]``
+of the north row's fourth macro (31.0 and 29.4 fF), whose nets the router
+rewired beside them. ``dec_prior_ready`` and the chain of
+``dec_prior_data[3]`` no longer miss.
+
+Our own checks on e2:
+
+* ``scripts/check_floorplan.py --north-pins eco/pins.csv``: passed. The
+  same DEF without the option fails on the 68 north pins, as the base's
+  check must.
+* ``scripts/clock_report.sh`` on the ECO's SPEF: the base's figures within
+  2 ps at both corners (``clk`` 4.810 ns and 1.758 ns at ss), so it fails
+  as the base does.
+* ``scripts/scan_flush.sh`` with ``VARIANT=eco``: passed, eight chains of
+  1,407 or 1,408 flops.
+
+Not run or open
+---------------
+
+* Sign-off's ``rtl`` check was started on e2 (``build/signoff/eco_rtl``)
+  but had no result when this record was written, and ``drc`` and ``lvs``
+  were not run. On the base they took 40, 74 and 40 minutes.
+* The new slew and capacitance misses above. Repair should take the
+  flow's 20% slew and capacitance margins, and the chain repeaters in the
+  north strip, above the north row's port-0 pins, should keep their
+  footprint.
+* ``dec_extrinsic_ready`` misses hold at ff by 0.122 ns in e2 and e4 (the
+  base has 0.086 ns). Its delay cell ``hold12440`` should be held out of
+  the setup repair, whose margin the port does not need (0.957 ns at ss in
+  e2). Sign-off did not run on e4.
+* The repair reads estimated parasitics in a session with both corners,
+  which read ``dec_extrinsic_ready``'s hold at ff 0.15 to 0.2 ns off the
+  single-corner extracted figure. A repair round on the extracted routes,
+  one corner at a time, was not tried.
