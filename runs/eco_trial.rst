@@ -141,6 +141,8 @@ corners, parasitics, sdc, constrained,  ``build/signoff/eco_timing``   slack, cl
 exceptions, slack, clocks, electrical                                  the rest pass
 routing, antenna                        ``build/signoff/eco_layout``   pass, no open, short or rule
                                                                        violation, no antenna violation
+rtl                                     ``build/signoff/eco_rtl``      pass, 45 of 35,171 compare points
+                                                                       on random cycles, as in the base
 ======================================  =============================  ======================================
 
 The first frozen run failed on placement: legalization shifted 24 of the
@@ -175,9 +177,8 @@ Our own checks on e2:
 Not run or open
 ---------------
 
-* Sign-off's ``rtl`` check was started on e2 (``build/signoff/eco_rtl``)
-  but had no result when this record was written, and ``drc`` and ``lvs``
-  were not run. On the base they took 40, 74 and 40 minutes.
+* Sign-off's ``drc``, ``lvs``, ``power``, ``ir``, ``macros``, ``grid`` and
+  the function checks were not run on the ECO.
 * The new slew and capacitance misses above. Repair should take the
   flow's 20% slew and capacitance margins, and the chain repeaters in the
   north strip, above the north row's port-0 pins, should keep their
