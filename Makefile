@@ -169,13 +169,14 @@ function:
 # in runs/signoff.csv, then our own checks on the same layout. Every check
 # runs even when an earlier one fails, and the target fails if any did. The
 # hand-off views come first, because sign-off compares them with the
-# committed ones.
+# committed ones. The ECO revision follows on the finished base.
 FINAL := $(RESULTS)/6_final
 CHECKS := $(CURDIR)/build/checks/$(VARIANT)
 signoff: $(STAMPS)/finish.done handoff
 	@status=0; \
 	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) -j $(NUM_CORES) --record --out build/signoff/$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 
 OWN_CHECKS := final_layout final_clock final_power final_xprop final_scan

@@ -72,7 +72,7 @@ eco_checks: eco_layout eco_clock eco_scan
 eco_layout: $(ECO_STAMPS)/eco.done
 	@mkdir -p $(ECO_CHECKS)/layout
 	CHECK_ODB=$(CURDIR)/$(ECO_FINAL).odb CHECK_DIR=$(ECO_CHECKS)/layout \
-		$(ECO_ORFS) FLOW_SDC_FILE=$(CURDIR)/constraints/eco_func.sdc run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_final
+		$(ECO_ORFS) SDC_FILE=$(CURDIR)/constraints/eco_func.sdc run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_final
 	@grep -q "^flow checks: passed" $(ECO_BUILD)/logs/check_final.log
 	python3 scripts/check_floorplan.py --def $(ECO_CHECKS)/layout/placed.def --pins flow/pins.csv --north-pins eco/pins.csv \
 		--config flow/config.mk --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef

@@ -52,23 +52,28 @@ proc route_fix_route {report} {
 }
 
 # REPAIR
-# Slew and capacitance come first, because run r3 went to sign-off with
-# repeaters from placement that routing detours left with up to 2 ns of slew.
 if {$::env(ROUTE_FIX_REPAIR)} {
-  # The incremental session must be open before repair edits a routed block,
-  # or OpenROAD crashes in the first resize. Repair works on global-route
-  # estimates, because with the extracted SPEF loaded it cannot rebuild the
-  # edited nets from their global routes (RSZ-0074).
+  # Timing is repaired on the routes' own extraction. Setup is mended by
+  # sizing and pin swaps alone, which leave every net in place, and hold by
+  # buffers at the endpoints, whose new nets are short. A trial on run r4
+  # that repaired on the global-route estimates resized 11,941 cells for
+  # slew and had 44,426 nets to route again, and one that let repair_design
+  # buffer long nets with the SPEF loaded costed the new nets by wire-load
+  # models (EST-0027) and lost 1.4 ns of setup after the reroute.
+  set spef $::env(RESULTS_DIR)/5_4_route_fix_input.spef
+  exec env EXTRACT_ODB=$::env(RESULTS_DIR)/5_3_fillcell.odb EXTRACT_SPEF=$spef \
+    openroad -no_splash -exit [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
   global_route -start_incremental
-  estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-  # Buffer removal is skipped, because removing a buffer from a routed net
-  # stopped the first setup pass on run r4 with GRT-0013.
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
 
   # LEGALIZATION
   # The incremental mode placed a repair buffer against a tie cell's padding

@@ -88,6 +88,7 @@ figure                                     r4        second      r5
 setup WNS at ss, ``clk`` (ns)              +0.006    +0.149      +0.165
 hold WNS at ss, ``clk`` (ns)               +0.404    +0.408      +0.384
 hold WNS at tt, ``clk`` (ns)               +0.213    +0.213      +0.220
+hold WNS at ff, ``clk`` (ns)               -         +0.146      +0.144
 pins over the 0.5 ns slew limit at ss      11,331    215         230
 pins over the 0.5 ns slew limit at tt      922       0           26
 clock pins over 150 ps at tt               1,429     515         400
@@ -150,3 +151,31 @@ the hold repair from -0.521 to +0.050 ns with 342 hold buffers.
   from the slew repair's resizing, and was stopped in its first detailed
   routing pass to leave the cores to r5. Extracted figures were not
   reached.
+
+Routed-database repair on the extraction
+----------------------------------------
+
+The repair in ``flow/route_fix.tcl`` now works on the routes' own
+extraction, taken by OpenRCX in a session of its own (``flow/extract.tcl``)
+so that the routing session keeps wires that detailed_route accepts. Setup
+is mended by sizing and pin swaps alone, with buffering, cloning and buffer
+removal skipped, so that every net stays where it is, and hold by buffers,
+whose new nets are short. Trial t4 ran it with ``ROUTE_FIX_REPAIR=1`` on
+r4's routes at three threads, both corners loaded with the one extraction:
+
+==================================  ==========  ==========  ==========
+figure                              r4 routed   repaired    rerouted
+==================================  ==========  ==========  ==========
+setup WNS (ns)                      -0.955      +0.067      -0.128
+setup TNS (ns)                      -25.685     0           -0.267
+hold WNS (ns)                       -0.790      +0.051      +0.027
+cells resized, pins swapped         -           70, 11      -
+hold buffers                        -           25          -
+nets routed again                   -           2,413       -
+antenna nets after the rounds       -           -           0
+==================================  ==========  ==========  ==========
+
+The reroute took 62 minutes and two antenna rounds (12 nets, then 2, then
+none) 75 minutes, all at three threads beside other runs. The "rerouted"
+column is OpenRCX's extraction at the end of the stage.
+

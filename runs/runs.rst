@@ -29,6 +29,12 @@ r4     deb94da  placement        +0.02    0          -       -         -      3,
 r4     deb94da  clock tree       +0.016   0          +0.150  -         -      3,810,303       11_third_route.rst
 r4     deb94da  global route     -        -          -       0         -      3,842,661       11_third_route.rst
 r4     deb94da  GDS              -0.956   -25.7      -0.790  0         0      3,846,495       11_third_route.rst
+r5     3cb0e1d  clock tree       +0.165   0          +0.144  -         -      3,817,690       12_closure.rst
+r5     624450b  global route     -0.636   -4.55      -0.292  0         -      3,923,870       12_closure.rst
+t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
+e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
+e2     2b94648  ECO on r4        -0.956   -25.7      -0.790  -         0      -               eco_trial.rst
+e4     -        ECO on r4        -0.956   -25.7      -0.790  -         0      -               eco_trial.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -66,3 +72,14 @@ repair report with both corners loaded, hold as the margin left above
 route is skipped. Its GDS row is the extraction at the end of the
 routed-database stage, both corners loaded, with the routed-database repair
 switched off, and the DRC column counts the detailed router's violations.
+
+Run r5 starts from r4's placement, whose inputs it shares. Its tree and
+global-route rows are from our single-corner OpenSTA sessions, setup at ss
+and hold as the worse of ss, tt and ff; at global route the parasitics come
+from the router's guides. Trial t4 runs the routed-database repair of
+``flow/route_fix.tcl`` on r4's routes, and its row is OpenRCX's extraction
+at the end of that stage, both corners loaded, after the reroute.
+
+Runs e1, e2 and e4 are the ECO revision on r4's routed database, with
+different repair margins; their figures are OpenSTA sessions, one corner
+each, on OpenRCX's extraction, and they carry the base's open misses.

@@ -11,14 +11,16 @@ extrinsic LLRs. It is one flat sky130hd block with ten
 
 ![Routed layout of run r4: macros, signal routing and the met4 and met5 grid](runs/r4_routed.png)
 
-The design is **not signed off**. Run r4 took the frozen RTL through the
-whole flow to a GDS, and the whole `signoff run` went to a verdict on it in
-both modes at every corner, recorded in `runs/signoff.csv`
-(`runs/11_third_route.rst`): `SIGNOFF OPEN`, 26 checks passed, and slack,
-clocks and electrical open. Detailed routing converged with no violations,
-and sign-off's DRC, LVS, antenna, equivalence, structure and gate-level
-simulation checks pass on the final layout. Timing, slew and the clock tree
-still miss (see Status, `signoff/pending` and `runs/11_worst_paths.txt`).
+The design is **not signed off**, and neither revision has given
+`SIGNOFF PASS`. Run r4 took the frozen RTL through the whole flow to a GDS,
+and the whole `signoff run` went to a verdict on it in both modes at every
+corner, recorded in `runs/signoff.csv` (`runs/11_third_route.rst`):
+`SIGNOFF OPEN`, 26 checks passed, and slack, clocks and electrical open.
+Detailed routing converged with no violations, and sign-off's DRC, LVS,
+antenna, equivalence, structure and gate-level simulation checks pass on
+that layout. Closure is under way (`runs/12_closure.rst`): run r5 rebuilds
+the clock tree on r4's placement, and the routed-database repair, tried on
+r4's routes as trial t4, is measured below by sign-off's timing checks.
 
 ## RTL freeze
 
@@ -66,10 +68,20 @@ Closed:
 - OpenROAD-flow-scripts flow with a Python floorplan generator and hooks:
   synthesis clock gating, scan replacement and stitching (eight chains, two
   lockup latches), a scan enable tree built by location down to one root,
-  the scripted `clk` trunk with taps driving registers directly and a
-  matched `axi_clk` root delay, antenna repair with a margin after global
-  route and after detailed routing, a routed-database stage
-  (`flow/route_fix.tcl`)
+  the scripted `clk` trunk (nested gates merged with their parents, spread
+  gates copied, spread leaves clustered, taps balanced to the 97% arrival)
+  and a matched `axi_clk` root delay, a flow SDC that leaves the scan enable
+  free for repair (`flow/flow.sdc`), antenna repair with a margin after
+  global route and after detailed routing, a routed-database stage
+  (`flow/route_fix.tcl`) whose repair works on the routes' own extraction
+- hand-off views (`make views`): GDS, LEF abstract, Liberty at ss, tt and
+  ff each written in a session of its own, netlists, SPEF by corner and the
+  SDC of each mode; the LEF and Liberty of run r4 are committed in
+  `views/base/` and compared by sign-off's rebuilt check
+- the ECO revision as a script on the base's routed database (`make eco`,
+  `eco/`), its pin order (`eco/pins.csv`, `doc/eco_pins.rst`), its own SDC
+  (`constraints/eco_func.sdc`) and sign-off configuration
+  (`signoff/wexford_dmd_eco.toml`), tried on run r4 (`runs/eco_trial.rst`)
 - a layout to GDS from a clean checkout with converged detailed routing
   (run r4), and the whole `signoff run` on it to a verdict, recorded in
   `runs/signoff.csv`
@@ -81,34 +93,41 @@ Closed:
   (`scripts/idle_power.py`), floorplan, utilization and scan chains
   (`scripts/check_floorplan.py`), scan flush through every chain
   (`scripts/scan_flush.sh`), clock insertion and skew
-  (`scripts/clock_report.sh`); besides them, FIFO channel alignment under
+  (`scripts/clock_report.sh`), the hand-off views' ports and corner order
+  (`scripts/check_views.py`), the ECO's 7.0 ns decoder budgets, which
+  sign-off's port entry cannot bind after the locked one
+  (`scripts/check_eco_sdc.py`); besides them, FIFO channel alignment under
   random synchronizer delays (`tests/run_ingest_skew.sh`)
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
 - sign-off's verdict on r4 is `SIGNOFF OPEN`: slack, clocks and
-  electrical miss, as below
-- timing after routing: setup -1.210 ns at ss, hold down to -1.003 ns
-  and removal -0.505 ns on three reset pins; the routed-database repair,
-  which met setup and hold on r3's global routes, is switched off
-  (`ROUTE_FIX_REPAIR`) because its reroute of about 10,000 nets took over an
-  hour, and it was not measured on r4's routes
+  electrical miss, as in the table above; the routed-database repair
+  (trial t4) brings setup and hold close, and is switched on in the flow
+  from run r6 on
+- run r5 (r4's placement, the new tree) was in its routing stages when
+  these figures were taken; its tree and global-route figures are in
+  `runs/12_closure.rst`, where setup at ss was -0.636 ns on the global
+  routes, 0.5 ns short of what we require before detailed routing
+- clock insertion at ss misses 3.5 ns: 4.01 ns at the latest register on
+  the tree of r5 with placement estimates (r4 routed: 4.81 ns); the
+  small gates' two-level fan-out from the pin takes about 1.8 ns
+- the locked outline bound (8,292,160 um2) is below the die that it names
+  (8,292,160.34 um2), so sign-off's goal on it fails; listed in
+  `signoff/pending` as a misstatement of the limit
+- the ECO revision on r4 (`runs/eco_trial.rst`): `dec_extrinsic_ready`
+  misses input hold at ff by 0.122 ns, and 18 more slew and 2 more
+  capacitance pins than the base; it is to be run again on the closed base,
+  and its hand-off views are not built yet
 - sign-off's DRC does not check density
-- slew: the scan enable tree's leaves reach 1.94 ns at the scan flops and
-  the `scan_mode` port net, which has no buffer, 2.76 ns; 163 SRAM input
-  pins exceed 0.5 ns at ss (36 of them address pins), and 87 SRAM read-data
-  pins carry more than the macro's 27.56 fF
-- clock insertion and skew after routing: 4.81 ns and 1.76 ns on `clk` at
-  ss, the detector's and LLR scaling's registers the latest, behind two
-  gates in series; clock slew at tt over 150 ps at 2,018 pins
-- the routed-database stage repeats its antenna round on a net that already
-  has diodes, three times (about 35 minutes for one net)
+- the routed-database stage's reroute after repair and its antenna rounds
+  took about 2.3 hours at three threads on r4's routes
 - the estimator lane of the south strip is split across the macro row, so
   its clock and data cross the 60 um channel east of the south-west macro
 - the cell count is 2.8 times the 34,000 estimate (window buffers in
   flip-flops, four-bit estimator lanes, the flow's fast-adder mapping)
-- the GDS, LEF, Liberty, netlist, SPEF and SDC hand-off views are not built
-  yet
+- the hand-off views of r4 are committed as the current models, and will be
+  written again from the closed base
 
 ## Use
 
@@ -133,6 +152,10 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make picture`, `make routed_picture` | layout pictures of the placed and the finished design |
+| `make views` | hand-off views of a revision into `build/VARIANT/views/` (`VARIANT=eco` for the ECO revision) |
+| `make handoff_models` | writes the committed LEF and Liberty hand-off models again |
+| `make eco` | the ECO revision on the base's routed database, into `build/eco/` |
+| `make eco_checks`, `make eco_signoff` | our own checks and the whole `signoff run` on the ECO revision |
 | `python3 model/gen_vectors.py` | regenerates the vectors in `tests/cases/blocks/` |
 | `python3 model/test_model.py` | model self-checks |
 
