@@ -115,12 +115,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ROUTED DATABASE
-# The repair on the routed database resizes about 2,000 cells, and their
-# 10,000 nets are routed again, which took over an hour at four threads on
-# r3's routes, measured apart from the flow. Run r4 went to sign-off without
-# it. route_fix reroutes a net whose pin loses its access point (DRT-1231)
-# and tries again.
-export ROUTE_FIX_REPAIR = 0
+# The repair on the routed database reads the routes' own extraction. On
+# r4's routes it resized 70 cells and added 25 hold buffers, and its 2,413
+# nets and two antenna rounds were routed again in about 2.3 hours at three
+# threads (trial t4). route_fix reroutes a net whose pin loses its access
+# point (DRT-1231) and tries again.
+export ROUTE_FIX_REPAIR = 1
 export ROUTE_FIX_END_ITERATION = 30
 
 # CI
