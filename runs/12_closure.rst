@@ -179,3 +179,30 @@ The reroute took 62 minutes and two antenna rounds (12 nets, then 2, then
 none) 75 minutes, all at three threads beside other runs. The "rerouted"
 column is OpenRCX's extraction at the end of the stage.
 
+Sign-off's timing checks on t4, ``signoff run --only
+parasitics,slack,clocks,electrical`` (``build/signoff/t4r``), with its own
+extraction at each corner:
+
+====================================  ==============  ==============
+figure                                r4              t4
+====================================  ==============  ==============
+setup WNS at ss, func (ns)            -1.210          -0.525
+setup endpoints missing, TNS (ns)     133             68, -9.372
+hold, every mode and corner           -1.003 at ss    met (+0.040)
+removal                               -0.505 at ss    met
+slew pins over 0.5 ns at ss           19,444          19,499
+SRAM read-data pins over 27.56 fF     87              85
+clock pins over 150 ps at tt          2,018           2,018
+``clk`` port skew at ss (ns)          0.897           0.894
+====================================  ==============  ==============
+
+Sign-off's extraction at ss is 0.4 ns more pessimistic than OpenRCX's on
+the worst path. The worst setup path is now
+``u_sequencer.proc_bank`` to ``u_estimator.g_lane[0].u_lane.active_q[3][1]``.
+Slew, capacitance and the clock figures are r4's, because the trial kept
+r4's tree and did not repair slew; they are what r5's tree and flow SDC
+address. Run r5 was stopped in its detailed routing's antenna passes (the
+first pass had converged to no violations in 76 minutes, and ORFS's antenna
+repair had started a fourth reroute), so its routed figures were not
+reached.
+

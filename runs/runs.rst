@@ -32,6 +32,7 @@ r4     deb94da  GDS              -0.956   -25.7      -0.790  0         0      3,
 r5     3cb0e1d  clock tree       +0.165   0          +0.144  -         -      3,817,690       12_closure.rst
 r5     624450b  global route     -0.636   -4.55      -0.292  0         -      3,923,870       12_closure.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
+t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
 e2     2b94648  ECO on r4        -0.956   -25.7      -0.790  -         0      -               eco_trial.rst
 e4     -        ECO on r4        -0.956   -25.7      -0.790  -         0      -               eco_trial.rst
@@ -78,7 +79,8 @@ global-route rows are from our single-corner OpenSTA sessions, setup at ss
 and hold as the worse of ss, tt and ff; at global route the parasitics come
 from the router's guides. Trial t4 runs the routed-database repair of
 ``flow/route_fix.tcl`` on r4's routes, and its row is OpenRCX's extraction
-at the end of that stage, both corners loaded, after the reroute.
+at the end of that stage, both corners loaded, after the reroute; its
+second row is sign-off's slack check on that database.
 
 Runs e1, e2 and e4 are the ECO revision on r4's routed database, with
 different repair margins; their figures are OpenSTA sessions, one corner

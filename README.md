@@ -32,21 +32,25 @@ flow of commit deb94da, from a clean checkout through synthesis to the GDS.
 
 Figures name their run (`runs/runs.rst`). The design is flat, so sign-off's
 own timing is the flat timing. Sign-off figures are from its whole run on
-r4 (verdict `SIGNOFF OPEN`, figures in `runs/signoff.csv`); the others
-are from the flow and our own scripts on the same layout.
+r4 (verdict `SIGNOFF OPEN`, figures in `runs/signoff.csv`), and for
+trial t4 from sign-off's parasitics, slack, clocks and electrical checks
+alone (`SIGNOFF PARTIAL`); the others are from the flow and our own scripts
+on the same layouts.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | longest pass | at most 2,200 cycles | 2,170 | testbench workload, commit 0f32192 |
 | block, five passes | at most 11,000 cycles | 10,825 (10,829 bounded at the pins) | same |
 | throughput | at least 14.5 Mb/s | 14.76 Mb/s | 2048 x 78 MHz / 10,825 |
-| core clock | 12.82 ns at ss | setup -1.210 ns at ss, 133 of 23,189 endpoints | sign-off slack on r4, `runs/11_worst_paths.txt` |
-| hold | no negative slack at any corner | -1.003 ns at ss, -0.779 ns at tt, -0.516 ns at ff; removal -0.505 ns at ss on 3 reset pins | same |
-| outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um (8,292,160 um2), core 3,622.04 x 2,254.88 um; 46.3% after placement, 47.1% routed | run r4, `scripts/check_floorplan.py` |
+| core clock | 12.82 ns at ss | setup -1.210 ns at ss, 133 of 23,189 endpoints; with the routed-database repair (trial t4) -0.525 ns, 68 endpoints | sign-off slack on r4, `runs/11_worst_paths.txt`; on t4, `runs/12_closure.rst` |
+| hold | no negative slack at any corner | -1.003 ns at ss, -0.779 ns at tt, -0.516 ns at ff; removal -0.505 ns at ss on 3 reset pins; met at every corner in both modes on t4, removal too | same |
+| outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um (8,292,160.34 um2), core 3,622.04 x 2,254.88 um; 46.3% after placement, 47.1% routed | run r4, `scripts/check_floorplan.py` |
 | cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,872 synthesized | sign-off size, `scripts/check_floorplan.py` on r4 |
 | detector window | 20 to 40, planned 32 | 20 | `runs/01_window_length.rst` |
 | idle standard-cell power | at most 15% of full load | 9.3% (8.10 of 86.70 mW at ss) | `scripts/idle_power.py` on r4's final netlist and SPEF |
-| insertion delay, skew | 3.5 ns, 0.7 ns | r4 routed, at ss: `clk` 4.81 ns and 1.76 ns at the registers, 3.92 ns at the macros, `axi_clk` 3.87 ns, 0.68 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 1.10 ns and 0.84 ns at the crossings | `scripts/clock_report.sh` with r4's SPEF |
+| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 19,444 slew pins and 87 SRAM read-data pins over at ss | sign-off electrical on r4 |
+| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 2,018 clock pins over at tt; `clk` port skew 0.897 ns at ss | sign-off clocks on r4 |
+| insertion delay, skew | 3.5 ns, 0.7 ns | r4 routed, at ss: `clk` 4.81 ns and 1.76 ns at the registers, 3.92 ns at the macros, `axi_clk` 3.87 ns, 0.68 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 1.10 ns and 0.84 ns at the crossings; r5's tree on placement estimates, at ss: 4.01 ns and 0.60 ns, 0.50 ns at the crossings | `scripts/clock_report.sh` with r4's SPEF; on r5's tree database |
 | routing | met1 to met5, no overflow | global route with no overflow, detailed routing converged with no violations in eleven passes | run r4 |
 | IR drop, antennas, routing | 3% per rail, clean | IR drop 0.05% on VDD and on VSS; antennas and routing clean | sign-off on r4 |
 | DRC, LVS | clean | clean (SRAMs as black boxes; sign-off's DRC does not check density) | sign-off on r4 |
@@ -105,10 +109,11 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   electrical miss, as in the table above; the routed-database repair
   (trial t4) brings setup and hold close, and is switched on in the flow
   from run r6 on
-- run r5 (r4's placement, the new tree) was in its routing stages when
-  these figures were taken; its tree and global-route figures are in
-  `runs/12_closure.rst`, where setup at ss was -0.636 ns on the global
-  routes, 0.5 ns short of what we require before detailed routing
+- run r5 (r4's placement, the new tree) was stopped in its detailed
+  routing's antenna passes, before its routed figures, so the new tree,
+  the flow SDC and the margins are measured only at the tree and at global
+  route (`runs/12_closure.rst`), where setup at ss was -0.636 ns, 0.5 ns
+  short of what we require before detailed routing
 - clock insertion at ss misses 3.5 ns: 4.01 ns at the latest register on
   the tree of r5 with placement estimates (r4 routed: 4.81 ns); the
   small gates' two-level fan-out from the pin takes about 1.8 ns
