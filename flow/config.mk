@@ -114,6 +114,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 
+# ORFS's own antenna rounds after detailed routing each run the whole
+# detailed route again: run r5 spent about two hours in four of them. The
+# routed-database stage repairs antennas instead, rerouting only the nets
+# that gained a diode, and ends when a round removes nothing.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # ROUTED DATABASE
 # The repair on the routed database reads the routes' own extraction. On
 # r4's routes it resized 70 cells and added 25 hold buffers, and its 2,413
@@ -122,6 +128,12 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # point (DRT-1231) and tries again.
 export ROUTE_FIX_REPAIR = 1
 export ROUTE_FIX_END_ITERATION = 30
+
+# The stage extracts each corner with the kit's rules for it, as sign-off
+# does: maximum RC at the slow corner, minimum at the fast one.
+RCX_RULE_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export ROUTE_FIX_RCX_SLOW = $(RCX_RULE_DIR)/rules.openrcx.sky130A.max.calibre
+export ROUTE_FIX_RCX_FAST = $(RCX_RULE_DIR)/rules.openrcx.sky130A.min.calibre
 
 # CI
 # CI legalizes the global placement without sizing or timing repair, so its

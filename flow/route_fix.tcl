@@ -51,6 +51,24 @@ proc route_fix_route {report} {
   error "Detailed routing failed five times on pins without access points."
 }
 
+# EXTRACTION
+# Each corner is extracted with its own rule set, as sign-off extracts them
+# (slow with maximum RC, fast with minimum). With the platform's one nominal
+# set, trial t4 read -0.128 ns where sign-off then read -0.525 ns. OpenRCX
+# runs in sessions of its own, since it rewrites the wires of the session it
+# runs in into a form that detailed_route rejects (DRT-1010).
+set ::route_fix_dir [file dirname [file normalize [info script]]]
+proc route_fix_extract {odb tag} {
+  foreach corner $::env(CORNERS) {
+    set spef $::env(RESULTS_DIR)/5_4_route_fix_${tag}_$corner.spef
+    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef \
+      EXTRACT_RULES=$::env(ROUTE_FIX_RCX_[string toupper $corner]) \
+      openroad -no_splash -exit [file join $::route_fix_dir extract.tcl] \
+      > $::env(LOG_DIR)/5_4_route_fix_extract_${tag}_$corner.log 2>@ stderr
+    read_spef -corner $corner $spef
+  }
+}
+
 # REPAIR
 if {$::env(ROUTE_FIX_REPAIR)} {
   # Timing is repaired on the routes' own extraction. Setup is mended by
@@ -60,12 +78,7 @@ if {$::env(ROUTE_FIX_REPAIR)} {
   # slew and had 44,426 nets to route again, and one that let repair_design
   # buffer long nets with the SPEF loaded costed the new nets by wire-load
   # models (EST-0027) and lost 1.4 ns of setup after the reroute.
-  set spef $::env(RESULTS_DIR)/5_4_route_fix_input.spef
-  exec env EXTRACT_ODB=$::env(RESULTS_DIR)/5_3_fillcell.odb EXTRACT_SPEF=$spef \
-    openroad -no_splash -exit [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  route_fix_extract $::env(RESULTS_DIR)/5_3_fillcell.odb input
   global_route -start_incremental
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -165,16 +178,10 @@ if {![design_is_routed -verbose]} {
 }
 write_db $::env(RESULTS_DIR)/5_route.odb
 
-# EXTRACTION
-# OpenRCX rewrites every wire in a form that detailed_route rejects
-# (DRT-1010) and drops the router's patches, so the database is written
-# first and the extraction serves the timing report only.
-set spef $::env(RESULTS_DIR)/5_4_route_fix.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+# CLOSING REPORT
+# The written database is extracted again, each corner with its own rules,
+# for the stage's closing timing report.
+route_fix_extract $::env(RESULTS_DIR)/5_route.odb output
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
