@@ -10,6 +10,11 @@ ECO_BASE := build/base
 ECO_CHANGE_LIMIT := 2.0
 ECO_END_ITERATION := 30
 
+# Extraction rules as sign-off uses them, maximum RC at the slow corner and minimum at the fast
+ECO_RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+ECO_RCX_SLOW := $(ECO_RCX_RULES).max.calibre
+ECO_RCX_FAST := $(ECO_RCX_RULES).min.calibre
+
 ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_VARIANT=eco \
@@ -26,11 +31,11 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco eco_pins eco_doc eco_checks eco_signoff eco_layout eco_clock eco_scan
 
 ECO_INPUTS := eco/eco.tcl eco/pins.csv constraints/eco_func.sdc constraints/func.sdc constraints/common.sdc \
-	flow/padding.tcl flow/config.mk
+	flow/padding.tcl flow/extract.tcl flow/config.mk
 
 $(ECO_STAMPS)/eco.sum: FORCE $(ECO_BASE)/results/6_final.odb
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_INPUTS); echo "ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_END_ITERATION=$(ECO_END_ITERATION)"; cat $(ECO_BASE)/stamps/finish.done; } > $@.new
+	@{ sha256sum $(ECO_INPUTS); echo "ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_END_ITERATION=$(ECO_END_ITERATION) $(ECO_RCX_SLOW) $(ECO_RCX_FAST)"; cat $(ECO_BASE)/stamps/finish.done; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
 
 # ORFS's run target hides the script's exit status behind tee, so the old
@@ -46,6 +51,7 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum
 	ECO_BASE_ODB=$(CURDIR)/$(ECO_BASE)/results/6_final.odb ECO_SDC=constraints/eco_func.sdc \
 	ECO_PINS=$(CURDIR)/eco/pins.csv ECO_FLOW_DIR=$(CURDIR)/flow \
 	ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_END_ITERATION=$(ECO_END_ITERATION) \
+	ECO_RCX_SLOW=$(ECO_RCX_SLOW) ECO_RCX_FAST=$(ECO_RCX_FAST) \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	@test -s $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds

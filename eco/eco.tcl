@@ -13,7 +13,29 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 source $::env(FASTROUTE_TCL)
 
+# EXTRACTION
+# Each corner is extracted with the rule set that sign-off uses for it, in a
+# session of its own, since OpenRCX rewrites the wires of the session it runs
+# in into a form that detailed_route rejects (DRT-1010). The rules are passed
+# as EXTRACT_RULES and as RCX_RULES, the name that extract.tcl read before.
+proc extract_corners {odb stem} {
+  foreach corner $::env(CORNERS) {
+    set rules $::env(ECO_RCX_[string toupper $corner])
+    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=${stem}_$corner.spef EXTRACT_RULES=$rules RCX_RULES=$rules \
+      openroad -threads [ord::thread_count] -no_splash -exit $::env(ECO_FLOW_DIR)/extract.tcl \
+      > $::env(LOG_DIR)/6_eco_extract_[file tail $stem]_$corner.log 2>@ stderr
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
 # CONSTRAINTS ON THE BUILT TREE
+# at_mean_arrival picks its reference register on the timing graph as it is
+# when the SDC is read. Read on the bare database, it picked a register 0.26
+# ns early at ff, which put dec_extrinsic_ready at -0.122 ns of hold in trial
+# e2 where sign-off reads +0.216 ns. The base's own extraction is therefore
+# loaded first, as sign-off loads its SPEF. The clock tree is frozen, so the
+# choice holds for the ECO's layout too.
+extract_corners $::env(ECO_BASE_ODB) $::env(RESULTS_DIR)/6_eco_base
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -158,12 +180,30 @@ proc report_ports {title} {
 # estimate reads the decoder ports 1.3 to 1.7 ns better than the extracted
 # layout at ss, most of it in the mean clock arrival that the budgets count
 # from (3.52 against 4.73 ns), so setup is repaired to a margin of 2.2 ns.
-# Hold keeps 0.1 ns, because dec_extrinsic_ready came out of the first
-# trial with 0.038 ns at ff.
+# Hold keeps 0.1 ns, since this session times both corners against one
+# reference register, which sits up to 0.05 ns from the one that a
+# single-corner session picks.
 estimate_parasitics -placement
 report_ports "before repair"
 repair_design
+
+# The base's hold repair left delay cells on some port paths. In trial e2 the
+# setup repair, whose margin the port did not need, swapped hold12440 on
+# dec_extrinsic_ready for a clkbuf_2 and took 0.27 ns off its hold at ff, so
+# the delay cells are held until the hold repair.
+set delay_cells {}
+foreach name [dict keys $free_cells] {
+  set inst [$block findInst $name]
+  if {![$inst isDoNotTouch] && [regexp {__(dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    lappend delay_cells $inst
+  }
+}
+utl::info FLW 956 "Holding [llength $delay_cells] delay cells through the setup repair."
 repair_timing -setup -setup_margin 2.2 -skip_last_gasp
+foreach inst $delay_cells {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 0.1
 report_ports "after repair"
 
@@ -347,14 +387,16 @@ source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $::env(RESULTS_DIR)/6_final.def
 
-# EXTRACTION
-# OpenRCX rewrites the wires in a form that detailed_route rejects, so the
-# database is written first and the extraction serves the reports only.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# TIMING ON THE ROUTES
+# 6_final.spef keeps the platform's nominal rules, as the base's does, for
+# the hand-off and the clock report. The ports are timed on the per-corner
+# extraction, against the reference registers picked on the base's.
+set rules $::env(RCX_RULES)
+exec env EXTRACT_ODB=$::env(RESULTS_DIR)/6_final.odb EXTRACT_SPEF=$::env(RESULTS_DIR)/6_final.spef \
+  EXTRACT_RULES=$rules RCX_RULES=$rules \
+  openroad -threads [ord::thread_count] -no_splash -exit $::env(ECO_FLOW_DIR)/extract.tcl \
+  > $::env(LOG_DIR)/6_eco_extract_6_final.log 2>@ stderr
+extract_corners $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final
 report_ports "extracted"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
