@@ -101,17 +101,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
 
 # Raised derating on met1 and met2 (0.45 and 0.35, with 0.1 on met3) left
 # global route of run r3 still removing overflow after 40 minutes, while the
-# platform's 0.2 routed the same tree with no overflow in 27. Repair after
-# global route ran 97 minutes in run r1, so it is left to route_fix, which
-# repairs on the detailed routes, setup at ss and hold at ff.
+# platform's 0.2 routed the same tree with no overflow in 27. The stock
+# repair after global route, slew and capacitance included, ran 97 minutes
+# in run r1. The hook after global route repairs timing alone, and then
+# antennas with a margin, so the stock repairs of both are skipped. The
+# stock antenna repair comes ahead of the hook, and the jumpers it put into
+# the routes stopped the timing repair with EST-0104 (runs r5 and r6).
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # Detailed routing of run r3 stopped after iteration 3 with 4,978 violations
 # and still falling (75,679, 47,335, 44,560 and 4,978 after passes 0 to 3),
-# so it now runs until it converges, within a bound of 30 passes. Antennas
-# are repaired after global route with a margin, and again after detailed
-# routing, where a repair reroutes only the nets that gained a diode.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+# so it now runs until it converges, within a bound of 30 passes.
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ORFS's own antenna rounds after detailed routing each run the whole

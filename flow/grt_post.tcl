@@ -9,7 +9,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -skip_last_gasp
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 source [file join [file dirname [info script]] padding.tcl]
@@ -24,8 +24,8 @@ report_tns -digits 3
 
 # ANTENNAS
 # The stock repair after global route left 286 nets over the antenna rule in
-# the GDS of run r3. A second repair with a margin of 30% covers the length
-# that detailed routing adds to each net's global route.
+# the GDS of run r3. This repair takes its place, with a margin of 30% for
+# the length that detailed routing adds to each net's global route.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
