@@ -16,12 +16,11 @@ source $::env(FASTROUTE_TCL)
 # EXTRACTION
 # Each corner is extracted with the rule set that sign-off uses for it, in a
 # session of its own, since OpenRCX rewrites the wires of the session it runs
-# in into a form that detailed_route rejects (DRT-1010). The rules are passed
-# as EXTRACT_RULES and as RCX_RULES, the name that extract.tcl read before.
+# in into a form that detailed_route rejects (DRT-1010).
 proc extract_corners {odb stem} {
   foreach corner $::env(CORNERS) {
     set rules $::env(ECO_RCX_[string toupper $corner])
-    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=${stem}_$corner.spef EXTRACT_RULES=$rules RCX_RULES=$rules \
+    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=${stem}_$corner.spef EXTRACT_RULES=$rules \
       openroad -threads [ord::thread_count] -no_splash -exit $::env(ECO_FLOW_DIR)/extract.tcl \
       > $::env(LOG_DIR)/6_eco_extract_[file tail $stem]_$corner.log 2>@ stderr
     read_spef -corner $corner ${stem}_$corner.spef
@@ -391,9 +390,8 @@ write_def $::env(RESULTS_DIR)/6_final.def
 # 6_final.spef keeps the platform's nominal rules, as the base's does, for
 # the hand-off and the clock report. The ports are timed on the per-corner
 # extraction, against the reference registers picked on the base's.
-set rules $::env(RCX_RULES)
 exec env EXTRACT_ODB=$::env(RESULTS_DIR)/6_final.odb EXTRACT_SPEF=$::env(RESULTS_DIR)/6_final.spef \
-  EXTRACT_RULES=$rules RCX_RULES=$rules \
+  EXTRACT_RULES=$::env(RCX_RULES) \
   openroad -threads [ord::thread_count] -no_splash -exit $::env(ECO_FLOW_DIR)/extract.tcl \
   > $::env(LOG_DIR)/6_eco_extract_6_final.log 2>@ stderr
 extract_corners $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final
