@@ -174,6 +174,120 @@ Our own checks on e2:
 * ``scripts/scan_flush.sh`` with ``VARIANT=eco``: passed, eight chains of
   1,407 or 1,408 flops.
 
+Trial e5: ports timed as sign-off times them
+--------------------------------------------
+
+The -0.122 ns of hold on ``dec_extrinsic_ready`` in e2 came from our own
+timing session, not from the layout. That session read
+``constraints/eco_func.sdc`` before the SPEF. ``at_mean_arrival`` picks the
+register nearest the mean clock arrival as the reference pin of the port
+budgets, and it does so on the timing graph as it stands when the SDC is
+read. On the bare database it picked a register whose arrival at ff is
+1.345 ns, against 1.606 ns for the register picked on the loaded graph.
+Sign-off reads its SPEF first, and its timing run on e2
+(``build/signoff/eco_timing``) gives the port +0.216 ns. The same
+database read three ways at ff:
+
+============================================  ==========================================
+session on e2 at ff                           worst ``dec_*`` hold (ns)
+============================================  ==========================================
+nominal rules, SDC before the SPEF            -0.122 (``dec_extrinsic_ready``)
+nominal rules, SDC after the SPEF             -0.007 (``dec_extrinsic_data[29]``)
+minimum RC, SDC after the SPEF, as sign-off   0.083 (``dec_extrinsic_data[23]``),
+                                              ``dec_extrinsic_ready`` 0.216
+============================================  ==========================================
+
+``eco/eco.tcl`` read the SDC the same way, so its repair and its closing
+report counted from that early register, and e2's closing report printed
+-0.188 ns on the port. Separately, the setup repair of e2 swapped the
+base's delay cell ``hold12440`` (dlygate4sd3_1, 0.374 ns at ff) for a
+clkbuf_2 (0.097 ns), since its 2.2 ns margin covers the estimate's error
+rather than any need of the port.
+
+The script at commit 683c3f6 changes three things:
+
+* The base's database is extracted per corner in sessions of its own with
+  ``flow/extract.tcl``, with the kit's maximum RC rules at the slow corner
+  and the minimum RC rules at the fast one. Both SPEFs are read before the
+  SDC. The clock tree is frozen, so the registers picked on the base stay
+  right for the ECO. With both corners in one session the pick lands
+  within 0.05 ns of a single-corner pick (0.485 against 0.438 ns for
+  ``dec_extrinsic_ready`` at ff on the base).
+* Delay cells on the port paths are held by dont_touch through the setup
+  repair and released for the hold repair.
+* The routed result is extracted per corner in the same way, and the
+  closing report reads those SPEFs. ``6_final.spef`` keeps the nominal
+  rules for the hand-off views and the clock report.
+
+We ran it with ``make eco ECO_BUILD=build/eco_h NUM_CORES=3`` on
+``build/base/results/6_final.odb``. The commit after it only drops
+``RCX_RULES`` from the extraction sessions' environment, since
+``flow/extract.tcl`` now reads ``EXTRACT_RULES`` alone. The script's own
+lines:
+
+.. code-block:: text
+
+   [INFO FLW-0956] Holding 2 delay cells through the setup repair.
+   before repair: worst port setup 0.719 ns (dec_extrinsic_ready), worst port hold 0.332 ns (dec_prior_data[29])
+   after repair: worst port setup 0.962 ns (dec_extrinsic_ready), worst port hold 0.332 ns (dec_prior_data[29])
+   [INFO FLW-0952] Routing 161 changed nets again.
+   [INFO FLW-0954] base 178406 instances: 20 added, 28 moved, 74 resized, 0 removed, 0.068% changed (limit 2.0%)
+   extracted: worst port setup 0.411 ns (dec_extrinsic_ready), worst port hold 0.032 ns (dec_extrinsic_data[26])
+
+The figures below come from single-corner OpenSTA sessions that time the
+design as sign-off does: one corner's Liberty with the kit's typical SRAM
+view, a SPEF extracted with that corner's rules and sign-off's cut
+resistances, ``constraints/eco_func.sdc`` read after the SPEF, clocks
+propagated. On e2 they give sign-off's own figures to the picosecond
+(``dec_extrinsic_ready`` hold 0.216 ns at ff, port setup 0.907 ns and
+design setup -1.210 ns at ss). The base column is r4's database read with
+the ECO's SDC and its pins still on the east edge.
+
+==============================================  ===============  ===============  ===============
+figure                                          r4 base          e2, eco.tcl at   e5, eco.tcl at
+                                                                 2b94648          683c3f6
+==============================================  ===============  ===============  ===============
+worst ``dec_*`` input setup at ss (ns)          0.525            0.907            0.292
+worst ``dec_*`` output setup at ss (ns)         2.975            3.074            3.073
+worst ``dec_*`` input hold, ss / tt / ff (ns)   1.486 / 0.660 /  1.193 / 0.434 /  1.455 / 0.677 /
+                                                0.379            0.216            0.366
+worst ``dec_*`` output hold, ss / tt / ff (ns)  0.195 / 0.067 /  0.240 / 0.093 /  0.238 / 0.090 /
+                                                0.067            0.083            0.081
+``dec_extrinsic_ready`` hold at ff (ns)         0.438            0.216            0.495
+design setup at ss, WNS / TNS (ns)              -1.210 /         -1.210 /         -1.210 /
+                                                -47.535          -47.493          -47.495
+design hold, ss / tt / ff (ns)                  -1.003 / -0.779  -1.004 / -0.779  -1.004 / -0.779
+                                                / -0.516         / -0.516         / -0.516
+instances added, moved, resized                 -                20, 24, 63       20, 28, 74
+share of the base's 178,406 instances           -                0.060%           0.068%
+nets routed again by the script                 -                145              161
+router violations after the reroute             -                0                0
+antenna nets before and after the round         -                7, 0             7, 0
+signal wire length (um)                         -                5,284,295        5,284,344
+==============================================  ===============  ===============  ===============
+
+Every ``dec_*`` port meets setup at ss and input and output hold at ss, tt
+and ff in both e2 and e5. The worst port setup of e5 is
+``dec_extrinsic_ready`` at 0.292 ns, because the port keeps its 1.1 ns
+delay cell at ss, and the repair's estimate stopped at 0.962 ns, short of
+its 2.2 ns margin. That port's hold at ff rose from 0.216 to 0.495 ns. The
+outputs stay 0.08 ns above their hold limit at ff, as in the base. The
+script's closing report reads 0.05 ns less output hold than the
+single-corner sessions, from the shared reference register and the
+missing cut resistances.
+
+Not run or checked on e5:
+
+* No part of sign-off ran on e5. Legalization moved four cells that
+  ``frozen.except`` does not name (``_162791_`` and ``wire10829`` to
+  ``wire10831``), so the frozen check is expected to fail on them. The
+  list in the ECO's sign-off configuration was not changed.
+* Slew, capacitance and fanout, the shift mode, equivalence, the
+  floorplan check, the clock report and the scan flush were not run on
+  e5.
+* The single-corner sessions are our own scripts in ``build/eco_h/judge``
+  and are not kept in the repository.
+
 Not run or open
 ---------------
 
@@ -183,11 +297,9 @@ Not run or open
   flow's 20% slew and capacitance margins, and the chain repeaters in the
   north strip, above the north row's port-0 pins, should keep their
   footprint.
-* ``dec_extrinsic_ready`` misses hold at ff by 0.122 ns in e2 and e4 (the
-  base has 0.086 ns). Its delay cell ``hold12440`` should be held out of
-  the setup repair, whose margin the port does not need (0.957 ns at ss in
-  e2). Sign-off did not run on e4.
-* The repair reads estimated parasitics in a session with both corners,
-  which read ``dec_extrinsic_ready``'s hold at ff 0.15 to 0.2 ns off the
-  single-corner extracted figure. A repair round on the extracted routes,
-  one corner at a time, was not tried.
+* The hold miss of ``dec_extrinsic_ready`` at ff in e2 and e4 was our
+  session's, as e5's section shows. Sign-off did not run on e4, and e4 was
+  not timed again.
+* The repair still reads placement estimates in a session with both
+  corners, so its setup margin is empirical. A repair round on the
+  extracted routes, one corner at a time, was not tried.
