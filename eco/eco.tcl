@@ -288,7 +288,11 @@ foreach net [dict values $changed] {
   }
 }
 utl::info FLW 952 "Routing [dict size $changed] changed nets again."
-global_route -end_incremental
+
+# On run r6's routes the incremental router reported congestion at once,
+# with no net routed (GRT-0116), although global route had left no overflow.
+# The detailed router resolves what the guides overlap.
+global_route -end_incremental -allow_congestion
 
 # A detailed route on an edited block can stop with DRT-1231 on a pin that
 # no edit touched, where a new or moved neighbour took its access point. The

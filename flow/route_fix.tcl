@@ -123,7 +123,10 @@ if {$::env(ROUTE_FIX_REPAIR)} {
     }
   }
   puts "Routing [dict size $changed] changed nets again"
-  global_route -end_incremental
+  # On run r6's routes the incremental router reported congestion at once,
+  # with no net routed (GRT-0116), although global route had left no
+  # overflow. The detailed router resolves what the guides overlap.
+  global_route -end_incremental -allow_congestion
   global_connect
 
   if {[dict size $changed] > 0} {
