@@ -296,14 +296,20 @@ global_route -end_incremental -allow_congestion
 
 # A detailed route on an edited block can stop with DRT-1231 on a pin that
 # no edit touched, where a new or moved neighbour took its access point. The
-# net on that pin loses its wires and the route runs again.
+# net on that pin loses its wires and the route runs again. The error
+# carries only its ID, so the router's output is copied to a file, and the
+# pin is read from there.
 proc route_changes {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter $::env(ECO_END_ITERATION) -verbose 1} message]} {
+    set route [list detailed_route -output_drc $report -droute_end_iter $::env(ECO_END_ITERATION) -verbose 1]
+    if {![catch {tee -file $report.log $route} message]} {
       return
     }
-    if {![regexp {No access point for (.+)/([^/ ]+) \(} $message -> inst_name pin_name]} {
+    set log [open $report.log]
+    set output [read $log]
+    close $log
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
       error $message
     }
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]

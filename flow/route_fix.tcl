@@ -32,14 +32,19 @@ foreach net [$block getNets] {
 # A detailed route of a repaired block can stop with DRT-1231 on a pin that
 # no edit touched (run r3, a reset pin in u_sequencer), where a new or moved
 # neighbour took the pin's access. The net on that pin loses its wires and
-# the route runs again.
+# the route runs again. The error carries only its ID, so the router's output
+# is copied to a file, and the pin is read from there.
 proc route_fix_route {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) -verbose 1} message]} {
+    set route [list detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) -verbose 1]
+    if {![catch {tee -file $report.log $route} message]} {
       return
     }
-    if {![regexp {No access point for (.+)/([^/ ]+) \(} $message -> inst_name pin_name]} {
+    set log [open $report.log]
+    set output [read $log]
+    close $log
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
       error $message
     }
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
