@@ -358,6 +358,7 @@ set added 0
 set moved 0
 set resized 0
 set present {}
+set changes {}
 foreach inst [$block getInsts] {
   if {[is_fill $inst]} {
     continue
@@ -366,22 +367,31 @@ foreach inst [$block getInsts] {
   dict set present $name 1
   if {![dict exists $base_cells $name]} {
     incr added
+    lappend changes "added $name"
     continue
   }
   lassign [dict get $base_cells $name] master location orient
   if {[[$inst getMaster] getName] ne $master} {
     incr resized
+    lappend changes "resized $name"
   }
   if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
     incr moved
+    lappend changes "moved $name"
   }
 }
 set removed [expr {[dict size $base_cells] - ([dict size $present] - $added)}]
+foreach name [dict keys $base_cells] {
+  if {![dict exists $present $name]} {
+    lappend changes "removed $name"
+  }
+}
 set share [expr {100.0 * ($added + $moved + $resized + $removed) / [dict size $base_cells]}]
 set summary [format "base %d instances: %d added, %d moved, %d resized, %d removed, %.3f%% changed (limit %.1f%%)" \
   [dict size $base_cells] $added $moved $resized $removed $share $::env(ECO_CHANGE_LIMIT)]
 set report [open $::env(REPORTS_DIR)/6_eco_changes.txt w]
 puts $report $summary
+puts $report [join [lsort $changes] "\n"]
 close $report
 utl::info FLW 954 $summary
 if {$share > $::env(ECO_CHANGE_LIMIT)} {
