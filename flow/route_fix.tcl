@@ -95,9 +95,27 @@ if {$::env(ROUTE_FIX_REPAIR)} {
 
   # LEGALIZATION
   # The incremental mode placed a repair buffer against a tie cell's padding
-  # in a trial on run r4's routes, which check_placement then failed.
+  # in a trial on run r4's routes, which check_placement then failed. The
+  # full mode moved cells that no repair touched on r6's routes, and the
+  # reroute of their nets then stayed at 911 shorts and spacing violations
+  # against the rails. Unchanged cells are therefore locked while the new
+  # and resized ones are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] in {PLACED FIRM}} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
   source [file join [file dirname [info script]] padding.tcl]
   detailed_placement
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
   check_placement -verbose
 
   # REROUTING
