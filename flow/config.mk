@@ -128,7 +128,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # nets and two antenna rounds were routed again in about 2.3 hours at three
 # threads (trial t4). route_fix reroutes a net whose pin loses its access
 # point (DRT-1231) and tries again.
-export ROUTE_FIX_REPAIR = 1
+# On run r6's routes the reroute of the repaired nets stayed at 544 shorts
+# and spacing violations for 30 passes, after the incremental global route
+# had reported congestion that global route had not left. The repair is off
+# until that is resolved, and the stage repairs antennas and fills.
+export ROUTE_FIX_REPAIR = 0
 export ROUTE_FIX_END_ITERATION = 30
 
 # The stage extracts each corner with the kit's rules for it, as sign-off
