@@ -74,6 +74,25 @@ proc route_fix_extract {odb tag} {
   }
 }
 
+# SUPPLIES
+# global_connect skips dont_touch cells (ODB-0383), which left the supply
+# pins of the clock trunk, its taps and delay cells on no net. The hold is
+# lifted for the connection only.
+proc route_fix_supplies {} {
+  set block [ord::get_db_block]
+  set held [lsearch -all -inline -not [lmap inst [$block getInsts] {
+    expr {[$inst isDoNotTouch] ? $inst : ""}
+  }] ""]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  utl::info FLW 940 "Joined the supplies of [llength $held] dont_touch cells."
+}
+
 # REPAIR
 if {$::env(ROUTE_FIX_REPAIR)} {
   # Timing is repaired on the routes' own extraction. Setup is mended by
@@ -150,7 +169,7 @@ if {$::env(ROUTE_FIX_REPAIR)} {
   # with no net routed (GRT-0116), although global route had left no
   # overflow. The detailed router resolves what the guides overlap.
   global_route -end_incremental -allow_congestion
-  global_connect
+  route_fix_supplies
 
   if {[dict size $changed] > 0} {
     set drc_report $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
@@ -170,6 +189,11 @@ if {$::env(ROUTE_FIX_REPAIR)} {
 set violations [check_antennas]
 for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
   repair_antennas -iterations 1
+  # The new diodes' supply pins join the rails before the router runs. On
+  # run r6's routes the antenna round routed them unjoined, and the router
+  # stayed at 1,688 violations; whether the unjoined pins were the cause is
+  # what run r9's stage shows.
+  route_fix_supplies
   route_fix_route $::env(REPORTS_DIR)/5_4_route_fix_antenna_drc.rpt
   set remaining [check_antennas]
   if {$remaining >= $violations} {
@@ -183,21 +207,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
 # FILL
 filler_placement $::env(FILL_CELLS)
 
-# SUPPLIES
-# global_connect skips dont_touch cells (ODB-0383), which left the supply
-# pins of the clock trunk, its taps and delay cells on no net. The hold is
-# lifted for the connection only.
-set held [lsearch -all -inline -not [lmap inst [$block getInsts] {
-  expr {[$inst isDoNotTouch] ? $inst : ""}
-}] ""]
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-utl::info FLW 940 "Joined the supplies of [llength $held] dont_touch cells."
+route_fix_supplies
 
 if {![design_is_routed -verbose]} {
   error "Design has unrouted nets."
