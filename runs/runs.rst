@@ -31,6 +31,11 @@ r4     deb94da  global route     -        -          -       0         -      3,
 r4     deb94da  GDS              -0.956   -25.7      -0.790  0         0      3,846,495       11_third_route.rst
 r5     3cb0e1d  clock tree       +0.165   0          +0.144  -         -      3,817,690       12_closure.rst
 r5     624450b  global route     -0.636   -4.55      -0.292  0         -      3,923,870       12_closure.rst
+r6     d708148  global route     -0.039   -0.0       +0.100  0         -      -               13_closure_r6.rst
+r6     d708148  sign-off timing  -0.241   -          -0.020  -         0      -               13_closure_r6.rst
+r9     eb13976  global route     -0.014   -0.014     +0.101  0         -      -               15_run_r9.rst
+r9     eb13976  sign-off timing  -0.861   -30.54     -0.015  -         0      -               15_run_r9.rst
+r9     b9a435f  routed stage     -0.890   -32.3      -0.020  -         2,183  -               15_run_r9.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
 t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
@@ -85,3 +90,9 @@ second row is sign-off's slack check on that database.
 Runs e1, e2 and e4 are the ECO revision on r4's routed database, with
 different repair margins; their figures are OpenSTA sessions, one corner
 each, on OpenRCX's extraction, and they carry the base's open misses.
+
+Runs r6 and r9's global-route rows are the flow's own report after the
+hook's repair, both corners loaded. Their sign-off rows are sign-off's slack
+check on the route stage's database, with no routed-database stage; hold is
+the worst of tt and ff. r9's routed-stage row is that stage's extraction,
+both corners loaded, and its DRC column is the router's violations left.

@@ -18,9 +18,14 @@ corner, recorded in `runs/signoff.csv` (`runs/11_third_route.rst`):
 `SIGNOFF OPEN`, 26 checks passed, and slack, clocks and electrical open.
 Detailed routing converged with no violations, and sign-off's DRC, LVS,
 antenna, equivalence, structure and gate-level simulation checks pass on
-that layout. Closure is under way (`runs/12_closure.rst`): run r5 rebuilds
-the clock tree on r4's placement, and the routed-database repair, tried on
-r4's routes as trial t4, is measured below by sign-off's timing checks.
+that layout. Closure is under way and open (`runs/12_closure.rst` to
+`runs/15_run_r9.rst`). The flow now repairs timing on the global routes;
+sign-off's slack check on the route stage's database (no routed-database
+stage) read setup -0.241 ns and hold -0.020 ns in run r6 (commit d708148),
+and setup -0.861 ns and hold -0.015 ns in run r9 (commit eb13976, rebuilt
+from a clean checkout). No run after r4 has a valid finished layout: the
+routed-database stage's reroute stays at about 2,000 router violations
+(r6, r9), for a cause not yet found. The table below is still run r4's.
 
 ## RTL freeze
 
@@ -105,10 +110,22 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
+- the routed-database stage's reroute, after its antenna repair or its
+  timing repair, stays at 544 to 2,183 router violations on the routes of
+  runs r6 and r9 (`runs/13_closure_r6.rst`, `runs/15_run_r9.rst`), and the
+  stage passes with those violations left instead of failing; r9's
+  `5_route.odb` is therefore no valid layout, and finish was not run on it
+- sign-off on r9's route stage (slack, clocks, electrical and antenna only,
+  commit eb13976): setup -0.861 ns at ss, hold -0.015 ns at ff, 1,830 slew
+  pins at ss (worst at the small clock gates' feed `clock_gates_3_3/A`,
+  3.684 ns), 16 SRAM dout pins over 27.56 fF, 356 clock pins over 150 ps at
+  tt, `clk` port skew 1.517 ns at ss, 206 antenna nets
+- trial ct3's clock trunk (`runs/14_clock_tree_ct3.rst`) was lost with the
+  build machine before it was committed, and is not in the flow
 - sign-off's verdict on r4 is `SIGNOFF OPEN`: slack, clocks and
   electrical miss, as in the table above; the routed-database repair
-  (trial t4) brings setup and hold close, and is switched on in the flow
-  from run r6 on
+  (trial t4) brought setup and hold close on r4, and is switched off again
+  since its reroute does not converge on r6's routes
 - run r5 (r4's placement, the new tree) was stopped in its detailed
   routing's antenna passes, before its routed figures, so the new tree,
   the flow SDC and the margins are measured only at the tree and at global
