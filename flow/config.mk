@@ -116,11 +116,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # so it now runs until it converges, within a bound of 30 passes.
 export DETAILED_ROUTE_END_ITERATION = 30
 
-# ORFS's own antenna rounds after detailed routing each run the whole
-# detailed route again: run r5 spent about two hours in four of them. The
-# routed-database stage repairs antennas instead, rerouting only the nets
-# that gained a diode, and ends when a round removes nothing.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas are repaired by ORFS's rounds after detailed routing, in the
+# router's own session, at most three rounds. Run r5 spent about two hours in
+# four of them, so the routed-database stage took them over at commit
+# 994641e; but its reroute in a session of its own then stayed at 544 to
+# 2,183 violations on the routes of runs r6 and r9 (runs/15_run_r9.rst), and
+# no run after r4 ended with a valid layout. Run r4, with these rounds,
+# ended with one.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ROUTED DATABASE
 # The repair on the routed database reads the routes' own extraction. On
@@ -133,6 +137,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # had reported congestion that global route had not left. The repair is off
 # until that is resolved, and the stage repairs antennas and fills.
 export ROUTE_FIX_REPAIR = 0
+# The stage's own antenna rounds reroute in a fresh session too, so they are
+# off while that reroute does not converge; the stage reports the nets that
+# ORFS's rounds left.
+export ROUTE_FIX_ANTENNA_ROUNDS = 0
 export ROUTE_FIX_END_ITERATION = 30
 
 # The stage extracts each corner with the kit's rules for it, as sign-off

@@ -39,6 +39,19 @@ proc route_fix_route {report} {
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     set route [list detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) -verbose 1]
     if {![catch {tee -file $report.log $route} message]} {
+      # A route that ends with violations left is not a layout, and the
+      # stage fails on it (run r9's stage wrote one with 2,183 left). The
+      # router's last count is read from its own output; none read fails.
+      set log [open $report.log]
+      set counts [regexp -all -inline {Number of violations = (\d+)} [read $log]]
+      close $log
+      if {[llength $counts] == 0} {
+        error "No violation count in the router's output $report.log."
+      }
+      set left [lindex $counts end]
+      if {$left > 0} {
+        error "Detailed routing ended with $left violations ($report)."
+      }
       return
     }
     set log [open $report.log]
@@ -187,7 +200,7 @@ if {$::env(ROUTE_FIX_REPAIR)} {
 # since run r4 repeated three rounds of about 12 minutes on one net that
 # already had its diodes.
 set violations [check_antennas]
-for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+for {set round 1} {$round <= $::env(ROUTE_FIX_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
   repair_antennas -iterations 1
   # The new diodes' supply pins join the rails before the router runs. On
   # run r6's routes the antenna round routed them unjoined, and the router
