@@ -54,8 +54,8 @@ RTL_ENTRIES := $(shell python3 -c 'import json; d = json.load(open("design.json"
 
 $(eval $(call stage_inputs,synth,$(RTL) flow/synth.tcl $(BASE_SDC),WINDOW_LENGTH=$(WINDOW_LENGTH) $(RTL_ENTRIES) $(call settings_before,FLOORPLAN),views))
 $(eval $(call stage_inputs,floorplan,flow/floorplan.py flow/pins.csv flow/floorplan_post.tcl flow/tapcell.tcl flow/pdn.tcl,ASSUMED_CELL_AREA=$(ASSUMED_CELL_AREA) $(call settings_before,PLACEMENT),synth))
-$(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl flow/scan_stitch.tcl,$(call settings_before,CLOCK TREE),floorplan))
-$(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/config.mk,,floorplan))
+$(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/sram_capture.tcl,$(call settings_before,CLOCK TREE),floorplan))
+$(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/sram_capture.tcl flow/config.mk,,floorplan))
 $(eval $(call stage_inputs,cts,flow/clock_trunk.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC),$(call settings_before,ROUTING),place))
 $(eval $(call stage_inputs,route,flow/padding.tcl flow/grt_post.tcl,$(call settings_before,ROUTED DATABASE),cts))
 $(eval $(call stage_inputs,route_fix,flow/route_fix.tcl flow/extract.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC) flow/config.mk,,route))

@@ -1,3 +1,8 @@
+# SRAM READ CAPTURE
+# The capture registers are fixed beside their macros before the chains are
+# ordered, so that the chains are stitched through them where they stand.
+source [file join [file dirname [info script]] sram_capture.tcl]
+
 # SCAN CHAINS
 set db [ord::get_db]
 set block [ord::get_db_block]
