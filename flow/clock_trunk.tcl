@@ -6,7 +6,7 @@ set ::inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::tap_size 40                       ;# registers on one tap net
 set ::gate_branch_size 200              ;# smaller gates on clk share one feed
-set ::clock_reach 0.15                  ;# share of the way to its sinks for an upper inverter
+set ::clock_reach 0.0                   ;# share of the way to its sinks for an upper inverter
 set ::enable_and_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_4]
 set ::clock_merged_gates 0
 set free_group_size 300                 ;# free registers behind one group buffer
@@ -88,9 +88,10 @@ proc clock_bisect {points} {
 
 # Each level splits its sinks in four. Every tap of a branch sits at the same
 # depth, and the branch root adds one or two inverters to make the count even.
-# An upper inverter stands near its parent and drives its own run toward its
+# An upper inverter stands beside its parent and drives its own run toward its
 # quarter, since a parent at the centre driving four long runs was 0.6 ns
-# slower at ss.
+# slower at ss. Upper inverters at 0.35 or 0.6 of the way to their quarter
+# made the latest tap 0.1 to 0.3 ns later (trial ct3).
 proc clock_fan_out {net points depth name} {
   if {$depth == 0} {
     foreach point $points {
@@ -209,9 +210,9 @@ proc gate_points {gate} {
 
 # GATE CLONES
 # A small gate whose registers spread over more than the clone span is
-# copied, one copy at the centre of each group of its registers, since a
-# single gate's tree over 2 to 3 mm set the latest taps of the first trial
-# on run r4's placement. Every copy takes the gate's enable and scan enable.
+# copied, one copy for each group of its registers, since a single gate's
+# tree over 2 to 3 mm set the latest taps of the first trial on run r4's
+# placement. Every copy takes the gate's enable and scan enable.
 set ::clone_span 800000                 ;# dbu, half-perimeter of one gate's registers
 set clones 0
 foreach gate $gates {
@@ -286,30 +287,6 @@ proc clock_branch {name stage_net points} {
   clock_fan_out $root $points $depth $name
 }
 
-# A nested gate with fewer registers than a tap joins its parent's tree two
-# stages above the nearest tap, where the polarity is the same, and drives its
-# registers itself, so that the gate's own delay takes the place of the two
-# inverters. Without a tap it stays on the parent's output.
-proc clock_hang {gate taps} {
-  if {![llength $taps]} {
-    return
-  }
-  lassign [clock_point [$gate findITerm CLK]] x y
-  set nearest ""
-  foreach name $taps {
-    set driver [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
-    lassign [$driver getLocation] tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $driver]
-    }
-  }
-  set upper [[[lindex $nearest 1] findITerm A] getNet]
-  set upper [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $upper
-}
-
 # A nested gate's enable is folded into its parent's by an AND gate, and the
 # nested gate moves from the parent's output to the parent's own clock. The
 # registers behind it then pass one gate instead of two, which cost the
@@ -317,6 +294,7 @@ proc clock_hang {gate taps} {
 # the clock is low, so the latched product equals the product of the latches.
 proc clock_merge_gate {parent child} {
   set block [ord::get_db_block]
+  enable_point $child
   set name [regsub -all {[^A-Za-z0-9]+} [$child getName] _]
   set and [odb::dbInst_create $block $::enable_and_master merged_enable_$name]
   set enable [odb::dbNet_create $block merged_enable_${name}_out]
@@ -331,39 +309,52 @@ proc clock_merge_gate {parent child} {
   $and setLocation $x $y
   $and setPlacementStatus PLACED
   incr ::clock_merged_gates
+  return $and
 }
 
-# A gate stands at the centre of every register behind it. A nested gate with
-# at least a tap's worth of registers is merged with its parent, stands beside
-# it and drives its own tree from there.
+# Location of the cell that drives a gate's own enable, or nothing for a port.
+proc enable_point {gate} {
+  set name [$gate getName]
+  if {![dict exists $::clock_enable_points $name]} {
+    set driver [[[$gate findITerm GATE] getNet] getFirstOutput]
+    set point {}
+    if {$driver ne "NULL"} {
+      set point [lrange [clock_point $driver] 0 1]
+    }
+    dict set ::clock_enable_points $name $point
+  }
+  return [dict get $::clock_enable_points $name]
+}
+set ::clock_enable_points {}
+
+# A gate stands at the centre of every register behind it. Every nested gate
+# is merged with its parent. One with at least a tap's worth of registers
+# stands beside its parent and drives its own tree from there. A smaller one
+# joins the small gates on clk, because hung two stages above a tap of the
+# detector it loaded one inverter with runs across the detector and set the
+# detector's latest taps (run r5).
 proc clock_gate_branch {gate name x y} {
   lassign [clock_free_spot $x $y] x y
   $gate setLocation $x $y
   set gated_net [[$gate findITerm GCLK] getNet]
   lappend ::clock_branch_nets [$gated_net getName]
   lassign [gate_sinks $gate] points nested
-  set small {}
   foreach child $nested {
+    set and [clock_merge_gate $gate $child]
     if {[llength [gate_points $child]] < $::tap_size} {
-      lappend small $child
+      dict set ::clock_merged_small $child $and
       continue
     }
-    clock_merge_gate $gate $child
     set child_name clock_[regsub -all {[^A-Za-z0-9]+} [$child getName] _]
     clock_gate_branch $child $child_name $x $y
   }
-  set first [llength $::clock_tap_nets]
   if {[llength $points]} {
     clock_branch $name $gated_net $points
-  }
-  foreach child $small {
-    clock_hang $child [lrange $::clock_tap_nets $first end]
-    lappend ::clock_small_gates $child
   }
 }
 
 # GATED BRANCHES
-set ::clock_small_gates {}
+set ::clock_merged_small {}
 foreach branch $branches {
   lassign $branch gate points
   set name clock_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
@@ -384,23 +375,126 @@ foreach points [clock_groups $free_points $free_group_size $free_group_span] {
 }
 
 # SMALL GATES ON CLK
-# The small gates on clk are spread over the whole block. They get a feed of
-# their own and two levels of inverters toward them, because on the free
-# registers' tree they loaded its root with runs to every corner. The nets at
-# the gates are no taps and come off the tap list again. Each gate drives a
-# tree of its own, since some of their registers spread over 1.7 mm.
-if {[llength $small_gates]} {
-  set first [llength $::clock_tap_nets]
-  set feed [clock_cell $::inverter_master clock_gates_feed $pin_net $pin_x $pin_y]
-  clock_fan_out $feed [lmap gate $small_gates {clock_point [$gate findITerm CLK]}] 2 clock_gates
-  set ::clock_tap_nets [lrange $::clock_tap_nets 0 [expr {$first - 1}]]
-  foreach gate $small_gates {
-    set name clock_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-    clock_branch $name [[$gate findITerm GCLK] getNet] [lindex [gate_sinks $gate] 0]
+# Nested gates below a small gate are merged with it and join the small gates
+# too.
+lappend small_gates {*}[dict keys $::clock_merged_small]
+set index 0
+while {$index < [llength $small_gates]} {
+  set gate [lindex $small_gates $index]
+  foreach child [lindex [gate_sinks $gate] 1] {
+    dict set ::clock_merged_small $child [clock_merge_gate $gate $child]
+    lappend small_gates $child
   }
-  lappend ::clock_small_gates {*}$small_gates
+  incr index
 }
-foreach gate $::clock_small_gates {
+set ::clock_small_gates $small_gates
+
+# A small gate stands at the centre of its registers, but no further than the
+# enable reach from the cell that drives its enable. At the centre, a gate
+# copy far from its enable logic missed setup at ss on its enable after
+# global route (run r7). The gate's own tree spans the rest of the way, on
+# wire driven by clkinv_16 cells. A merged gate keeps its AND gate beside it.
+set gate_enable_reach 300000            ;# dbu, longest enable run to a small gate
+set moved 0
+foreach gate $small_gates {
+  set points [lindex [gate_sinks $gate] 0]
+  if {![llength $points]} {
+    continue
+  }
+  lassign [clock_centre $points] x y
+  set enable [enable_point $gate]
+  if {[llength $enable]} {
+    lassign $enable enable_x enable_y
+    set distance [expr {abs($x - $enable_x) + abs($y - $enable_y)}]
+    if {$distance > $gate_enable_reach} {
+      set share [expr {double($gate_enable_reach) / $distance}]
+      set x [expr {int($enable_x + $share * ($x - $enable_x))}]
+      set y [expr {int($enable_y + $share * ($y - $enable_y))}]
+      incr moved
+    }
+  }
+  lassign [clock_free_spot $x $y] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  if {[dict exists $::clock_merged_small $gate]} {
+    [dict get $::clock_merged_small $gate] setLocation $x $y
+  }
+}
+utl::info FLW 929 "Clock trunk: $moved small gates held within [expr {$gate_enable_reach / 1000}] um of their enable."
+
+# The small gates are grouped by place, and each group gets a clkinv_16 run of
+# its own that drives its gates directly. The runs hang below one feed and
+# six splitting inverters at the pin, because six feeds of their own made the
+# pin inverter 0.14 ns slower for every register. A run over the run length
+# has its driver moved toward its group, since the tree builder's net repair
+# put 0.5 ns repeaters on runs of 3.2 to 3.5 mm, and the balancing took those
+# nets for taps (trial ct1).
+set gate_group_span 500000              ;# dbu, half-perimeter of one group of small gates
+set run_length 2800000                  ;# dbu, half-perimeter of one run
+set splitters 6
+set gate_groups {}
+if {[llength $small_gates]} {
+  set gate_groups [clock_groups [lmap gate $small_gates {clock_point [$gate findITerm CLK]}] \
+    [llength $small_gates] $gate_group_span]
+  set gate_groups [lsort -integer -index 0 [lmap group $gate_groups {list [lindex [clock_centre $group] 0] $group}]]
+  set feed [clock_cell $::inverter_master clock_gates_feed $pin_net $pin_x $pin_y]
+  set per_splitter [expr {([llength $gate_groups] + $splitters - 1) / $splitters}]
+  set index 0
+  foreach entry $gate_groups {
+    if {$index % $per_splitter == 0} {
+      set splitter [clock_cell $::inverter_master clock_gates_split_[expr {$index / $per_splitter}] $feed $pin_x $pin_y]
+    }
+    set group [lindex $entry 1]
+    lassign [clock_centre $group] centre_x centre_y
+    set x $pin_x
+    set y $pin_y
+    for {set step 1} {[clock_span [concat $group [list [list $x $y]]]] > $run_length && $step <= 20} {incr step} {
+      set x [expr {int($pin_x + 0.05 * $step * ($centre_x - $pin_x))}]
+      set y [expr {int($pin_y + 0.05 * $step * ($centre_y - $pin_y))}]
+    }
+    set run [clock_cell $::inverter_master clock_gates_run_$index $splitter $x $y]
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $run
+    }
+    incr index
+  }
+}
+utl::info FLW 928 "Clock trunk: [llength $small_gates] small gates in [llength $gate_groups] groups of at most [expr {$gate_group_span / 1000}] um."
+
+# A small gate of up to four taps drives one inverter beside it, and that
+# inverter drives one at the centre of each leaf group. A fan-out of four with
+# clusters below had three stages after the gate. Leaf groups of 40 registers
+# gave clock pins of 180 ps slew at tt (trial ct3).
+set leaf_size 24                        ;# registers behind one leaf inverter
+set leaf_span 250000                    ;# dbu, half-perimeter of a leaf group
+foreach gate $small_gates {
+  set name clock_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set points [lindex [gate_sinks $gate] 0]
+  if {![llength $points]} {
+    continue
+  }
+  if {[clock_depth [llength $points]] > 1} {
+    clock_branch $name $gated_net $points
+    continue
+  }
+  lassign [$gate getLocation] x y
+  set root [clock_cell $::inverter_master ${name}_root $gated_net $x $y]
+  set index 0
+  foreach group [clock_groups $points $leaf_size $leaf_span] {
+    set leaf [clock_cell $::inverter_master ${name}_leaf_$index $root {*}[clock_centre $group]]
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    lappend ::clock_tap_nets [$leaf getName]
+    incr index
+  }
+}
+foreach gate $small_gates {
   lappend ::clock_branch_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 
@@ -408,10 +502,10 @@ utl::info FLW 924 "Clock trunk: $::clock_merged_gates nested gates merged with t
 
 # LEAF CLUSTERS
 # A tap or small gate whose registers spread over more than a cluster's span
-# drives them through clkbuf_8 buffers, one at the centre of each cluster. In
+# drives them through clkbuf_16 buffers, one at the centre of each cluster. In
 # run r4 such taps drove 45 registers over 2 mm with 1 ns of slew at ss.
 set ::cluster_span 250000               ;# dbu, half-perimeter of a leaf cluster
-set cluster_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set cluster_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_nets $::clock_tap_nets
 foreach gate $::clock_small_gates {
   lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
