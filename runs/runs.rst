@@ -36,6 +36,9 @@ r6     d708148  sign-off timing  -0.241   -          -0.020  -         0      - 
 r9     eb13976  global route     -0.014   -0.014     +0.101  0         -      -               15_run_r9.rst
 r9     eb13976  sign-off timing  -0.861   -30.54     -0.015  -         0      -               15_run_r9.rst
 r9     b9a435f  routed stage     -0.890   -32.3      -0.020  -         2,183  -               15_run_r9.rst
+r10    e3d38d2  global route     -0.014   -0.014     +0.101  0         -      -               16_run_r10.rst
+r10    e3d38d2  sign-off         -0.912   -33.72     -0.050  0         0      3,833,823       16_run_r10.rst
+rt1    -        routed repair    -0.014   -          +0.051  -         1,645  -               16_run_r10.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
 t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
@@ -96,3 +99,10 @@ hook's repair, both corners loaded. Their sign-off rows are sign-off's slack
 check on the route stage's database, with no routed-database stage; hold is
 the worst of tt and ff. r9's routed-stage row is that stage's extraction,
 both corners loaded, and its DRC column is the router's violations left.
+
+Run r10's global-route row is the flow's own report, as for r9, and its
+sign-off row is the whole ``signoff run`` on its finished layout (hold the
+worst of tt and ff, area the flow's design area). Trial rt1 is the
+routed-database repair on r10's routes, both corners loaded on the stage's
+own extraction; its DRC column is the router's violations left, at which
+the stage failed.
