@@ -30,7 +30,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco eco_pins eco_doc eco_checks eco_signoff eco_layout eco_clock eco_scan
 
-ECO_INPUTS := eco/eco.tcl eco/pins.csv constraints/eco_func.sdc constraints/func.sdc constraints/common.sdc \
+ECO_INPUTS := eco/eco.tcl eco/pins.csv flow/reroute.tcl constraints/eco_func.sdc constraints/func.sdc constraints/common.sdc \
 	flow/padding.tcl flow/extract.tcl flow/config.mk
 
 $(ECO_STAMPS)/eco.sum: FORCE $(ECO_BASE)/results/6_final.odb

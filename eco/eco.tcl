@@ -294,39 +294,13 @@ utl::info FLW 952 "Routing [dict size $changed] changed nets again."
 # The detailed router resolves what the guides overlap.
 global_route -end_incremental -allow_congestion
 
-# A detailed route on an edited block can stop with DRT-1231 on a pin that
-# no edit touched, where a new or moved neighbour took its access point. The
-# net on that pin loses its wires and the route runs again. The error
-# carries only its ID, so the router's output is copied to a file, and the
-# pin is read from there.
-proc route_changes {report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    set route [list detailed_route -output_drc $report -droute_end_iter $::env(ECO_END_ITERATION) -verbose 1]
-    if {![catch {tee -file $report.log $route} message]} {
-      return
-    }
-    set log [open $report.log]
-    set output [read $log]
-    close $log
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
-      error $message
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 953 "No access point at $inst_name/$pin_name, routing net [$net getName] again."
-  }
-  error "Detailed routing failed five times on pins without access points."
-}
-
-route_changes $::env(REPORTS_DIR)/6_eco_drc.rpt
+source $::env(ECO_FLOW_DIR)/reroute.tcl
+reroute_detailed $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(ECO_END_ITERATION)
 
 # ANTENNAS
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas -iterations 1
-  route_changes $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt
+  reroute_detailed $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt $::env(ECO_END_ITERATION)
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
@@ -334,18 +308,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 
 # SUPPLIES
-# global_connect skips dont_touch cells (ODB-0383), so the clock trunk's
-# hold is lifted for the connection only.
-set trunk [lsearch -all -inline -not [lmap inst [$block getInsts] {
-  expr {[$inst isDoNotTouch] ? $inst : ""}
-}] ""]
-foreach inst $trunk {
-  $inst setDoNotTouch 0
-}
-global_connect
-foreach inst $trunk {
-  $inst setDoNotTouch 1
-}
+reroute_supplies
 
 if {![design_is_routed -verbose]} {
   error "Design has unrouted nets."

@@ -28,46 +28,7 @@ foreach net [$block getNets] {
   }
 }
 
-# REROUTING
-# A detailed route of a repaired block can stop with DRT-1231 on a pin that
-# no edit touched (run r3, a reset pin in u_sequencer), where a new or moved
-# neighbour took the pin's access. The net on that pin loses its wires and
-# the route runs again. The error carries only its ID, so the router's output
-# is copied to a file, and the pin is read from there.
-proc route_fix_route {report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    set route [list detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) -verbose 1]
-    if {![catch {tee -file $report.log $route} message]} {
-      # A route that ends with violations left is not a layout, and the
-      # stage fails on it (run r9's stage wrote one with 2,183 left). The
-      # router's last count is read from its own output; none read fails.
-      set log [open $report.log]
-      set counts [regexp -all -inline {Number of violations = (\d+)} [read $log]]
-      close $log
-      if {[llength $counts] == 0} {
-        error "No violation count in the router's output $report.log."
-      }
-      set left [lindex $counts end]
-      if {$left > 0} {
-        error "Detailed routing ended with $left violations ($report)."
-      }
-      return
-    }
-    set log [open $report.log]
-    set output [read $log]
-    close $log
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
-      error $message
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 941 "No access point at $inst_name/$pin_name, routing net [$net getName] again."
-  }
-  error "Detailed routing failed five times on pins without access points."
-}
+source [file join [file dirname [info script]] reroute.tcl]
 
 # EXTRACTION
 # Each corner is extracted with its own rule set, as sign-off extracts them
@@ -85,25 +46,6 @@ proc route_fix_extract {odb tag} {
       > $::env(LOG_DIR)/5_4_route_fix_extract_${tag}_$corner.log 2>@ stderr
     read_spef -corner $corner $spef
   }
-}
-
-# SUPPLIES
-# global_connect skips dont_touch cells (ODB-0383), which left the supply
-# pins of the clock trunk, its taps and delay cells on no net. The hold is
-# lifted for the connection only.
-proc route_fix_supplies {} {
-  set block [ord::get_db_block]
-  set held [lsearch -all -inline -not [lmap inst [$block getInsts] {
-    expr {[$inst isDoNotTouch] ? $inst : ""}
-  }] ""]
-  foreach inst $held {
-    $inst setDoNotTouch 0
-  }
-  global_connect
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
-  utl::info FLW 940 "Joined the supplies of [llength $held] dont_touch cells."
 }
 
 # REPAIR
@@ -148,7 +90,12 @@ if {$::env(ROUTE_FIX_REPAIR)} {
     lassign $entry inst status
     $inst setPlacementStatus $status
   }
+  # r10's routes already hold a tie cell within its padding of a neighbour
+  # (u_prior_mem.u_macro_175), so legality is checked without that padding,
+  # as the ECO does (trial rt1).
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   check_placement -verbose
+  source [file join [file dirname [info script]] padding.tcl]
 
   # REROUTING
   set changed {}
@@ -182,11 +129,11 @@ if {$::env(ROUTE_FIX_REPAIR)} {
   # with no net routed (GRT-0116), although global route had left no
   # overflow. The detailed router resolves what the guides overlap.
   global_route -end_incremental -allow_congestion
-  route_fix_supplies
+  reroute_supplies
 
   if {[dict size $changed] > 0} {
     set drc_report $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
-    route_fix_route $drc_report
+    reroute_detailed $drc_report $::env(ROUTE_FIX_END_ITERATION)
   }
 }
 
@@ -206,8 +153,8 @@ for {set round 1} {$round <= $::env(ROUTE_FIX_ANTENNA_ROUNDS) && $violations > 0
   # run r6's routes the antenna round routed them unjoined, and the router
   # stayed at 1,688 violations; whether the unjoined pins were the cause is
   # what run r9's stage shows.
-  route_fix_supplies
-  route_fix_route $::env(REPORTS_DIR)/5_4_route_fix_antenna_drc.rpt
+  reroute_supplies
+  reroute_detailed $::env(REPORTS_DIR)/5_4_route_fix_antenna_drc.rpt $::env(ROUTE_FIX_END_ITERATION)
   set remaining [check_antennas]
   if {$remaining >= $violations} {
     utl::warn FLW 942 "Antenna round $round left $remaining nets over the rule, as many as before."
@@ -220,7 +167,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
 # FILL
 filler_placement $::env(FILL_CELLS)
 
-route_fix_supplies
+reroute_supplies
 
 if {![design_is_routed -verbose]} {
   error "Design has unrouted nets."

@@ -1,0 +1,57 @@
+# DETAILED REROUTE
+# A detailed route of an edited block can stop with DRT-1231 on a pin that
+# no edit touched (run r3, a reset pin in u_sequencer), where a new or moved
+# neighbour took the pin's access. The net on that pin loses its wires and
+# the route runs again. The error carries only its ID, so the router's output
+# is copied to a file, and the pin is read from there. A route that ends with
+# violations left is no layout, so it fails, and so does output with no
+# violation count in it.
+proc reroute_detailed {report end_iteration} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set route [list detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1]
+    set failed [catch {tee -file $report.log $route} message]
+    set log [open $report.log]
+    set output [read $log]
+    close $log
+    if {!$failed} {
+      set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+      if {[llength $counts] == 0} {
+        error "No violation count in the router's output $report.log."
+      }
+      set left [lindex $counts end]
+      if {$left > 0} {
+        error "Detailed routing ended with $left violations ($report)."
+      }
+      return
+    }
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+      error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 941 "No access point at $inst_name/$pin_name, routing net [$net getName] again."
+  }
+  error "Detailed routing failed five times on pins without access points."
+}
+
+# SUPPLIES
+# global_connect skips dont_touch cells (ODB-0383), which left the supply
+# pins of the clock trunk, its taps and delay cells on no net. The hold is
+# lifted for the connection only.
+proc reroute_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  utl::info FLW 940 "Joined the supplies of [llength $held] dont_touch cells."
+}
