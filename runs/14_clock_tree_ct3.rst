@@ -7,8 +7,8 @@ rebuild only the tree stage on r5's placement, which is r4's, with edited
 copies of the tree scripts, at three threads. The flow's other settings are
 those of commit 994641e. Trial ct3's change to ``flow/clock_trunk.tcl`` was
 an uncommitted patch in the build folder, and it was lost with the build
-machine; it is not in the flow, and this record describes it so that it can
-be written again. Run r7 took its tree through global route.
+machine. It was written again from this record as trial ct4b (last
+section), which the flow has from commit 194424c. Run r7 took its tree through global route.
 
 Where r5's insertion goes
 -------------------------
@@ -196,3 +196,43 @@ better, and the slew repair removed two thirds of the slow pins. Setup at
 ss misses on the enable of a moved gate copy (``enable_gate_30_clone_11/GATE``,
 a clock-gating check), since ct3 places the gates at their registers'
 centre, away from their enable logic. r7 was not routed further.
+
+Written again (trials ct4a to ct4c)
+-----------------------------------
+
+The changes above were written again into ``flow/clock_trunk.tcl`` and
+tried on r10's placement with four threads, each tree stage from the same
+placement. ct4a follows the record. Three details that the record does not
+give were chosen anew: the runs are split among the six splitting
+inverters by x in equal sets, a long run's driver moves toward its group in
+steps of 5%, and leaf inverters are ``clkinv_16``. ct4a printed the trunk
+lines above (92 small gates in 46 groups, 39 nested gates merged).
+
+r7's fault, a gate copy at its registers' centre far from its enable
+logic, is handled in ct4b and ct4c. Each small gate stays on the line from
+its enable driver to its registers' centre, at most 300 um (ct4b) or 500 um
+(ct4c) from the driver. ct4b held 45 of 92 gates back. Commit 194424c
+takes ct4b.
+
+Figures on a plain global route of each tree (no repair), single-corner
+sessions, ``constraints/func.sdc``:
+
+=========================================  ==========  ==========  ==========  ==========
+figure at global route                     r10's tree  ct4a        ct4b        ct4c
+=========================================  ==========  ==========  ==========  ==========
+``clk`` insertion at ss, registers (ns)    5.146       4.146       3.994       4.251
+``clk`` skew at ss / ff (ns)               1.886 /     1.149 /     1.035 /     1.383 /
+                                           1.416       0.762       0.880       0.922
+``clk`` to ``axi_clk`` at crossings, ss    1.289       0.279       0.457       0.408
+clock pins over 150 ps at tt               405         62          130         131
+port registers from the mean, ss (ns)      0.497       0.384       0.184       0.323
+hold WNS at ff (ns)                        -0.784      -0.335      -0.419      -0.507
+gate enables below zero at ss (worst)      3 (-0.459)  6 (-0.366)  1 (-0.008)  1 (-0.106)
+=========================================  ==========  ==========  ==========  ==========
+
+On placement estimates ct4b reads 3.523 ns of insertion at ss (r10's tree
+4.010 ns). Its one enable below zero, ``enable_gate_17``, did not move; a
+40-repeater wire inside its own enable logic sets it. ct4b costs more hold
+buffers than the old tree (1,697 against 818 at the tree). Run r11 took
+ct4b through routing (``runs/17_run_r11.rst``), and sign-off's equivalence
+check passed on its merged gates there.

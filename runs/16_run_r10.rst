@@ -110,15 +110,38 @@ Two findings:
   violations``, as commit e3d38d2 made it do. Before that commit it wrote
   such a database and passed (r9).
 
-The violations name 1,626 signal nets besides the supplies, and among
-them clock nets of resized registers. The routed database keeps every
-net's global-route guides. The router's passes left the count unchanged,
-which points to wires that it does not rip up. The next trial routes every
-signal net that a report names again, and repeats until none is left.
+The violations name 1,626 signal nets besides the supplies, among them
+clock nets of resized registers. The routed database keeps every net's
+global-route guides (112,138 nets with guides, 186 without, the same in
+``5_1_grt.odb`` and ``5_3_fillcell.odb``).
+
+Two more trials on the same routes, in build folders of their own:
+
+* rt2 took the signal nets named in the router's report (771), removed
+  their wires and routed again. The second route ended at exactly 1,645
+  violations as well. So the violations do not come from wires that the
+  router keeps in place.
+* rt3 ran a full global route after the repair and legalization, on a
+  design with every signal wire removed, and then a full detailed route at
+  six threads. Global route left no overflow (19.76% used), and detailed
+  routing converged to no violations in 36 minutes (76,253, 47,268, ...,
+  23, 0). The stage's closing extraction read setup -0.359 ns and hold
+  -0.143 ns, both corners loaded, against -0.909 and -0.059 ns before the
+  repair. The new routes undo part of the repair, and the hold repair,
+  made on the old routes, is lost to them. rt3 repaired no antennas.
+
+The ECO on r10 (``make eco``, four threads) hit the same fault. Its
+reroute of 229 changed nets stayed at 817 violations, and the run was
+stopped. Commit ef9f931 makes the ECO fail on violations left as well.
+
+So the incremental route after an edit on these routes does not
+converge, for a cause still unknown, and a full route after the edit does.
+The routed-database repair can therefore run with a full reroute, at
+about 40 minutes more, and it needs a second repair on the new routes.
 
 Not checked
 -----------
 
 * Our idle power, scan flush, X-propagation and layout checks on r10 were
   not run.
-* The cause of the stuck reroute is not proven.
+* The cause of the stuck incremental reroute is not known.

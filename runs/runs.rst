@@ -39,6 +39,11 @@ r9     b9a435f  routed stage     -0.890   -32.3      -0.020  -         2,183  - 
 r10    e3d38d2  global route     -0.014   -0.014     +0.101  0         -      -               16_run_r10.rst
 r10    e3d38d2  sign-off         -0.912   -33.72     -0.050  0         0      3,833,823       16_run_r10.rst
 rt1    -        routed repair    -0.014   -          +0.051  -         1,645  -               16_run_r10.rst
+rt2    -        routed repair    -        -          -       -         1,645  -               16_run_r10.rst
+rt3    -        routed repair    -0.359   -4.80      -0.143  0         0      -               16_run_r10.rst
+ct4b   194424c  global route     -0.533   -          -0.419  0         -      -               14_clock_tree_ct3.rst
+r11    dece373  global route     -0.068   -0.205     +0.058  0         -      -               17_run_r11.rst
+r11    dece373  sign-off         -0.801   -35.32     -0.027  0         0      -               17_run_r11.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
 t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
@@ -106,3 +111,9 @@ worst of tt and ff, area the flow's design area). Trial rt1 is the
 routed-database repair on r10's routes, both corners loaded on the stage's
 own extraction; its DRC column is the router's violations left, at which
 the stage failed.
+
+Trial rt3 is the routed-database repair on r10's routes with a full global
+and detailed route after it; its row is the stage's closing extraction,
+both corners loaded. Trial ct4b's row is a plain global route of its tree
+on r10's placement with no repair, in single-corner sessions (setup at ss,
+hold at ff). Run r11's rows are read as r10's.
