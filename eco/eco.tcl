@@ -282,19 +282,10 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-foreach net [dict values $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 952 "Routing [dict size $changed] changed nets again."
-
-# On run r6's routes the incremental router reported congestion at once,
-# with no net routed (GRT-0116), although global route had left no overflow.
-# The detailed router resolves what the guides overlap.
+utl::info FLW 952 "[dict size $changed] nets changed, routing every net again."
 global_route -end_incremental -allow_congestion
-
 source $::env(ECO_FLOW_DIR)/reroute.tcl
+reroute_all $::env(REPORTS_DIR)/6_eco_congestion.rpt
 reroute_detailed $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(ECO_END_ITERATION)
 
 # ANTENNAS

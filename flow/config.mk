@@ -132,10 +132,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # nets and two antenna rounds were routed again in about 2.3 hours at three
 # threads (trial t4). route_fix reroutes a net whose pin loses its access
 # point (DRT-1231) and tries again.
-# On run r6's routes the reroute of the repaired nets stayed at 544 shorts
-# and spacing violations for 30 passes, after the incremental global route
-# had reported congestion that global route had not left. The repair is off
-# until that is resolved, and the stage repairs antennas and fills.
+# The incremental reroute of the repaired nets did not converge on the routes
+# of runs r6 and r10 (544 and 1,645 violations), and the stage now routes
+# every net again after the repair, which converged in trial rt3. There the
+# new routes gave back part of the repair (setup -0.909 to -0.359 ns, hold
+# -0.059 to -0.143 ns), so the repair stays off until a second repair on the
+# new routes is in place and tried.
 export ROUTE_FIX_REPAIR = 0
 # The stage's own antenna rounds reroute in a fresh session too, so they are
 # off while that reroute does not converge; the stage reports the nets that

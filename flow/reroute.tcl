@@ -55,3 +55,18 @@ proc reroute_supplies {} {
   }
   utl::info FLW 940 "Joined the supplies of [llength $held] dont_touch cells."
 }
+
+# FULL REROUTE
+# An incremental route after an edit stayed at 1,645 violations on run r10's
+# routes, also with every net that the router's report named routed again
+# (trials rt1 and rt2), and the ECO's at 817. A full global and detailed
+# route of the edited design converged with no violations (trial rt3), so
+# every signal net loses its wires and is routed again from new guides.
+proc reroute_all {congestion_report} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $congestion_report
+}

@@ -119,21 +119,12 @@ if {$::env(ROUTE_FIX_REPAIR)} {
       dict set changed $name $net
     }
   }
-  foreach net [dict values $changed] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "Routing [dict size $changed] changed nets again"
-  # On run r6's routes the incremental router reported congestion at once,
-  # with no net routed (GRT-0116), although global route had left no
-  # overflow. The detailed router resolves what the guides overlap.
+  puts "[dict size $changed] nets changed, routing every net again"
   global_route -end_incremental -allow_congestion
-  reroute_supplies
-
   if {[dict size $changed] > 0} {
-    set drc_report $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
-    reroute_detailed $drc_report $::env(ROUTE_FIX_END_ITERATION)
+    reroute_all $::env(REPORTS_DIR)/5_4_route_fix_congestion.rpt
+    reroute_supplies
+    reroute_detailed $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt $::env(ROUTE_FIX_END_ITERATION)
   }
 }
 
@@ -149,10 +140,10 @@ if {$::env(ROUTE_FIX_REPAIR)} {
 set violations [check_antennas]
 for {set round 1} {$round <= $::env(ROUTE_FIX_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
   repair_antennas -iterations 1
-  # The new diodes' supply pins join the rails before the router runs. On
-  # run r6's routes the antenna round routed them unjoined, and the router
-  # stayed at 1,688 violations; whether the unjoined pins were the cause is
-  # what run r9's stage shows.
+  # The new diodes' supply pins join the rails before the router runs. The
+  # round routes incrementally, which stayed at 2,183 violations on run r9's
+  # routes, so it is off (ROUTE_FIX_ANTENNA_ROUNDS) while ORFS's rounds do the
+  # work.
   reroute_supplies
   reroute_detailed $::env(REPORTS_DIR)/5_4_route_fix_antenna_drc.rpt $::env(ROUTE_FIX_END_ITERATION)
   set remaining [check_antennas]
