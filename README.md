@@ -113,9 +113,11 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   ns better than the extraction, so the repair there cannot see it
 - the routed-database repair is off: its incremental reroute after an
   edit stays at 1,645 violations on r10's routes (trials rt1 and rt2), and
-  so does the ECO's (817). A full global and detailed route after the
-  repair converges (trial rt3, setup -0.909 to -0.359 ns, but hold -0.059
-  to -0.143 ns), and is not yet in the flow
+  so does the ECO's (817), for a cause not found. A full global and
+  detailed route after the repair converges (trial rt3, setup -0.909 to
+  -0.359 ns, but hold -0.059 to -0.143 ns). The stage and the ECO now
+  route every net again after their edits (commit 153153b), and the
+  repair waits for a second repair on the new routes
 - hold -0.027 ns at ff and -0.025 ns at tt on short scan links
 - slew at 817 pins at ss, the worst on long trunk runs of the tree
 - `clk` insertion 4.23 ns and skew 1.46 ns at ss against 3.5 and 0.7 ns;
