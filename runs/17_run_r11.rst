@@ -91,8 +91,9 @@ figure (``scripts/clock_report.sh``)        r4          r10         r11
   2,382 hold buffers from the tree and global route (r10 1,024) and 580
   slew buffers, and those add the area.
 * Idle power could not run. Verilator 5.046 on this machine stops with an
-  internal error in V3Localize on the gate-level bench, and with
-  ``-fno-localize`` it faults. The check therefore fails, and idle power
+  internal error in V3Localize on the gate-level bench. With
+  ``-fno-localize`` it faults, and with ``-O0`` its build ran past the
+  script's 40-minute limit. The check therefore fails, and idle power
   was not measured on r10 or r11.
 
 What remains

@@ -126,8 +126,9 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 - utilization 48.6% routed against 46% within 2 points, from the hold and
   slew buffers
 - idle power was not measured on r10 or r11: Verilator 5.046 on this
-  machine stops with an internal error on the gate-level bench, so the
-  check fails
+  machine stops with an internal error on the gate-level bench (with
+  `-fno-localize` it faults, and with `-O0` the build ran past the
+  script's 40-minute limit), so the check fails
 - the ECO revision was not built on r10 or r11 (its reroute on r10 stuck),
   and its hand-off views are not built; the committed ECO pin order is r4's
 - the locked outline bound (8,292,160 um2) is below the die that it names
