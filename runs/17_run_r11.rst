@@ -115,3 +115,26 @@ Not checked
 * The scan shift mode was timed by sign-off only, and idle power not at all.
 * The ECO revision was not built on r11 (see ``runs/16_run_r10.rst`` for
   its reroute on r10).
+
+ECO revision on r11 (trial e5)
+------------------------------
+
+``make eco`` at eight threads ran on r11's finished layout with commit
+153153b, which routes every net again after the ECO's edits. It took
+about 75 minutes to the written database. Global and detailed routing
+converged with no violations. Detailed routing left 319 nets over the
+antenna rule, and three rounds in the same session left 7. The script's
+own figures, on its per-corner extraction, both corners in one session::
+
+    [INFO FLW-0954] base 182141 instances: 863 added, 53 moved, 150 resized, 0 removed, 0.585% changed (limit 2.0%)
+    extracted: worst port setup 0.549 ns (dec_extrinsic_ready), worst port hold 0.077 ns (dec_extrinsic_data[3])
+    worst slack max -0.704
+    worst slack min -0.392
+
+The decoder ports meet the 7.0 ns budgets with margin. Most of the added
+instances are antenna diodes of the full reroute. The whole design reads
+-0.704 ns of setup, against -0.798 ns on the base, and -0.392 ns of hold,
+against -0.027 ns, because the new routes undo the base's hold repair, as
+in trial rt3. The ECO's sign-off, its own checks and its hand-off views
+were not run, and its ``[frozen]`` exceptions were not written again for
+this base.

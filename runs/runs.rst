@@ -44,6 +44,7 @@ rt3    -        routed repair    -0.359   -4.80      -0.143  0         0      - 
 ct4b   194424c  global route     -0.533   -          -0.419  0         -      -               14_clock_tree_ct3.rst
 r11    dece373  global route     -0.068   -0.205     +0.058  0         -      -               17_run_r11.rst
 r11    dece373  sign-off         -0.801   -35.32     -0.027  0         0      -               17_run_r11.rst
+e5     153153b  ECO on r11       -0.704   -16.45     -0.392  0         0      -               17_run_r11.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
 t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst

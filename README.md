@@ -129,8 +129,12 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   machine stops with an internal error on the gate-level bench (with
   `-fno-localize` it faults, and with `-O0` the build ran past the
   script's 40-minute limit), so the check fails
-- the ECO revision was not built on r10 or r11 (its reroute on r10 stuck),
-  and its hand-off views are not built; the committed ECO pin order is r4's
+- the ECO revision: on r10 its incremental reroute stuck at 817
+  violations; on r11, routing every net again (trial e5,
+  `runs/17_run_r11.rst`) converged, with 0.585% of the instances changed
+  and the decoder ports met at 55%, but 7 antenna nets and hold -0.392 ns
+  across the design; its sign-off, own checks and views were not run, and
+  the committed ECO pin order is r4's
 - the locked outline bound (8,292,160 um2) is below the die that it names
   (8,292,160.34 um2), so sign-off's goal on it fails; listed in
   `signoff/pending` as a misstatement of the limit
