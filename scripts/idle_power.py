@@ -53,14 +53,17 @@ def need(path, what):
 # GATE-LEVEL WORKLOAD
 def build_gate_bench(design, netlist, work):
     cells = KIT / "sky130_fd_sc_hd" / "verilog"
-    command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore",
+
+    # Gate optimization is turned off, because with tracing on Verilator 5.046 stops with an internal
+    # error in V3Localize on the routed netlist's clock tree buffers ("AstVarRef not under function").
+    command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-fno-gate",
                "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", design["bench"].get("timescale", "1ns/1ps"), "-DFUNCTIONAL", "-DUNIT_DELAY=",
                "--top-module", "power_window_tb", "-j", "4", "--build-jobs", "4", "--threads", "1",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
                "--Mdir", str(work / "gate_obj"), "-o", "bench"]
     command += [f"-I{path}" for path in design["bench"]["inc"]]
-    command += ["tests/power_window_tb.sv"] + design["bench"]["files"]
+    command += ["tests/power_window.vlt", "tests/power_window_tb.sv"] + design["bench"]["files"]
     command += [str(netlist), "tests/models/kit_flops.v", "tests/models/kit_clock_gates.v",
                 str(need(cells / "primitives.v", "cell model")), str(need(cells / "sky130_fd_sc_hd.v", "cell model")),
                 f"tb/models/{MACRO}.v"]
