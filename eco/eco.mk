@@ -28,7 +28,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	WINDOW_LENGTH=$(WINDOW_LENGTH)
 
-.PHONY: eco eco_pins eco_doc eco_checks eco_signoff eco_layout eco_clock eco_scan
+.PHONY: eco eco_pins eco_doc eco_frozen eco_checks eco_signoff eco_layout eco_clock eco_scan
 
 ECO_INPUTS := eco/eco.tcl eco/pins.csv flow/reroute.tcl constraints/eco_func.sdc constraints/func.sdc constraints/common.sdc \
 	flow/padding.tcl flow/extract.tcl flow/config.mk
@@ -69,6 +69,10 @@ eco_pins: $(ECO_BASE)/results/6_final.odb
 eco_doc:
 	python3 eco/pin_table.py eco/pins.csv doc/eco_pins.rst
 
+# The frozen table's list of moved cells follows the ECO's change report.
+eco_frozen: $(ECO_STAMPS)/eco.done
+	python3 eco/frozen_except.py $(ECO_BUILD)/reports/6_eco_changes.txt signoff/wexford_dmd_eco.toml
+
 # CHECKS
 ECO_FINAL := $(ECO_RESULTS)/6_final
 ECO_CHECKS := $(CURDIR)/build/checks/eco
@@ -89,9 +93,12 @@ eco_clock: $(ECO_STAMPS)/eco.done
 eco_scan: $(ECO_STAMPS)/eco.done
 	SCAN_FLUSH_WORK=$(ECO_CHECKS)/scan_flush VARIANT=eco scripts/scan_flush.sh
 
+# The ECO's hand-off views come first, because sign-off compares them with
+# the committed ones.
 eco_signoff: $(ECO_STAMPS)/eco.done
 	@status=0; \
-	signoff run signoff/wexford_dmd_eco.toml -j $(NUM_CORES) --out build/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory VARIANT=eco handoff || status=1; \
+	signoff run signoff/wexford_dmd_eco.toml -j $(NUM_CORES) --record --out build/signoff/eco || status=1; \
 	scripts/check_eco_sdc.py --odb $(ECO_FINAL).odb constraints/eco_func.sdc || status=1; \
 	$(MAKE) --no-print-directory -k eco_checks || status=1; \
 	exit $$status

@@ -62,11 +62,21 @@ proc reroute_supplies {} {
 # (trials rt1 and rt2), and the ECO's at 817. A full global and detailed
 # route of the edited design converged with no violations (trial rt3), so
 # every signal net loses its wires and is routed again from new guides.
+# Clock nets keep their wires. Routed again in ECO trial e5, one trunk net
+# of the detector's gate fell from 0.49 to 0.19 pF while its sibling kept
+# 0.48 pF, and hold at ff went from -0.027 to -0.359 ns on the skew.
 proc reroute_all {congestion_report} {
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
   }
+  utl::info FLW 943 "Kept the wires of $kept clock nets."
   global_route -congestion_report_file $congestion_report
 }

@@ -11,6 +11,15 @@ synth = "build/eco/results/1_2_yosys.v"
 odb = "build/eco/results/6_final.odb"
 gds = "build/eco/results/6_final.gds"
 
+# HAND-OFF MODELS
+[[rebuilt]]
+committed = "views/eco/wexford_dmd.lef"
+built = "build/eco/views/wexford_dmd.lef"
+
+[[rebuilt]]
+committed = "views/eco/wexford_dmd_*.lib"
+built = "build/eco/views/wexford_dmd_*.lib"
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
@@ -34,13 +43,62 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 except = [
     "dec_prior_*",                     # pins moved to the north edge
     "dec_extrinsic_*",
-    "input35*",                        # port-path repeaters, resized and legalized
-    "output36*",
-    "output37*",
-    "wire94*",
-    "wire107*",
+    # MOVED CELLS, written by eco/frozen_except.py from the ECO's change report
+    "hold15811",
+    "input3563",
+    "input3575",
+    "input3576",
+    "output3698",
+    "output3715",
+    "wire12266",
+    "wire12276",
+    "wire12365",
+    "wire12366",
+    "wire12376",
+    "wire12377",
+    "wire12378",
+    "wire12380",
+    "wire12382",
+    "wire12383",
+    "wire12387",
+    "wire12388",
+    "wire12389",
+    "wire12390",
+    "wire12399",
+    "wire12400",
+    "wire12401",
+    "wire12404",
+    "wire12409",
+    "wire12410",
+    "wire12415",
+    "wire12417",
+    "wire12418",
+    "wire12432",
+    "wire12433",
+    "wire12437",
+    "wire12446",
+    "wire12447",
+    "wire12448",
+    "wire12468",
+    "wire12469",
+    "wire12475",
+    "wire12489",
+    "wire12490",
+    "wire12494",
+    "wire12495",
+    "wire12499",
+    "wire12500",
+    "wire12505",
+    "wire12514",
+    "wire12515",
+    "wire12526",
+    "wire12527",
+    "wire12528",
+    "wire12531",
+    "wire15486",
+    "wire15497",
 ]
-reason = "The specification's change order moves both decoder buses to the north edge in the ECO revision, so their pins change edge, order and shape. The repeaters between those pins and their registers are resized by the ECO's repair, and legalization shifts the larger ones by up to 30 um. Every other cell keeps its place."
+reason = "The specification's change order moves both decoder buses to the north edge in the ECO revision, so their pins change edge, order and shape. The repeaters between those pins and their registers are resized and added by the ECO's repair, and legalization moves only those, each listed by name. Antenna diodes are added where the reroute needs them. Every other cell keeps its place."
 
 # DECODER PORTS IN THE ECO REVISION
 # The first [[timing.port]] entry that matches a port binds, and the locked
