@@ -121,13 +121,18 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	cp $< $@
 
 # The last timing misses are repaired on the routed database. The stage
-# reads 5_3_fillcell.odb and writes 5_route.odb, which finish reads. ORFS's
-# run target hides the script's exit status behind tee, so the old
-# 5_route.odb is removed first and a missing one fails the stage.
+# reads 5_3_fillcell.odb and writes 5_route.odb, which finish reads, with
+# one session for each repair round. ORFS's run target hides the script's
+# exit status behind tee, so old results are removed first and a missing
+# database fails the stage.
+ROUTE_FIX_ROUNDS := $(shell sed -n 's/^export ROUTE_FIX_REPAIR_ROUNDS *= *//p' flow/config.mk)
 route_fix: $(STAMPS)/route_fix.done
 $(STAMPS)/route_fix.done: $(STAMPS)/route_fix.sum
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix
+	for round in $$(seq 1 $(ROUTE_FIX_ROUNDS)); do \
+		ROUTE_FIX_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix_$$round; \
+		test $$round -eq $(ROUTE_FIX_ROUNDS) || test -s $(RESULTS)/5_4_route_fix_round$$round.odb || exit 1; \
+	done
 	@test -s $(RESULTS)/5_route.odb
 	cp $< $@
 

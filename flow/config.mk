@@ -133,16 +133,18 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # threads (trial t4). route_fix reroutes a net whose pin loses its access
 # point (DRT-1231) and tries again.
 # The incremental reroute of the repaired nets did not converge on the routes
-# of runs r6 and r10 (544 and 1,645 violations), and the stage now routes
-# every net again after the repair, which converged in trial rt3. There the
-# new routes gave back part of the repair (setup -0.909 to -0.359 ns, hold
-# -0.059 to -0.143 ns), so the repair stays off until a second repair on the
-# new routes is in place and tried.
-export ROUTE_FIX_REPAIR = 0
-# The stage's own antenna rounds reroute in a fresh session too, so they are
-# off while that reroute does not converge; the stage reports the nets that
-# ORFS's rounds left.
-export ROUTE_FIX_ANTENNA_ROUNDS = 0
+# of runs r6 and r10 (544 and 1,645 violations), so the stage routes every
+# signal net again after the repair, which converged in trial rt3. There the
+# clock nets were routed again too, and the new routes gave back part of the
+# repair (setup -0.909 to -0.359 ns, hold -0.059 to -0.143 ns). The clock
+# nets now keep their wires, and a second round repairs on the new routes.
+export ROUTE_FIX_REPAIR = 1
+export ROUTE_FIX_REPAIR_ROUNDS = 2
+# The stage's own antenna rounds route incrementally after the diodes go in.
+# On runs r6 and r9 that stayed at 544 to 2,183 violations, but in the ECO
+# on r11 (trial e5) three such rounds converged after a full reroute and
+# took 319 nets over the rule down to 7.
+export ROUTE_FIX_ANTENNA_ROUNDS = 3
 export ROUTE_FIX_END_ITERATION = 30
 
 # The stage extracts each corner with the kit's rules for it, as sign-off

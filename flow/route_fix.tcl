@@ -5,7 +5,16 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# Each repair round runs in a session of its own. A second repair in the
+# session that had routed the first stopped with EST-0104 (trial rt5).
+set round $::env(ROUTE_FIX_ROUND)
+set last_round [expr {$round == $::env(ROUTE_FIX_REPAIR_ROUNDS)}]
+if {$round == 1} {
+  set routed_odb $::env(RESULTS_DIR)/5_3_fillcell.odb
+} else {
+  set routed_odb $::env(RESULTS_DIR)/5_4_route_fix_round[expr {$round - 1}].odb
+}
+read_db $routed_odb
 set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
 remove_fillers
@@ -15,18 +24,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-
-# CHANGE TRACKING
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  }
-}
 
 source [file join [file dirname [info script]] reroute.tcl]
 
@@ -48,20 +45,49 @@ proc route_fix_extract {odb tag} {
   }
 }
 
+# CHANGE TRACKING
+proc route_fix_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+proc route_fix_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+  }
+  return $pins
+}
+
 # REPAIR
-if {$::env(ROUTE_FIX_REPAIR)} {
-  # Timing is repaired on the routes' own extraction. Setup is mended by
-  # sizing and pin swaps alone, which leave every net in place, and hold by
-  # buffers at the endpoints, whose new nets are short. A trial on run r4
-  # that repaired on the global-route estimates resized 11,941 cells for
-  # slew and had 44,426 nets to route again, and one that let repair_design
-  # buffer long nets with the SPEF loaded costed the new nets by wire-load
-  # models (EST-0027) and lost 1.4 ns of setup after the reroute.
-  route_fix_extract $::env(RESULTS_DIR)/5_3_fillcell.odb input
-  global_route -start_incremental
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
+# Timing is repaired on the routes' own extraction. Setup is mended by
+# sizing and pin swaps alone, which leave every net in place, and hold by
+# buffers at the endpoints, whose new nets are short. A trial on run r4
+# that repaired on the global-route estimates resized 11,941 cells for slew
+# and had 44,426 nets to route again, and one that let repair_design buffer
+# long nets with the SPEF loaded costed the new nets by wire-load models
+# (EST-0027) and lost 1.4 ns of setup after the reroute.
+# The reroute gives back part of a repair, so a later round repairs on the
+# new routes' extraction while either slack is still negative.
+set repair $::env(ROUTE_FIX_REPAIR)
+if {$repair} {
+  route_fix_extract $routed_odb input$round
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  puts "round $round: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
   report_tns -digits 3
+  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0} {
+    set repair 0
+  }
+}
+if {$repair} {
+  set cells_before [route_fix_cells]
+  set pins_before [route_fix_pins]
+  global_route -start_incremental
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05
   report_worst_slack -max -digits 3
@@ -119,13 +145,17 @@ if {$::env(ROUTE_FIX_REPAIR)} {
       dict set changed $name $net
     }
   }
-  puts "[dict size $changed] nets changed, routing every net again"
+  puts "round $round: [dict size $changed] nets changed, routing every signal net again"
   global_route -end_incremental -allow_congestion
   if {[dict size $changed] > 0} {
-    reroute_all $::env(REPORTS_DIR)/5_4_route_fix_congestion.rpt
+    reroute_all $::env(REPORTS_DIR)/5_4_route_fix_congestion_$round.rpt
     reroute_supplies
-    reroute_detailed $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt $::env(ROUTE_FIX_END_ITERATION)
+    reroute_detailed $::env(REPORTS_DIR)/5_4_route_fix_drc_$round.rpt $::env(ROUTE_FIX_END_ITERATION)
   }
+}
+if {!$last_round} {
+  write_db $::env(RESULTS_DIR)/5_4_route_fix_round$round.odb
+  exit
 }
 
 # ANTENNAS
@@ -138,17 +168,14 @@ if {$::env(ROUTE_FIX_REPAIR)} {
 # since run r4 repeated three rounds of about 12 minutes on one net that
 # already had its diodes.
 set violations [check_antennas]
-for {set round 1} {$round <= $::env(ROUTE_FIX_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
+for {set pass 1} {$pass <= $::env(ROUTE_FIX_ANTENNA_ROUNDS) && $violations > 0} {incr pass} {
   repair_antennas -iterations 1
-  # The new diodes' supply pins join the rails before the router runs. The
-  # round routes incrementally, which stayed at 2,183 violations on run r9's
-  # routes, so it is off (ROUTE_FIX_ANTENNA_ROUNDS) while ORFS's rounds do the
-  # work.
+  # The new diodes' supply pins join the rails before the router runs.
   reroute_supplies
   reroute_detailed $::env(REPORTS_DIR)/5_4_route_fix_antenna_drc.rpt $::env(ROUTE_FIX_END_ITERATION)
   set remaining [check_antennas]
   if {$remaining >= $violations} {
-    utl::warn FLW 942 "Antenna round $round left $remaining nets over the rule, as many as before."
+    utl::warn FLW 942 "Antenna round $pass left $remaining nets over the rule, as many as before."
     break
   }
   set violations $remaining
