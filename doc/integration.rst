@@ -13,12 +13,12 @@ The block ships in two revisions. The base revision has the decoder buses on
 the east edge. The ECO revision moves them to the north edge and raises their
 budgets, and is otherwise the same layout.
 
-Figures below name the run they come from. Run r4 is the current base layout,
-built with the flow of commit deb94da from the RTL frozen at commit 0f32192.
-Its LEF and Liberty views were written by ``make views`` and committed at
-commit 3bb4fd8, and the figures of the views below are read from them. Run r4
-is not signed off (setup and hold still miss), so its figures will change when
-the base is closed, and the views will be written again from that run.
+Figures below name the run they come from. Run r12 is the current base
+layout: run r11's routes from the flow of commit dece373, taken through the
+routed-database repair of commit 344d16e, from the RTL frozen at commit
+0f32192. Its LEF and Liberty views were written by ``make views`` and are
+committed in ``views/base``, and the figures of the views below are read
+from them. Run r12 is not signed off, so its figures can still change.
 
 Clocks
 ------
@@ -34,28 +34,27 @@ clock          frequency   source
 Each clock has its own tree inside the block, from its pin. The Liberty views
 carry the insertion delay of each tree as its earliest and latest path from
 the pin to a sink, without derate. The figures below are for a rising edge at
-the pin, read from the hand-off views of run r4.
+the pin, read from the hand-off views of run r12.
 
 =========  ===========  ===============  ===============
 corner     clock        earliest (ns)    latest (ns)
 =========  ===========  ===============  ===============
-ss         ``clk``      2.780            4.919
-ss         ``axi_clk``  3.243            3.648
-ss         ``fe_clk``   1.704            2.058
-tt         ``clk``      1.578            2.835
-tt         ``axi_clk``  1.821            2.025
-tt         ``fe_clk``   0.961            1.138
-ff         ``clk``      1.080            1.839
-ff         ``axi_clk``  1.237            1.365
-ff         ``fe_clk``   0.648            0.754
+ss         ``clk``      2.455            4.254
+ss         ``axi_clk``  2.786            3.038
+ss         ``fe_clk``   1.714            2.070
+tt         ``clk``      1.395            2.621
+tt         ``axi_clk``  1.537            1.683
+tt         ``fe_clk``   0.967            1.163
+ff         ``clk``      0.956            1.831
+ff         ``axi_clk``  1.034            1.133
+ff         ``fe_clk``   0.652            0.772
 =========  ===========  ===============  ===============
 
-The specification caps insertion at 3.5 ns. Run r4 misses that on ``clk`` at
-ss, where the detector's and LLR scaling's registers sit behind two clock
-gates in series. Top-level budgets must use the figures of the views, not the
-cap, until the base is closed. The ``clk`` figures at ss and ff are estimates,
-because the macros on that tree have only a typical model (see SRAM timing
-model).
+The specification caps insertion at 3.5 ns. Run r12 misses that on ``clk`` at
+ss, where the long trunk runs below the detector's gate arrive last. Top-level
+budgets must use the figures of the views, not the cap, until the base is
+closed. The ``clk`` figures at ss and ff are estimates, because the macros on
+that tree have only a typical model (see SRAM timing model).
 
 Alignment of ``clk`` and ``axi_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,13 +74,13 @@ The 0.5 ns holds at the pins, whatever the views say about the trees inside.
 The block matches the two trees itself, with a delay at the ``axi_clk`` root,
 so that the crossing registers see both clocks together. Note that a chip tree
 builder that balances through the views' insertion delays would skew the two
-pins by their difference (1.27 ns at ss in run r4), which breaks the
+pins by their difference (1.22 ns at ss in run r12), which breaks the
 alignment. The two pins must be balanced to each other as pins.
 
-On run r4 our clock report (``scripts/clock_report.sh``) gives 0.68 ns at ss
-and 0.84 ns at ff between ``clk`` and ``axi_clk`` at the crossing registers
-inside the block, against a target of 0.7 ns. Sign-off times every crossing path with the propagated
-trees and the 0.5 ns at the pins together.
+On run r12 our clock report (``scripts/clock_report.sh``) gives 0.575 ns at
+ss and 0.437 ns at ff between ``clk`` and ``axi_clk`` at the crossing
+registers inside the block, against a target of 0.7 ns. Sign-off times every
+crossing path with the propagated trees and the 0.5 ns at the pins together.
 
 Scan
 ----
@@ -232,7 +231,7 @@ Pins
 
 The outline is a 1.6:1 rectangle, wider than tall, 3,642.28 um by 2,276.64 um.
 The base revision places its pins as follows, read from the LEF view of run
-r4. Positions are pin centres, measured along the edge from the die's
+r12. Positions are pin centres, measured along the edge from the die's
 south-west corner.
 
 .. list-table::
@@ -313,27 +312,29 @@ over the macros tied to their met4 supply pins. The block's supply pins are
 ``VSS``, across the whole width of the block. The chip must connect every one
 of them, because our drop figure assumes that each strap is fed.
 
-Sign-off's static IR check on run r4 gives the drop inside the block, from the
-supply pins to the cells, with every pin shape as an ideal source:
+Sign-off's static IR check on run r12 gives the drop inside the block, from
+the supply pins to the cells, with every pin shape as an ideal source:
 
 =====  ==========  =========  =======================
 rail   drop (mV)   drop (%)   share of the 3% budget
 =====  ==========  =========  =======================
-VDD    0.912       0.051      1.7%
+VDD    1.140       0.063      2.1%
 VSS    0.926       0.051      1.7%
 =====  ==========  =========  =======================
 
 These figures are estimates. They are taken at tt and 1.8 V with the
-workload's 185.4 mW, of which 103.3 mW is the macros', counted from their
+workload's 199.7 mW, of which 103.3 mW is the macros', counted from their
 typical view and the specification's assumed 6 mW for each active macro.
 
 In a hierarchy the drops of the levels add. Of a 3% limit per rail from the
-chip's supply to our cells, the block takes 0.05%, so the chip's grid may drop
-up to 2.95% on the way to our supply pins.
+chip's supply to our cells, the block takes 0.07%, so the chip's grid may drop
+up to 2.93% on the way to our supply pins.
 
 Clock gates at the roots of the estimator, combiner and detector subtrees close
 when no pass runs. Standard-cell power while the block waits on priors with
-nothing queued is at most 15% of that in a pass.
+nothing queued is at most 15% of that in a pass. On run r12 our idle power
+check (``scripts/idle_power.py``) read 12.80 mW against 101.70 mW at ss,
+12.6%, from the final netlist with its parasitics.
 
 SRAM timing model
 -----------------
@@ -355,7 +356,7 @@ Hand-off views
 those of the ECO revision into ``build/eco/views``. ``make handoff_models``
 also copies the LEF and the three Liberty files into ``views/VARIANT``, where
 they are committed. Sign-off compares the committed copies with freshly built
-ones. The committed views of the base revision are those of run r4.
+ones. The committed views of the base revision are those of run r12.
 
 ===========  =================================  ============================================
 view         file                               use
@@ -381,7 +382,7 @@ LEF
   outline above. Signal pins are on met2 (south edge) and met3 (east and west
   edges), and ``VDD`` and ``VSS`` are ``USE POWER`` and ``USE GROUND`` pins
   on the met5 straps. Signals use met1 to met5, so the obstructions cover
-  li1 to met5 over the area that the layout occupies. In run r4 that area
+  li1 to met5 over the area that the layout occupies. In run r12 that area
   ends at y = 2,266 um, and the 10.6 um along the north edge are free.
 
   The LEF carries no antenna areas, so the chip's antenna check cannot see
@@ -405,7 +406,7 @@ Liberty
   wire from its last driver to the pin (up to 0.22 pF, on
   ``dec_prior_ready``). The clock-to-output tables are indexed by the whole
   load, so the chip's timer must count that pin capacitance into the load,
-  as OpenSTA does. Read that way, the tt view of run r4 gives 3.469 ns for
+  as OpenSTA does. Read that way, the tt view of run r4 gave 3.469 ns for
   ``dec_prior_ready`` and 2.459 ns for ``irq`` at 20 fF outside, against
   3.478 ns and 2.463 ns from the timer on the netlist with its parasitics,
   both without derate. A tool that leaves the pin capacitance out would be
@@ -430,6 +431,7 @@ SDC
   parasitics. Port delays are set against a register at the mean clock
   arrival (``-reference_pin``), which is why they need the netlist of the
   same revision. At the chip the Liberty views take their place. Read alone
-  with the netlist and the ss SPEF of run r4, they give sign-off's worst
-  slack at ss: setup -1.210 ns and hold -1.003 ns in ``func``, setup 9.774 ns
-  and hold -1.003 ns in ``shift``.
+  with the netlist and the ss SPEF of run r12 in OpenSTA, they give setup
+  -0.041 ns and hold +0.219 ns at ss in ``func``, and setup 9.802 ns and
+  hold +0.219 ns in ``shift``, as sign-off's slack check on r12 reads at
+  ss.

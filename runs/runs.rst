@@ -45,6 +45,10 @@ ct4b   194424c  global route     -0.533   -          -0.419  0         -      - 
 r11    dece373  global route     -0.068   -0.205     +0.058  0         -      -               17_run_r11.rst
 r11    dece373  sign-off         -0.801   -35.32     -0.027  0         0      -               17_run_r11.rst
 e5     153153b  ECO on r11       -0.704   -16.45     -0.392  0         0      -               17_run_r11.rst
+rt5    344d16e  routed repair    -0.038   -0.080     +0.025  0         0      -               18_run_r12.rst
+r12    344d16e  sign-off         -0.041   -0.089     +0.023  0         0      -               18_run_r12.rst
+e6     0cce211  ECO on r11       -0.596   -20.82     -0.048  0         0      -               18_run_r12.rst
+e7     0cce211  ECO on r12       -0.174   -          +0.043  0         0      -               18_run_r12.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
 t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
@@ -118,3 +122,9 @@ and detailed route after it; its row is the stage's closing extraction,
 both corners loaded. Trial ct4b's row is a plain global route of its tree
 on r10's placement with no repair, in single-corner sessions (setup at ss,
 hold at ff). Run r11's rows are read as r10's.
+
+Trial rt5 is the routed-database stage with its repair on, in two rounds,
+on r11's routes; its row is the stage's closing extraction, both corners
+loaded. Run r12 is rt5's database through finish, and its sign-off row is
+the whole ``signoff run`` (hold the worst corner). Trials e6 and e7 are the
+ECO with the clock wires kept, read as e5.

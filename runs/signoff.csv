@@ -5,17 +5,17 @@ wexford_dmd-base,bench_idle_to_ns,490943
 wexford_dmd-base,bench_load_from_ns,303681
 wexford_dmd-base,bench_load_to_ns,331488
 wexford_dmd-base,bench_pass_cycles,2170
-wexford_dmd-base,cell_area_um2,1.03954e+06
+wexford_dmd-base,cell_area_um2,1.04289e+06
 wexford_dmd-base,core_area_um2,8.16727e+06
 wexford_dmd-base,die_area_um2,8.29216e+06
-wexford_dmd-base,excepted_endpoints,238
+wexford_dmd-base,excepted_endpoints,244
 wexford_dmd-base,exceptions,17
-wexford_dmd-base,hold_slack_ns,-0.027006
+wexford_dmd-base,hold_slack_ns,0.02269
 wexford_dmd-base,max_delays_ns,38.46
 wexford_dmd-base,period_ns,12.82
-wexford_dmd-base,power_mw,199.745
-wexford_dmd-base,setup_slack_ns,-0.800773
+wexford_dmd-base,power_mw,199.741
+wexford_dmd-base,setup_slack_ns,-0.041453
 wexford_dmd-base,synth_cells,93862
 wexford_dmd-base,throughput_mbps,14.7515
-wexford_dmd-base,timed_endpoints,47595
-wexford_dmd-base,wire_length_um,5.43812e+06
+wexford_dmd-base,timed_endpoints,47598
+wexford_dmd-base,wire_length_um,5.43534e+06
