@@ -130,12 +130,25 @@ Two nets are left over the antenna rule. The design's setup reads 0.13 ns
 worse than the base's on the same extraction, because every signal net is
 routed again and the base's last repair round was judged on the old routes.
 
+The ECO's whole ``signoff run``, recorded in ``runs/signoff.csv``, gave
+``SIGNOFF FAIL`` on the 2 antenna nets, with 26 checks passed, frozen,
+equivalence, DRC and LVS among them. Slack (setup -0.177 ns at ss, 12
+endpoints, hold met), clocks (port skew 0.536 ns at ss, 323 clock pins over
+at tt), electrical (944 slew pins at ss) and the outline goal are open as in
+the base. Sign-off counts 0.148% of the instances as added, moved or
+resized, against the 2% goal. The ECO's SDC holds all 68 decoder ports at
+7.0 ns (``scripts/check_eco_sdc.py``). Our clock report on e7 gives
+``clk`` insertion 4.232 ns and skew 1.456 ns at ss, and utilization is
+48.7%.
+
 What was not done
 -----------------
 
 * A third repair round, which the three setup misses call for, was not run.
 * The clock tree was not changed, so insertion, skew, clock slew and the
   port skew stay as in r11.
+* Idle power was not run on the ECO revision.
+* ``signoff run --release`` was run on neither revision.
 * r12 is not a rebuild from an empty folder. Its round 1 ran in the stage's
   first form (both rounds in one session), which the committed stage
   replaces with one session a round.

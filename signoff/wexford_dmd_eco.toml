@@ -46,14 +46,13 @@ except = [
     # MOVED CELLS, written by eco/frozen_except.py from the ECO's change report
     "hold15811",
     "input3563",
+    "input3564",
     "input3575",
-    "input3576",
     "output3698",
     "output3715",
     "wire12266",
+    "wire12273",
     "wire12276",
-    "wire12365",
-    "wire12366",
     "wire12376",
     "wire12377",
     "wire12378",
@@ -68,27 +67,13 @@ except = [
     "wire12400",
     "wire12401",
     "wire12404",
-    "wire12409",
-    "wire12410",
     "wire12415",
     "wire12417",
     "wire12418",
-    "wire12432",
-    "wire12433",
-    "wire12437",
     "wire12446",
-    "wire12447",
-    "wire12448",
     "wire12468",
     "wire12469",
     "wire12475",
-    "wire12489",
-    "wire12490",
-    "wire12494",
-    "wire12495",
-    "wire12499",
-    "wire12500",
-    "wire12505",
     "wire12514",
     "wire12515",
     "wire12526",

@@ -9,53 +9,54 @@ maximal ratio, runs a four-state max* forward-backward detector and returns
 extrinsic LLRs. It is one flat sky130hd block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 78 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout of run r11: macros, signal routing and the met4 and met5 grid](runs/r11_routed.png)
+![Routed layout of run r12: macros, signal routing and the met4 and met5 grid](runs/r12_routed.png)
 
-The design is **not signed off**, and neither revision has given
-`SIGNOFF PASS`. Run r11 (`runs/17_run_r11.rst`) took the frozen RTL from an
-empty build folder through the whole flow to a GDS in 1 h 48 min at eight
-threads, with the flow of commit dece373 and the routed-database stage of
-commit ef9f931. The whole `signoff run` went to a verdict on it in both
-modes at every corner, recorded in `runs/signoff.csv`: `SIGNOFF FAIL`, 25
-checks passed (DRC, LVS, routing, equivalence, gate-level simulation,
-structure and IR drop among them), antenna failed on 3 nets, and slack,
-clocks, electrical and the outline goal open. The table below is r11's
-unless it names another run. Run r10 (commit e3d38d2,
-`runs/16_run_r10.rst`) is the run before it, with the older clock tree.
-The ECO revision has not been built on either.
+The design is **not signed off**: neither revision has given `SIGNOFF PASS`,
+and release 1.0 has not been made. The base revision is run r12
+(`runs/18_run_r12.rst`): run r11's routes (flow of commit dece373, from an
+empty build folder) taken through the routed-database repair of commit
+344d16e. The whole `signoff run` on r12 in both modes at every corner,
+recorded in `runs/signoff.csv`, gave `SIGNOFF FAIL`: 25 checks passed (DRC,
+LVS, routing, equivalence, gate-level simulation, IR drop among them),
+antenna failed on 9 nets, and slack, clocks, electrical and the outline
+goal are open. The ECO revision is trial e7, `make eco` on r12 with the
+script of commit 0cce211; its whole `signoff run` gave `SIGNOFF FAIL` on 2 antenna
+nets, with 26 checks passed (frozen, equivalence, DRC and LVS among them)
+and the base's slack, clocks, electrical and outline misses open.
 
 ## RTL freeze
 
 The RTL is frozen at commit 0f32192. Later RTL changes need a reason from
-a report, a review or a failing test. Run r4 was built from it with the
-flow of commit deb94da, from a clean checkout through synthesis to the GDS.
+a report, a review or a failing test.
 
 ## Targets and results
 
 Figures name their run (`runs/runs.rst`). The design is flat, so sign-off's
-own timing is the flat timing. Sign-off figures are from its whole run on
-r11; the others are from the flow and our own scripts on the same layout.
+own timing is the flat timing. Base figures are from sign-off's whole run
+on r12 and our own scripts on the same layout; ECO figures are from the
+ECO's sign-off and our own scripts on e7.
 
-| target | specification | measured | from |
-|---|---|---|---|
-| longest pass | at most 2,200 cycles | 2,170 | testbench workload, commit 0f32192 |
-| block, five passes | at most 11,000 cycles | 10,825 (10,829 bounded at the pins) | same |
-| throughput | at least 14.5 Mb/s | 14.76 Mb/s | 2048 x 78 MHz / 10,825 |
-| core clock | 12.82 ns at ss | setup -0.801 ns at ss, 170 of 23,211 endpoints (r10: -0.912 ns, 90) | sign-off slack on r11 |
-| hold | no negative slack at any corner | -0.025 ns at tt, -0.027 ns at ff, 5 and 7 endpoints on short scan links; removal met | same |
-| outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um (8,292,160.34 um2), core 3,622.04 x 2,254.88 um; 48.6% routed, over 46% within 2 points | `scripts/check_floorplan.py` on r11 |
-| cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,862 synthesized | sign-off size on r11 |
-| detector window | 20 to 40, planned 32 | 20 | `runs/01_window_length.rst` |
-| idle standard-cell power | at most 15% of full load | not measured on r10 or r11: Verilator 5.046 on this machine fails on the gate-level bench; r4: 9.3% | `scripts/idle_power.py` |
-| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 817 slew pins over at ss (worst 2.69 ns on a trunk inverter above `enable_gate_85`); no SRAM read-data pin over | sign-off electrical on r11 |
-| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 291 clock pins over at tt (worst 269 ps); `clk` port skew 0.518 ns at ss, met at tt and ff | sign-off clocks on r11 |
-| insertion delay, skew | 3.5 ns, 0.7 ns | at ss `clk` 4.23 ns and 1.46 ns at the registers, 3.68 ns at the macros, `axi_clk` 3.36 ns, 0.59 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 1.20 ns, 0.45 ns at the crossings | `scripts/clock_report.sh` with r11's SPEF |
-| routing | met1 to met5, no overflow | global route with no overflow (19.93%), detailed routing converged with no violations | run r11 |
-| IR drop, antennas | 3% per rail, clean | IR drop passes; 3 nets over the antenna rule after three rounds | sign-off on r11 |
-| DRC, LVS | clean | clean (SRAMs as black boxes; sign-off's DRC does not check density) | sign-off on r11 |
-| grid, macros, placement, constraints, equivalence, crossings | sign-off checks | pass | sign-off on r11 |
-| mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | 99.70% lines, 98.78% branches (commit 7e1506b), passing in sign-off on r11 and in CI | sign-off coverage |
+| target | specification | base, run r12 | ECO, trial e7 | from |
+|---|---|---|---|---|
+| longest pass | at most 2,200 cycles | 2,170 | same RTL | testbench workload, commit 0f32192 |
+| block, five passes | at most 11,000 cycles | 10,825 (10,829 bounded at the pins) | same RTL | same |
+| throughput | at least 14.5 Mb/s | 14.75 Mb/s | same RTL | sign-off bench on r12 |
+| core clock | 12.82 ns at ss | setup -0.041 ns at ss, 3 of 23,214 endpoints | setup -0.177 ns at ss, 12 endpoints | sign-off slack |
+| hold, removal, recovery | no negative slack at any corner | met at every corner (hold +0.023 ns at ff) | met at every corner | same |
+| decoder port budgets | 40% base, 55% ECO | met (sign-off sdc and slack) | met at 55% (+0.955 ns setup, +0.175 ns hold on the ECO script's extraction); 68 ports at 7.0 ns in its SDC | sign-off; `scripts/check_eco_sdc.py` |
+| ECO share of instances | at most 2% | - | 0.148% by sign-off (0.346% by the script, antenna diodes counted) | sign-off goals, `make eco` |
+| outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um; 48.7% routed, over 46% within 2 points | same die | `scripts/check_floorplan.py` |
+| cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,862 synthesized | same netlist | sign-off size |
+| detector window | 20 to 40, planned 32 | 20 | same | `runs/01_window_length.rst` |
+| idle standard-cell power | at most 15% of full load | 12.6% (12.80 of 101.70 mW at ss) | not run | `scripts/idle_power.py` |
+| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 952 slew pins over at ss (394 clock tree inputs, worst 2.64 ns; 418 antenna diodes on slow nets); no SRAM read-data pin over | 944 slew pins over at ss (worst 2.68 ns, the same trunk run) | sign-off electrical |
+| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 311 clock pins over at tt (worst 266 ps); `clk` port skew 0.522 ns at ss, met at tt and ff | 323 clock pins over at tt (worst 270 ps); `clk` port skew 0.536 ns at ss | sign-off clocks |
+| insertion delay, skew | 3.5 ns, 0.7 ns | at ss `clk` 4.21 ns and 1.44 ns at the registers, 3.66 ns at the macros, `axi_clk` 3.36 ns, 0.58 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 1.17 ns | at ss `clk` 4.23 ns and 1.46 ns, 3.68 ns at the macros, 0.60 ns at the crossings; at ff `clk` skew 1.20 ns | `scripts/clock_report.sh` |
+| routing | met1 to met5, no overflow | no overflow, detailed routing converged with no violations | detailed routing of every signal net converged with no violations | flow and sign-off routing |
+| IR drop, antennas | 3% per rail, clean | 0.063% (VDD), 0.051% (VSS); 9 nets over the antenna rule | 0.064% (VDD), 0.051% (VSS); 2 nets over the antenna rule | sign-off ir and antenna |
+| DRC, LVS | clean | clean (SRAMs as black boxes; no density check) | clean | sign-off drc and lvs |
+| scan flush, reset X-propagation | every chain; no unknown control output | pass (8 chains); pass | pass (8 chains); same RTL | `scripts/scan_flush.sh`, `scripts/xprop_reset.sh` |
+| mutants, coverage | 85% of 30 and 70% of 20; 90% lines and branches | 26 of 30, 20 of 20; 99.70% lines, 98.78% branches | same RTL | sign-off mutants and coverage |
 
 ## Status
 
@@ -79,18 +80,25 @@ Closed:
   free for repair (`flow/flow.sdc`), slew, capacitance and timing repair
   on the global routes, antenna repair with a margin after global route and
   in the router's session after detailed routing, a routed-database stage
-  (`flow/route_fix.tcl`) that fails when its router leaves violations
+  (`flow/route_fix.tcl`) that repairs timing on the routes' own extraction
+  in rounds of one session each, routes every signal net again with the
+  clock nets' wires kept, and fails when its router leaves violations
 - hand-off views (`make views`): GDS, LEF abstract, Liberty at ss, tt and
   ff each written in a session of its own, netlists, SPEF by corner and the
-  SDC of each mode; the LEF and Liberty of run r11 are committed in
-  `views/base/` and compared by sign-off's rebuilt check
+  SDC of each mode; the LEF and Liberty of run r12 are committed in
+  `views/base/`, those of ECO trial e7 in `views/eco/`, and sign-off's
+  rebuilt check compares them
 - the ECO revision as a script on the base's routed database (`make eco`,
   `eco/`), its pin order (`eco/pins.csv`, `doc/eco_pins.rst`), its own SDC
   (`constraints/eco_func.sdc`) and sign-off configuration
-  (`signoff/wexford_dmd_eco.toml`), tried on run r4 (`runs/eco_trial.rst`)
+  (`signoff/wexford_dmd_eco.toml`) with its frozen table's moved cells
+  written from the change report (`eco/frozen_except.py`), run on r12
+  (trial e7, `runs/18_run_r12.rst`)
 - a layout to GDS with converged detailed routing, DRC and LVS clean (runs
-  r4, r10 and r11), and the whole `signoff run` on r11 to a verdict,
+  r4, r10, r11 and r12), and the whole `signoff run` on r12 to a verdict,
   recorded in `runs/signoff.csv`
+- hold, removal and recovery met at every corner in both modes (r12)
+- idle power at 12.6% of full load on r12
 - CI: sign-off's lock, design, bench, coverage and mutant checks, the CI
   placement with scan chains, flow checks, the floorplan and scan check,
   early sign-off
@@ -107,34 +115,23 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
-- setup at ss, -0.801 ns on r11: a broadcast from `u_sequencer.proc_bank`
-  to the estimator lanes and LLR scaling crosses the die through sixteen
-  repeaters (8.5 ns of the path in r10); global route reads it about 0.75
-  ns better than the extraction, so the repair there cannot see it
-- the routed-database repair is off: its incremental reroute after an
-  edit stays at 1,645 violations on r10's routes (trials rt1 and rt2), and
-  so does the ECO's (817), for a cause not found. A full global and
-  detailed route after the repair converges (trial rt3, setup -0.909 to
-  -0.359 ns, but hold -0.059 to -0.143 ns). The stage and the ECO now
-  route every net again after their edits (commit 153153b), and the
-  repair waits for a second repair on the new routes
-- hold -0.027 ns at ff and -0.025 ns at tt on short scan links
-- slew at 817 pins at ss, the worst on long trunk runs of the tree
-- `clk` insertion 4.23 ns and skew 1.46 ns at ss against 3.5 and 0.7 ns;
-  291 clock pins over 150 ps at tt; `clk` port skew 0.518 ns at ss
-- antenna: 3 nets left after ORFS's three rounds (sign-off fails on them)
-- utilization 48.6% routed against 46% within 2 points, from the hold and
+- setup at ss, -0.041 ns on 3 endpoints of r12: the broadcast from
+  `u_sequencer.proc_bank` to the estimator lanes; a third round of the
+  routed-database repair was not run
+- slew at 952 pins at ss: the long trunk runs of the clock tree below the
+  detector's gate (worst 2.64 ns) and the antenna diodes on slow nets
+- `clk` insertion 4.21 ns and skew 1.44 ns at ss against 3.5 and 0.7 ns;
+  311 clock pins over 150 ps at tt; `clk` port skew 0.522 ns at ss. Three
+  tree designs (the stock tree of r4, the ct3 and ct4b trunks) missed these
+- antenna: 9 nets on r12 after six rounds, each already with a diode
+- utilization 48.7% routed against 46% within 2 points, from the hold and
   slew buffers
-- idle power was not measured on r10 or r11: Verilator 5.046 on this
-  machine stops with an internal error on the gate-level bench (with
-  `-fno-localize` it faults, and with `-O0` the build ran past the
-  script's 40-minute limit), so the check fails
-- the ECO revision: on r10 its incremental reroute stuck at 817
-  violations; on r11, routing every net again (trial e5,
-  `runs/17_run_r11.rst`) converged, with 0.585% of the instances changed
-  and the decoder ports met at 55%, but 7 antenna nets and hold -0.392 ns
-  across the design; its sign-off, own checks and views were not run, and
-  the committed ECO pin order is r4's
+- the ECO revision: trial e7 on r12 misses as the base does (setup -0.177 ns at ss, 2 antenna nets, the clock and slew misses of the unchanged tree); its idle power was not run
+- release 1.0: not made, because neither revision gave `SIGNOFF PASS` and
+  no `make signoff` from a clean checkout has been run on the current
+  commit; `signoff run --release` was not run
+- r12 is not a rebuild from an empty folder: its first repair round ran in
+  the routed-database stage's earlier form, with both rounds in one session
 - the locked outline bound (8,292,160 um2) is below the die that it names
   (8,292,160.34 um2), so sign-off's goal on it fails; listed in
   `signoff/pending` as a misstatement of the limit
