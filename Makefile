@@ -58,7 +58,7 @@ $(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl flow/scan_
 $(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/sram_capture.tcl flow/config.mk,,floorplan))
 $(eval $(call stage_inputs,cts,flow/clock_trunk.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC),$(call settings_before,ROUTING),place))
 $(eval $(call stage_inputs,route,flow/padding.tcl flow/grt_post.tcl,$(call settings_before,ROUTED DATABASE),cts))
-$(eval $(call stage_inputs,route_fix,flow/route_fix.tcl flow/reroute.tcl flow/extract.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC) flow/config.mk,,route))
+$(eval $(call stage_inputs,route_fix,flow/route_fix.tcl flow/reroute.tcl flow/clock_layers.tcl flow/antenna_buffers.tcl flow/extract.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC) flow/config.mk,,route))
 $(eval $(call stage_inputs,finish,flow/config.mk,,route_fix))
 
 # STAGES

@@ -30,7 +30,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco eco_pins eco_doc eco_frozen eco_checks eco_signoff eco_layout eco_clock eco_scan
 
-ECO_INPUTS := eco/eco.tcl eco/pins.csv flow/reroute.tcl constraints/eco_func.sdc constraints/func.sdc constraints/common.sdc \
+ECO_INPUTS := eco/eco.tcl eco/pins.csv flow/reroute.tcl flow/antenna_buffers.tcl flow/clock_layers.tcl constraints/eco_func.sdc constraints/func.sdc constraints/common.sdc \
 	flow/padding.tcl flow/extract.tcl flow/config.mk
 
 $(ECO_STAMPS)/eco.sum: FORCE $(ECO_BASE)/results/6_final.odb
@@ -50,6 +50,7 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum
 	cp $(ECO_BASE)/reports/scan_chains.tsv $(ECO_BUILD)/reports/scan_chains.tsv
 	ECO_BASE_ODB=$(CURDIR)/$(ECO_BASE)/results/6_final.odb ECO_SDC=constraints/eco_func.sdc \
 	ECO_PINS=$(CURDIR)/eco/pins.csv ECO_FLOW_DIR=$(CURDIR)/flow \
+	ECO_LIFTED_NETS=$(CURDIR)/$(ECO_BASE)/results/5_4_route_fix_lifted_nets.txt \
 	ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_END_ITERATION=$(ECO_END_ITERATION) \
 	ECO_RCX_SLOW=$(ECO_RCX_SLOW) ECO_RCX_FAST=$(ECO_RCX_FAST) \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco

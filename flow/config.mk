@@ -138,13 +138,29 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # clock nets were routed again too, and the new routes gave back part of the
 # repair (setup -0.909 to -0.359 ns, hold -0.059 to -0.143 ns). The clock
 # nets now keep their wires, and a second round repairs on the new routes.
+# Run r12's second round left setup at -0.041 ns on three endpoints, so a
+# third round repairs on the second round's routes.
 export ROUTE_FIX_REPAIR = 1
-export ROUTE_FIX_REPAIR_ROUNDS = 2
+export ROUTE_FIX_REPAIR_ROUNDS = 3
+# Clock nets whose pins span more than this many um are routed again on met3
+# and met4 in the first round (flow/clock_layers.tcl): 1,141 nets of r12's
+# 2,313, which held 229 of the 241 mm of clock wire on met1 and met2.
+export ROUTE_FIX_CLOCK_LIFT_UM = 50
+# From the second round on, signal nets over the slew limit are lifted too,
+# and so are nets whose pins span more than 200 um with a driver within
+# 0.05 ns of failing setup.
+export ROUTE_FIX_LIFT_SLOW_NETS = 1
+export ROUTE_FIX_LIFT_SPAN_UM = 200
+export ROUTE_FIX_LIFT_SLACK = 0.05
 # The stage's own antenna rounds route incrementally after the diodes go in.
 # On runs r6 and r9 that stayed at 544 to 2,183 violations, but in the ECO
 # on r11 (trial e5) three such rounds converged after a full reroute and
 # took 319 nets over the rule down to 7.
 export ROUTE_FIX_ANTENNA_ROUNDS = 3
+# Nets over the rule after those rounds get a buffer beside each violating
+# pin (flow/antenna_buffers.tcl), in up to two rounds.
+export ROUTE_FIX_ANTENNA_BUFFER_ROUNDS = 2
+export ROUTE_FIX_ANTENNA_BUFFER = sky130_fd_sc_hd__buf_8
 export ROUTE_FIX_END_ITERATION = 30
 
 # The stage extracts each corner with the kit's rules for it, as sign-off

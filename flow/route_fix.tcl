@@ -9,8 +9,17 @@ foreach corner $::env(CORNERS) {
 # session that had routed the first stopped with EST-0104 (trial rt5).
 set round $::env(ROUTE_FIX_ROUND)
 set last_round [expr {$round == $::env(ROUTE_FIX_REPAIR_ROUNDS)}]
+# The first round's clock lift (below) writes its routed database. A first
+# round that stopped after it resumes from that database; the stage's make
+# target removes it before a run, so a whole run always lifts.
+set resumed 0
 if {$round == 1} {
   set routed_odb $::env(RESULTS_DIR)/5_3_fillcell.odb
+  if {$::env(ROUTE_FIX_CLOCK_LIFT_UM) > 0 && [file exists $::env(RESULTS_DIR)/5_4_route_fix_clock.odb]} {
+    set routed_odb $::env(RESULTS_DIR)/5_4_route_fix_clock.odb
+    set resumed 1
+    utl::warn FLW 951 "Round 1 resumes from the lifted database $routed_odb."
+  }
 } else {
   set routed_odb $::env(RESULTS_DIR)/5_4_route_fix_round[expr {$round - 1}].odb
 }
@@ -63,6 +72,26 @@ proc route_fix_pins {} {
   return $pins
 }
 
+# CLOCK LAYERS
+# The first round routes the longer clock nets again on met3 and met4
+# (flow/clock_layers.tcl), with every signal net, before anything is
+# extracted, so that every repair reads the lifted clock tree.
+source [file join $::route_fix_dir clock_layers.tcl]
+if {$round == 1 && $::env(ROUTE_FIX_CLOCK_LIFT_UM) > 0 && !$resumed} {
+  set lifted [clock_layers_select $::env(ROUTE_FIX_CLOCK_LIFT_UM)]
+  foreach net $lifted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  reroute_all $::env(REPORTS_DIR)/5_4_route_fix_clock_congestion.rpt
+  lift_guides $lifted
+  reroute_supplies
+  reroute_detailed $::env(REPORTS_DIR)/5_4_route_fix_clock_drc.rpt $::env(ROUTE_FIX_END_ITERATION)
+  set routed_odb $::env(RESULTS_DIR)/5_4_route_fix_clock.odb
+  write_db $routed_odb
+}
+
 # REPAIR
 # Timing is repaired on the routes' own extraction. Setup is mended by
 # sizing and pin swaps alone, which leave every net in place, and hold by
@@ -84,6 +113,87 @@ if {$repair} {
     set repair 0
   }
 }
+# SLOW NETS
+# From the second round on, the signal nets over the slew limit on the
+# round's extraction, and the nets whose pins span more than
+# ROUTE_FIX_LIFT_SPAN_UM with a driver on a path within
+# ROUTE_FIX_LIFT_SLACK of failing setup, join a list that the stage keeps
+# from round to round. Every net on it has its global route lifted to met3
+# and met4 in each full reroute (flow/clock_layers.tcl), since each reroute
+# draws every signal net's global route anew. On the extraction of trial
+# rt6's first round the worst path (-1.553 ns) lost 1.15 ns in one such wire,
+# from the buf_16 wire15402 to a nand2_1.
+proc route_fix_slow_nets {report} {
+  report_check_types -max_slew -violators > $report
+  set nets {}
+  set unresolved 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      incr unresolved
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "SIGNAL" && ![$db_net isSpecial]} {
+      dict set nets [$db_net getName] 1
+    }
+  }
+  close $file
+  if {$unresolved > 0} {
+    error "Slew report $report: $unresolved pins not found by name."
+  }
+  set slow [dict size $nets]
+  set block [ord::get_db_block]
+  set span [expr {$::env(ROUTE_FIX_LIFT_SPAN_UM) * [$block getDbUnitsPerMicron]}]
+  foreach db_net [$block getNets] {
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} {
+      continue
+    }
+    set box [$db_net getTermBBox]
+    if {[$box dx] + [$box dy] <= $span} {
+      continue
+    }
+    set net [get_nets -quiet [$db_net getName]]
+    if {[llength $net] != 1} {
+      error "Net [$db_net getName] not found by the timer."
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[get_property $driver slack_max] < $::env(ROUTE_FIX_LIFT_SLACK)} {
+        dict set nets [$db_net getName] 1
+      }
+    }
+  }
+  utl::info FLW 950 "$slow signal nets over the slew limit, [expr {[dict size $nets] - $slow}] more long nets near failing setup."
+  return [dict keys $nets]
+}
+set lift_file $::env(RESULTS_DIR)/5_4_route_fix_lifted_nets.txt
+set lift_names {}
+if {$repair && $round > 1 && $::env(ROUTE_FIX_LIFT_SLOW_NETS)} {
+  if {[file exists $lift_file]} {
+    set file [open $lift_file]
+    foreach name [split [string trim [read $file]] "\n"] {
+      dict set lift_names $name 1
+    }
+    close $file
+  }
+  set slow [route_fix_slow_nets $::env(REPORTS_DIR)/5_4_route_fix_slew_$round.rpt]
+  foreach name $slow {
+    dict set lift_names $name 1
+  }
+  set file [open $lift_file w]
+  puts $file [join [dict keys $lift_names] "\n"]
+  close $file
+  utl::info FLW 949 "Round $round: [llength $slow] slow nets, [dict size $lift_names] nets to lift."
+}
+
 if {$repair} {
   set cells_before [route_fix_cells]
   set pins_before [route_fix_pins]
@@ -147,8 +257,18 @@ if {$repair} {
   }
   puts "round $round: [dict size $changed] nets changed, routing every signal net again"
   global_route -end_incremental -allow_congestion
-  if {[dict size $changed] > 0} {
+  if {[dict size $changed] > 0 || [dict size $lift_names] > 0} {
     reroute_all $::env(REPORTS_DIR)/5_4_route_fix_congestion_$round.rpt
+    set lift_nets {}
+    foreach name [dict keys $lift_names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && $net ne ""} {
+        lappend lift_nets $net
+      }
+    }
+    if {[llength $lift_nets] > 0} {
+      lift_guides $lift_nets
+    }
     reroute_supplies
     reroute_detailed $::env(REPORTS_DIR)/5_4_route_fix_drc_$round.rpt $::env(ROUTE_FIX_END_ITERATION)
   }
@@ -178,6 +298,19 @@ for {set pass 1} {$pass <= $::env(ROUTE_FIX_ANTENNA_ROUNDS) && $violations > 0} 
     utl::warn FLW 942 "Antenna round $pass left $remaining nets over the rule, as many as before."
     break
   }
+  set violations $remaining
+}
+# Nets still over the rule get a buffer beside each violating pin
+# (flow/antenna_buffers.tcl), and the changed nets are routed again.
+source [file join $::route_fix_dir antenna_buffers.tcl]
+for {set pass 1} {$pass <= $::env(ROUTE_FIX_ANTENNA_BUFFER_ROUNDS) && $violations > 0} {incr pass} {
+  set report $::env(REPORTS_DIR)/5_4_route_fix_antennas_buffer$pass.log
+  check_antennas -report_file $report
+  set buffers [antenna_buffer_pins $report $::env(ROUTE_FIX_ANTENNA_BUFFER)]
+  reroute_supplies
+  reroute_detailed $::env(REPORTS_DIR)/5_4_route_fix_antenna_drc.rpt $::env(ROUTE_FIX_END_ITERATION)
+  set remaining [check_antennas]
+  utl::info FLW 946 "Antenna buffer round $pass: $buffers buffers, $remaining nets over the rule left."
   set violations $remaining
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
