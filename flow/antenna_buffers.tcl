@@ -40,7 +40,6 @@ proc antenna_violations {report_file} {
 
 proc antenna_buffer_pins {report_file buffer_cell} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set violations [antenna_violations $report_file]
   if {[dict size $violations] == 0} {
     return 0
@@ -48,6 +47,22 @@ proc antenna_buffer_pins {report_file buffer_cell} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
+  }
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL" || $master eq ""} {
+    error "Antenna buffer cell $buffer_cell is not in the libraries."
+  }
+  set input_pin ""
+  set output_pin ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      set input_pin [$mterm getName]
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      set output_pin [$mterm getName]
+    }
   }
   global_route -start_incremental
   set count 0
@@ -66,11 +81,20 @@ proc antenna_buffer_pins {report_file buffer_cell} {
       }
       set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
       set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      # The buffer is built in the database, since the resizer's
+      # insert_buffer stops with EST-0104 in a session that has read a SPEF
+      # (trial rt6).
       set name antenna_buffer_$count
-      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] -location [list $x $y] \
-        -buffer_name $name -net_name antenna_net_$count
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block antenna_net_$count]
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm $input_pin] connect $net
+      [$buffer findITerm $output_pin] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
       utl::info FLW 945 "Buffer $name beside antenna pin $pin of net $net_name."
       incr count
     }
