@@ -49,6 +49,7 @@ rt5    344d16e  routed repair    -0.038   -0.080     +0.025  0         0      - 
 r12    344d16e  sign-off         -0.041   -0.089     +0.023  0         0      -               18_run_r12.rst
 e6     0cce211  ECO on r11       -0.596   -20.82     -0.048  0         0      -               18_run_r12.rst
 e7     0cce211  ECO on r12       -0.174   -          +0.043  0         0      -               18_run_r12.rst
+rt6    3a9570c  clock lift       -1.553   -85.40     -0.089  -         0      -               19_trial_rt6.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
 t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
@@ -128,3 +129,7 @@ on r11's routes; its row is the stage's closing extraction, both corners
 loaded. Run r12 is rt5's database through finish, and its sign-off row is
 the whole ``signoff run`` (hold the worst corner). Trials e6 and e7 are the
 ECO with the clock wires kept, read as e5.
+
+Trial rt6 is the routed-database stage of commits 3a9570c and d5fea17 on
+r11's routes; its row is the stage's extraction of the lifted routes
+before any repair, both corners loaded (hold the worst corner).

@@ -24,6 +24,15 @@ script of commit 0cce211; its whole `signoff run` gave `SIGNOFF FAIL` on 2 anten
 nets, with 26 checks passed (frozen, equivalence, DRC and LVS among them)
 and the base's slack, clocks, electrical and outline misses open.
 
+The routed-database stage of the current commit differs from the one that
+made r12: its first round routes the clock nets spanning over 50 um again
+on met3 and met4, later rounds lift slow and long near-critical signal
+nets the same way, it repairs in three rounds, and it puts a buffer beside
+each pin still over the antenna rule (`flow/clock_layers.tcl`,
+`flow/antenna_buffers.tcl`). It ran on r11's routes as trial rt6
+(`runs/19_trial_rt6.rst`), which has not been taken through sign-off, so
+the figures below are still r12's.
+
 ## RTL freeze
 
 The RTL is frozen at commit 0f32192. Later RTL changes need a reason from
@@ -82,7 +91,10 @@ Closed:
   in the router's session after detailed routing, a routed-database stage
   (`flow/route_fix.tcl`) that repairs timing on the routes' own extraction
   in rounds of one session each, routes every signal net again with the
-  clock nets' wires kept, and fails when its router leaves violations
+  clock nets' wires kept, and fails when its router leaves violations;
+  since commit 3a9570c it also lifts the long clock nets and the slow
+  signal nets to met3 and met4 and buffers the pins still over the antenna
+  rule (trial rt6)
 - hand-off views (`make views`): GDS, LEF abstract, Liberty at ss, tt and
   ff each written in a session of its own, netlists, SPEF by corner and the
   SDC of each mode; the LEF and Liberty of run r12 are committed in
@@ -116,14 +128,29 @@ Closed:
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
 - setup at ss, -0.041 ns on 3 endpoints of r12: the broadcast from
-  `u_sequencer.proc_bank` to the estimator lanes; a third round of the
-  routed-database repair was not run
+  `u_sequencer.proc_bank` to the estimator lanes. In trial rt6 each full
+  reroute moved setup by several tenths of a nanosecond (-0.146 ns after
+  the second round's repair, -0.640 ns on the next extraction), on long
+  repeater chains whose routes the global router draws anew each time; the
+  stage sizes cells but places no repeater for a net's routed length
+- trial rt6 (the current commit's routed-database stage) was not signed off
+- the ECO script of the current commit, which buffers its antenna pins and
+  lifts the base's slow nets again after its reroute, has not been run; e7
+  ran the script of commit 0cce211
 - slew at 952 pins at ss: the long trunk runs of the clock tree below the
-  detector's gate (worst 2.64 ns) and the antenna diodes on slow nets
+  detector's gate (worst 2.64 ns) and the antenna diodes on slow nets.
+  Half of r12's clock wire (241 of 491 mm) and 84 of the slow signal nets'
+  114 mm lie on met1 and met2; trial rt6's lift took the worst trunk slew
+  to 1.19 ns on its first extraction
 - `clk` insertion 4.21 ns and skew 1.44 ns at ss against 3.5 and 0.7 ns;
   311 clock pins over 150 ps at tt; `clk` port skew 0.522 ns at ss. Three
-  tree designs (the stock tree of r4, the ct3 and ct4b trunks) missed these
-- antenna: 9 nets on r12 after six rounds, each already with a diode
+  tree designs (the stock tree of r4, the ct3 and ct4b trunks) missed these.
+  The clock lift of trial rt6 took skew at ff to 0.75 ns but left insertion
+  at ss at 4.25 ns: the latest registers sit behind `clkinv_16` cells that
+  drive 0.56 to 0.66 pF each, a load the tree itself gives them
+- antenna: 9 nets on r12 after six rounds, each already with a diode; the
+  antenna buffers took those nine to none on r12's routes in a test, and
+  trial rt6's diode rounds left 3 nets for them
 - utilization 48.7% routed against 46% within 2 points, from the hold and
   slew buffers
 - the ECO revision: trial e7 on r12 misses as the base does (setup -0.177 ns at ss, 2 antenna nets, the clock and slew misses of the unchanged tree); its idle power was not run
