@@ -66,6 +66,7 @@ proc antenna_buffer_pins {report_file buffer_cell} {
   }
   global_route -start_incremental
   set count 0
+  set index 0
   set touched {}
   dict for {net_name pins} $violations {
     set net [$block findNet $net_name]
@@ -86,9 +87,18 @@ proc antenna_buffer_pins {report_file buffer_cell} {
       # The buffer is built in the database, since the resizer's
       # insert_buffer stops with EST-0104 in a session that has read a SPEF
       # (trial rt6).
-      set name antenna_buffer_$count
+      # A later round numbers on past the buffers and nets of earlier
+      # rounds, whose names are taken (trial rt6's second round stopped
+      # with ODB-0440 on a name of its first).
+      while {[$block findInst antenna_buffer_$index] ne "NULL" || [$block findNet antenna_net_$index] ne "NULL"} {
+        incr index
+      }
+      set name antenna_buffer_$index
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block antenna_net_$count]
+      set output [odb::dbNet_create $block antenna_net_$index]
+      if {$buffer eq "NULL" || $output eq "NULL"} {
+        error "Could not create antenna buffer $name and its net."
+      }
       $iterm disconnect
       $iterm connect $output
       [$buffer findITerm $input_pin] connect $net
