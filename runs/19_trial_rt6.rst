@@ -2,7 +2,8 @@ Trial rt6: clock and slow nets lifted to met3 and met4, antenna buffers
 =======================================================================
 
 Trial rt6 is run r11's routes (the same start as r12) taken through the
-routed-database stage of commits 3a9570c and d5fea17, at eight threads.
+routed-database stage of commits 3a9570c and d5fea17 (ae17d98 came after
+it), at eight threads.
 Nothing before detailed routing changed. It was not signed off in this
 record; run r12 stays the base revision.
 
@@ -148,4 +149,17 @@ do not converge on setup; long nets want repeaters placed for their routed
 length, which the stage does not do.
 
 The antenna rounds after the third reroute took 433 nets over the rule to
-33, 8 and 3 (r12: 336 to 31, 12 and 9).
+33, 8 and 3 (r12: 336 to 31, 12 and 9). The first antenna buffer round put
+a ``buf_8`` beside the three pins left (two SRAM ``csb0`` and ``web0``
+pins and an ``addr1`` pin), the router converged, and one net was left, on
+another SRAM's ``web0``::
+
+    [INFO FLW-0946] Antenna buffer round 1: 3 buffers, 1 nets over the rule left.
+
+The second buffer round then stopped with ``[ERROR ODB-0440] Attempt to
+connect iterm ... web0 to a null net``: it numbered its buffer from 0 again,
+and the database refused the taken name. Commit ae17d98 numbers on past the
+taken names and fails plainly when a buffer cannot be made; it was checked
+on r12's routes with two names taken, not in the stage. So rt6 has no
+finished database: the stage's fill, closing extraction and ``make finish``
+did not run, and nothing of rt6 went through sign-off.

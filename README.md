@@ -30,8 +30,10 @@ on met3 and met4, later rounds lift slow and long near-critical signal
 nets the same way, it repairs in three rounds, and it puts a buffer beside
 each pin still over the antenna rule (`flow/clock_layers.tcl`,
 `flow/antenna_buffers.tcl`). It ran on r11's routes as trial rt6
-(`runs/19_trial_rt6.rst`), which has not been taken through sign-off, so
-the figures below are still r12's.
+(`runs/19_trial_rt6.rst`), whose last round stopped in its second antenna
+buffer round on a naming fault, fixed since in commit ae17d98 but not run
+again; rt6 has no finished layout and no sign-off, so the figures below are
+still r12's.
 
 ## RTL freeze
 
@@ -133,7 +135,10 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   the second round's repair, -0.640 ns on the next extraction), on long
   repeater chains whose routes the global router draws anew each time; the
   stage sizes cells but places no repeater for a net's routed length
-- trial rt6 (the current commit's routed-database stage) was not signed off
+- trial rt6 (the current commit's routed-database stage) did not finish:
+  its last round stopped in the second antenna buffer round (ODB-0440 on a
+  reused name, fixed in commit ae17d98 and checked on r12's routes, not in
+  the stage); no finished layout, no sign-off
 - the ECO script of the current commit, which buffers its antenna pins and
   lifts the base's slow nets again after its reroute, has not been run; e7
   ran the script of commit 0cce211
@@ -150,7 +155,8 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   drive 0.56 to 0.66 pF each, a load the tree itself gives them
 - antenna: 9 nets on r12 after six rounds, each already with a diode; the
   antenna buffers took those nine to none on r12's routes in a test, and
-  trial rt6's diode rounds left 3 nets for them
+  in trial rt6 took the 3 nets that its diode rounds left to 1 in their
+  first round
 - utilization 48.7% routed against 46% within 2 points, from the hold and
   slew buffers
 - the ECO revision: trial e7 on r12 misses as the base does (setup -0.177 ns at ss, 2 antenna nets, the clock and slew misses of the unchanged tree); its idle power was not run
