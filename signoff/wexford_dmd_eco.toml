@@ -45,12 +45,12 @@ except = [
     "dec_extrinsic_*",
     # MOVED CELLS, written by eco/frozen_except.py from the ECO's change report
     "hold15811",
-    "input3563",
     "input3564",
     "input3575",
     "output3698",
     "output3715",
     "wire12266",
+    "wire12269",
     "wire12273",
     "wire12276",
     "wire12376",
@@ -73,7 +73,6 @@ except = [
     "wire12446",
     "wire12468",
     "wire12469",
-    "wire12475",
     "wire12514",
     "wire12515",
     "wire12526",
