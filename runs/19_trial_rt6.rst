@@ -163,3 +163,6 @@ taken names and fails plainly when a buffer cannot be made; it was checked
 on r12's routes with two names taken, not in the stage. So rt6 has no
 finished database: the stage's fill, closing extraction and ``make finish``
 did not run, and nothing of rt6 went through sign-off.
+
+The third round was later run again with the stage of commit ae17d98 and
+the database finished as run r13 (``runs/20_run_r13.rst``).

@@ -50,6 +50,12 @@ r12    344d16e  sign-off         -0.041   -0.089     +0.023  0         0      - 
 e6     0cce211  ECO on r11       -0.596   -20.82     -0.048  0         0      -               18_run_r12.rst
 e7     0cce211  ECO on r12       -0.174   -          +0.043  0         0      -               18_run_r12.rst
 rt6    3a9570c  clock lift       -1.553   -85.40     -0.089  -         0      -               19_trial_rt6.rst
+r13    ae17d98  routed repair    -0.556   -1.622     +0.043  0         0      -               20_run_r13.rst
+r13    ae17d98  sign-off         -0.561   -1.645     +0.016  0         0      -               20_run_r13.rst
+rt7    -        routed repair    -0.009   -          +0.059  -         157    -               20_run_r13.rst
+e8     9af9a7d  ECO on r12       -0.174   -0.533     +0.043  0         0      -               20_run_r13.rst
+e9     9af9a7d  ECO on r13       +0.015   0          +0.048  0         0      -               20_run_r13.rst
+e9     9af9a7d  sign-off         +0.006   0          +0.021  0         0      -               20_run_r13.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
 t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
@@ -133,3 +139,12 @@ ECO with the clock wires kept, read as e5.
 Trial rt6 is the routed-database stage of commits 3a9570c and d5fea17 on
 r11's routes; its row is the stage's extraction of the lifted routes
 before any repair, both corners loaded (hold the worst corner).
+
+Run r13 is trial rt6's third round run again from its second round's
+database with the stage of commit ae17d98, then finish. Its routed-repair
+row is the stage's closing extraction, both corners loaded, and its
+sign-off row the whole ``signoff run`` (TNS as sign-off's sum of misses,
+hold the worst corner). Trial rt7 is a sizing repair on r13's routes with
+an incremental route, stopped with 157 violations; its slacks are the
+repair's own estimate. Trials e8 and e9 are the ECO script of the current
+commit, read as e5.

@@ -9,31 +9,29 @@ maximal ratio, runs a four-state max* forward-backward detector and returns
 extrinsic LLRs. It is one flat sky130hd block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 78 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout of run r12: macros, signal routing and the met4 and met5 grid](runs/r12_routed.png)
+![Routed layout of run r13: macros, signal routing and the met4 and met5 grid](runs/r13_routed.png)
 
 The design is **not signed off**: neither revision has given `SIGNOFF PASS`,
-and release 1.0 has not been made. The base revision is run r12
-(`runs/18_run_r12.rst`): run r11's routes (flow of commit dece373, from an
-empty build folder) taken through the routed-database repair of commit
-344d16e. The whole `signoff run` on r12 in both modes at every corner,
-recorded in `runs/signoff.csv`, gave `SIGNOFF FAIL`: 25 checks passed (DRC,
-LVS, routing, equivalence, gate-level simulation, IR drop among them),
-antenna failed on 9 nets, and slack, clocks, electrical and the outline
-goal are open. The ECO revision is trial e7, `make eco` on r12 with the
-script of commit 0cce211; its whole `signoff run` gave `SIGNOFF FAIL` on 2 antenna
-nets, with 26 checks passed (frozen, equivalence, DRC and LVS among them)
-and the base's slack, clocks, electrical and outline misses open.
+and release 1.0 has not been made. The base revision is run r13
+(`runs/20_run_r13.rst`): run r11's routes (flow of commit dece373, from an
+empty build folder) taken through the routed-database stage of commit
+ae17d98, which lifts the long clock nets and the slow signal nets to met3
+and met4, repairs in three rounds and buffers the pins still over the
+antenna rule. The whole `signoff run` on r13 in both modes at every corner,
+recorded in `runs/signoff.csv`, gave `SIGNOFF OPEN`: 26 checks passed (DRC,
+LVS, routing, antenna, equivalence, gate-level simulation, IR drop among
+them), and slack, clocks, electrical and the outline goal are open, each
+with its row in `signoff/pending`. The ECO revision is run e9, `make eco`
+on r13 with the script of the current commit. It meets setup and hold at
+every corner (setup +0.006 ns at ss). Its whole `signoff run` gave
+`SIGNOFF FAIL` only because `signoff/pending` still listed the setup miss
+of the earlier ECO trial; with that row removed, the slack check run again
+alone passed (`SIGNOFF PARTIAL`), and clocks, electrical and the outline
+goal are open as on the base.
 
-The routed-database stage of the current commit differs from the one that
-made r12: its first round routes the clock nets spanning over 50 um again
-on met3 and met4, later rounds lift slow and long near-critical signal
-nets the same way, it repairs in three rounds, and it puts a buffer beside
-each pin still over the antenna rule (`flow/clock_layers.tcl`,
-`flow/antenna_buffers.tcl`). It ran on r11's routes as trial rt6
-(`runs/19_trial_rt6.rst`), whose last round stopped in its second antenna
-buffer round on a naming fault, fixed since in commit ae17d98 but not run
-again; rt6 has no finished layout and no sign-off, so the figures below are
-still r12's.
+The stage's rounds of r13 were run by hand with the make recipe's commands
+after two stops (recorded in `runs/19_trial_rt6.rst`), so r13 is not yet a
+rebuild from an empty folder by one make command.
 
 ## RTL freeze
 
@@ -44,27 +42,27 @@ a report, a review or a failing test.
 
 Figures name their run (`runs/runs.rst`). The design is flat, so sign-off's
 own timing is the flat timing. Base figures are from sign-off's whole run
-on r12 and our own scripts on the same layout; ECO figures are from the
-ECO's sign-off and our own scripts on e7.
+on r13 and our own scripts on the same layout; ECO figures are from the
+ECO's sign-off and our own scripts on e9.
 
-| target | specification | base, run r12 | ECO, trial e7 | from |
+| target | specification | base, run r13 | ECO, run e9 | from |
 |---|---|---|---|---|
 | longest pass | at most 2,200 cycles | 2,170 | same RTL | testbench workload, commit 0f32192 |
 | block, five passes | at most 11,000 cycles | 10,825 (10,829 bounded at the pins) | same RTL | same |
-| throughput | at least 14.5 Mb/s | 14.75 Mb/s | same RTL | sign-off bench on r12 |
-| core clock | 12.82 ns at ss | setup -0.041 ns at ss, 3 of 23,214 endpoints | setup -0.177 ns at ss, 12 endpoints | sign-off slack |
-| hold, removal, recovery | no negative slack at any corner | met at every corner (hold +0.023 ns at ff) | met at every corner | same |
-| decoder port budgets | 40% base, 55% ECO | met (sign-off sdc and slack) | met at 55% (+0.955 ns setup, +0.175 ns hold on the ECO script's extraction); 68 ports at 7.0 ns in its SDC | sign-off; `scripts/check_eco_sdc.py` |
-| ECO share of instances | at most 2% | - | 0.148% by sign-off (0.346% by the script, antenna diodes counted) | sign-off goals, `make eco` |
-| outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um; 48.7% routed, over 46% within 2 points | same die | `scripts/check_floorplan.py` |
+| throughput | at least 14.5 Mb/s | 14.75 Mb/s | same RTL | sign-off bench on r13 |
+| core clock | 12.82 ns at ss | setup -0.561 ns at ss, 5 of 23,214 endpoints | setup +0.006 ns at ss, met | sign-off slack |
+| hold, removal, recovery | no negative slack at any corner | met at every corner (hold +0.016 ns at ff) | met at every corner (hold +0.021 ns at ff) | same |
+| decoder port budgets | 40% base, 55% ECO | met (sign-off sdc and slack) | met at 55% (+1.119 ns setup, +0.209 ns hold on the ECO script's extraction); 68 ports at 7.0 ns in its SDC | sign-off; `scripts/check_eco_sdc.py` |
+| ECO share of instances | at most 2% | - | 0.145% by sign-off (0.362% by the script, antenna diodes and buffers counted) | sign-off goals, `make eco` |
+| outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um; 48.7% routed, over 46% within 2 points | same die, 48.7% | `scripts/check_floorplan.py` |
 | cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,862 synthesized | same netlist | sign-off size |
 | detector window | 20 to 40, planned 32 | 20 | same | `runs/01_window_length.rst` |
-| idle standard-cell power | at most 15% of full load | 12.6% (12.80 of 101.70 mW at ss) | not run | `scripts/idle_power.py` |
-| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 952 slew pins over at ss (394 clock tree inputs, worst 2.64 ns; 418 antenna diodes on slow nets); no SRAM read-data pin over | 944 slew pins over at ss (worst 2.68 ns, the same trunk run) | sign-off electrical |
-| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 311 clock pins over at tt (worst 266 ps); `clk` port skew 0.522 ns at ss, met at tt and ff | 323 clock pins over at tt (worst 270 ps); `clk` port skew 0.536 ns at ss | sign-off clocks |
-| insertion delay, skew | 3.5 ns, 0.7 ns | at ss `clk` 4.21 ns and 1.44 ns at the registers, 3.66 ns at the macros, `axi_clk` 3.36 ns, 0.58 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 1.17 ns | at ss `clk` 4.23 ns and 1.46 ns, 3.68 ns at the macros, 0.60 ns at the crossings; at ff `clk` skew 1.20 ns | `scripts/clock_report.sh` |
+| idle standard-cell power | at most 15% of full load | 12.6% (12.90 of 102.70 mW at ss) | 12.8% (13.10 of 102.70 mW at ss) | `scripts/idle_power.py` |
+| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 831 slew pins over at ss (347 clock tree inputs, worst 1.28 ns; 320 antenna diodes on slow nets; 135 other signal pins, worst 1.82 ns), 116 at tt, 25 at ff; no pin over its capacitance limit | 897 slew pins over at ss (worst 1.62 ns, a signal pin and its antenna diode), 146 at tt, 46 at ff | sign-off electrical |
+| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 212 clock pins over at tt (worst 269 ps); `clk` port skew 0.690 ns at ss, met at tt and ff | 243 clock pins over at tt (worst 261 ps); `clk` port skew 0.675 ns at ss, met at tt and ff | sign-off clocks |
+| insertion delay, skew | 3.5 ns, 0.7 ns | at ss `clk` 4.06 ns and 1.28 ns at the registers, 3.73 ns at the macros, `axi_clk` 3.36 ns, 0.66 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 0.64 ns, met | at ss `clk` 4.08 ns and 1.31 ns, 3.73 ns at the macros, 0.63 ns at the crossings; at ff `clk` skew 0.65 ns, met | `scripts/clock_report.sh` |
 | routing | met1 to met5, no overflow | no overflow, detailed routing converged with no violations | detailed routing of every signal net converged with no violations | flow and sign-off routing |
-| IR drop, antennas | 3% per rail, clean | 0.063% (VDD), 0.051% (VSS); 9 nets over the antenna rule | 0.064% (VDD), 0.051% (VSS); 2 nets over the antenna rule | sign-off ir and antenna |
+| IR drop, antennas | 3% per rail, clean | 0.066% (VDD), 0.051% (VSS); clean | 0.066% (VDD), 0.051% (VSS); clean | sign-off ir and antenna |
 | DRC, LVS | clean | clean (SRAMs as black boxes; no density check) | clean | sign-off drc and lvs |
 | scan flush, reset X-propagation | every chain; no unknown control output | pass (8 chains); pass | pass (8 chains); same RTL | `scripts/scan_flush.sh`, `scripts/xprop_reset.sh` |
 | mutants, coverage | 85% of 30 and 70% of 20; 90% lines and branches | 26 of 30, 20 of 20; 99.70% lines, 98.78% branches | same RTL | sign-off mutants and coverage |
@@ -96,23 +94,24 @@ Closed:
   clock nets' wires kept, and fails when its router leaves violations;
   since commit 3a9570c it also lifts the long clock nets and the slow
   signal nets to met3 and met4 and buffers the pins still over the antenna
-  rule (trial rt6)
+  rule (run r13)
 - hand-off views (`make views`): GDS, LEF abstract, Liberty at ss, tt and
   ff each written in a session of its own, netlists, SPEF by corner and the
-  SDC of each mode; the LEF and Liberty of run r12 are committed in
-  `views/base/`, those of ECO trial e7 in `views/eco/`, and sign-off's
+  SDC of each mode; the LEF and Liberty of run r13 are committed in
+  `views/base/`, those of ECO run e9 in `views/eco/`, and sign-off's
   rebuilt check compares them
 - the ECO revision as a script on the base's routed database (`make eco`,
   `eco/`), its pin order (`eco/pins.csv`, `doc/eco_pins.rst`), its own SDC
   (`constraints/eco_func.sdc`) and sign-off configuration
   (`signoff/wexford_dmd_eco.toml`) with its frozen table's moved cells
-  written from the change report (`eco/frozen_except.py`), run on r12
-  (trial e7, `runs/18_run_r12.rst`)
+  written from the change report (`eco/frozen_except.py`), run on r13
+  (run e9, `runs/20_run_r13.rst`), where it meets setup and hold
 - a layout to GDS with converged detailed routing, DRC and LVS clean (runs
-  r4, r10, r11 and r12), and the whole `signoff run` on r12 to a verdict,
+  r4, r10, r11, r12 and r13), and the whole `signoff run` on r13 to a verdict,
   recorded in `runs/signoff.csv`
-- hold, removal and recovery met at every corner in both modes (r12)
-- idle power at 12.6% of full load on r12
+- hold, removal and recovery met at every corner in both modes (r13), and
+  setup too on the ECO revision (e9)
+- idle power at 12.6% of full load on r13 and 12.8% on the ECO revision (e9)
 - CI: sign-off's lock, design, bench, coverage and mutant checks, the CI
   placement with scan chains, flow checks, the floorplan and scan check,
   early sign-off
@@ -129,42 +128,29 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
-- setup at ss, -0.041 ns on 3 endpoints of r12: the broadcast from
-  `u_sequencer.proc_bank` to the estimator lanes. In trial rt6 each full
-  reroute moved setup by several tenths of a nanosecond (-0.146 ns after
-  the second round's repair, -0.640 ns on the next extraction), on long
-  repeater chains whose routes the global router draws anew each time; the
-  stage sizes cells but places no repeater for a net's routed length
-- trial rt6 (the current commit's routed-database stage) did not finish:
-  its last round stopped in the second antenna buffer round (ODB-0440 on a
-  reused name, fixed in commit ae17d98 and checked on r12's routes, not in
-  the stage); no finished layout, no sign-off
-- the ECO script of the current commit, which buffers its antenna pins and
-  lifts the base's slow nets again after its reroute, has not been run; e7
-  ran the script of commit 0cce211
-- slew at 952 pins at ss: the long trunk runs of the clock tree below the
-  detector's gate (worst 2.64 ns) and the antenna diodes on slow nets.
-  Half of r12's clock wire (241 of 491 mm) and 84 of the slow signal nets'
-  114 mm lie on met1 and met2; trial rt6's lift took the worst trunk slew
-  to 1.19 ns on its first extraction
-- `clk` insertion 4.21 ns and skew 1.44 ns at ss against 3.5 and 0.7 ns;
-  311 clock pins over 150 ps at tt; `clk` port skew 0.522 ns at ss. Three
-  tree designs (the stock tree of r4, the ct3 and ct4b trunks) missed these.
-  The clock lift of trial rt6 took skew at ff to 0.75 ns but left insertion
-  at ss at 4.25 ns: the latest registers sit behind `clkinv_16` cells that
-  drive 0.56 to 0.66 pF each, a load the tree itself gives them
-- antenna: 9 nets on r12 after six rounds, each already with a diode; the
-  antenna buffers took those nine to none on r12's routes in a test, and
-  in trial rt6 took the 3 nets that its diode rounds left to 1 in their
-  first round
+- setup at ss, -0.561 ns on 5 endpoints of r13, behind the `buf_12`
+  `gain2614` in estimator lane 1, which drives 0.436 pF of long wire (r12:
+  -0.041 ns). Each full reroute of the routed-database stage moves setup by
+  tenths of a nanosecond on such long repeater nets, and the stage sizes
+  cells but places no repeater for a net's routed length. A sizing repair
+  on r13's routes with an incremental route (trial rt7) read -0.009 ns
+  before routing, but its router stayed at 157 violations between kept
+  clock wires and other nets, so it gave no layout
+- `clk` insertion 4.06 ns and skew 1.28 ns at ss against 3.5 and 0.7 ns
+  (skew at ff 0.64 ns, met); 212 clock pins over 150 ps at tt; `clk` port
+  skew 0.690 ns at ss. Three tree designs (the stock tree of r4, the ct3
+  and ct4b trunks) and the clock lift of r13 missed these. The 558 latest
+  registers sit behind chains of `clkinv_16` stages that each drive a run
+  of a millimetre or more with 0.6 to 0.9 ns of input slew; that needs
+  repeaters along the runs or more drivers at the tree stage, not a routing
+  fix
+- slew at 831 pins at ss: clock tree inputs (worst 1.28 ns), antenna diodes
+  on slow nets and long repeater nets (worst 1.82 ns)
 - utilization 48.7% routed against 46% within 2 points, from the hold and
   slew buffers
-- the ECO revision: trial e7 on r12 misses as the base does (setup -0.177 ns at ss, 2 antenna nets, the clock and slew misses of the unchanged tree); its idle power was not run
 - release 1.0: not made, because neither revision gave `SIGNOFF PASS` and
   no `make signoff` from a clean checkout has been run on the current
   commit; `signoff run --release` was not run
-- r12 is not a rebuild from an empty folder: its first repair round ran in
-  the routed-database stage's earlier form, with both rounds in one session
 - the locked outline bound (8,292,160 um2) is below the die that it names
   (8,292,160.34 um2), so sign-off's goal on it fails; listed in
   `signoff/pending` as a misstatement of the limit
