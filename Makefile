@@ -30,7 +30,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	WINDOW_LENGTH=$(WINDOW_LENGTH)
 
-.PHONY: all views synth floorplan place ci_place cts route route_fix finish check early ci ci_flow function picture routed_picture signoff final_checks clean FORCE
+.PHONY: all views synth floorplan place ci_place cts route route_fix route_touch finish check early ci ci_flow function picture routed_picture signoff final_checks clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -59,7 +59,18 @@ $(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl f
 $(eval $(call stage_inputs,cts,flow/clock_trunk.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC),$(call settings_before,ROUTING),place))
 $(eval $(call stage_inputs,route,flow/padding.tcl flow/grt_post.tcl,$(call settings_before,ROUTED DATABASE),cts))
 $(eval $(call stage_inputs,route_fix,flow/route_fix.tcl flow/reroute.tcl flow/clock_layers.tcl flow/antenna_buffers.tcl flow/extract.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC) flow/config.mk,,route))
-$(eval $(call stage_inputs,finish,flow/config.mk,,route_fix))
+# The touch-up's settings (flow/route_touch.tcl): the setup margin of its
+# sizing and of the paths whose wires it reads, the hold margin, the wire
+# delay to one load above which a net on such a path is lifted, the router's
+# last pass and the antenna buffer. On run r13's routes a margin of 0.1 ns
+# and 0.15 ns of wire lifted one net (0.78 ns of wire) and left setup at
+# -0.006 ns on a chain of buf_16 repeaters from u_sequencer.proc_bank,
+# whose wires took 0.05 to 0.12 ns each; 0.05 ns picked 19 nets on the
+# paths within 0.2 ns of failing on those routes.
+TOUCH_SETTINGS := TOUCH_SETUP_MARGIN=0.15 TOUCH_HOLD_MARGIN=0.05 TOUCH_WIRE_DELAY=0.05 \
+	TOUCH_END_ITERATION=30 TOUCH_ANTENNA_BUFFER=sky130_fd_sc_hd__buf_8
+$(eval $(call stage_inputs,route_touch,flow/route_touch.tcl flow/reroute.tcl flow/clock_layers.tcl flow/antenna_buffers.tcl flow/extract.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC),$(TOUCH_SETTINGS),route_fix))
+$(eval $(call stage_inputs,finish,flow/config.mk,,route_touch))
 
 # STAGES
 views: $(STAMPS)/views.done
@@ -121,7 +132,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	cp $< $@
 
 # The last timing misses are repaired on the routed database. The stage
-# reads 5_3_fillcell.odb and writes 5_route.odb, which finish reads, with
+# reads 5_3_fillcell.odb and writes 5_route.odb, which the touch-up reads, with
 # one session for each repair round. ORFS's run target hides the script's
 # exit status behind tee, so old results are removed first and a missing
 # database fails the stage.
@@ -133,6 +144,17 @@ $(STAMPS)/route_fix.done: $(STAMPS)/route_fix.sum
 		ROUTE_FIX_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix_$$round; \
 		test $$round -eq $(ROUTE_FIX_ROUNDS) || test -s $(RESULTS)/5_4_route_fix_round$$round.odb || exit 1; \
 	done
+	@test -s $(RESULTS)/5_route.odb
+	cp $< $@
+
+# The touch-up reads the routed-database stage's database, which it first
+# keeps as 5_4_route_fix.odb, so that it can run again on the same input,
+# and writes 5_route.odb for finish.
+route_touch: $(STAMPS)/route_touch.done
+$(STAMPS)/route_touch.done: $(STAMPS)/route_touch.sum
+	test -s $(RESULTS)/5_4_route_fix.odb || mv $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_fix.odb
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_5_*
+	$(TOUCH_SETTINGS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_touch.tcl RUN_LOG_NAME_STEM=5_5_route_touch
 	@test -s $(RESULTS)/5_route.odb
 	cp $< $@
 
