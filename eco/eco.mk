@@ -30,7 +30,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco eco_pins eco_doc eco_frozen eco_checks eco_signoff eco_layout eco_clock eco_scan
 
-ECO_INPUTS := eco/eco.tcl eco/pins.csv flow/reroute.tcl flow/antenna_buffers.tcl flow/clock_layers.tcl constraints/eco_func.sdc constraints/func.sdc constraints/common.sdc \
+ECO_INPUTS := eco/eco.tcl eco/pins.csv flow/reroute.tcl flow/route_rules.tcl flow/antenna_buffers.tcl constraints/eco_func.sdc constraints/func.sdc constraints/common.sdc \
 	flow/padding.tcl flow/extract.tcl flow/config.mk
 
 $(ECO_STAMPS)/eco.sum: FORCE $(ECO_BASE)/results/6_final.odb
@@ -40,8 +40,6 @@ $(ECO_STAMPS)/eco.sum: FORCE $(ECO_BASE)/results/6_final.odb
 
 # ORFS's run target hides the script's exit status behind tee, so the old
 # results are removed first and a missing database fails the stage. The
-# lifted nets are the base's touch-up list: the routed-database stage's slow
-# nets and the touch-up's own. The
 # synthesized netlist and the scan chain table are the base's, because the
 # ECO changes neither.
 eco: $(ECO_STAMPS)/eco.done
@@ -52,7 +50,6 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sum
 	cp $(ECO_BASE)/reports/scan_chains.tsv $(ECO_BUILD)/reports/scan_chains.tsv
 	ECO_BASE_ODB=$(CURDIR)/$(ECO_BASE)/results/6_final.odb ECO_SDC=constraints/eco_func.sdc \
 	ECO_PINS=$(CURDIR)/eco/pins.csv ECO_FLOW_DIR=$(CURDIR)/flow \
-	ECO_LIFTED_NETS=$(CURDIR)/$(ECO_BASE)/results/5_5_route_touch_lifted_nets.txt \
 	ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_END_ITERATION=$(ECO_END_ITERATION) \
 	ECO_RCX_SLOW=$(ECO_RCX_SLOW) ECO_RCX_FAST=$(ECO_RCX_FAST) \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco

@@ -282,37 +282,28 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-utl::info FLW 952 "[dict size $changed] nets changed, routing every net again."
+# Only the changed nets lose their wires and are routed again; every other
+# net keeps the base's routes, and with them the base's extraction. ECO run
+# e9 routed every signal net again, because the incremental route of an
+# edited database had stayed at 817 violations (trial e5); the cause was the
+# clock nets' non-default rules (flow/route_rules.tcl).
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 952 "[dict size $changed] nets changed and routed again."
 global_route -end_incremental -allow_congestion
 source $::env(ECO_FLOW_DIR)/reroute.tcl
-reroute_all $::env(REPORTS_DIR)/6_eco_congestion.rpt
-# The base's routed-database stage lifted the global routes of its slow
-# signal nets to met3 and met4, and the full reroute draws them anew, so the
-# same nets are lifted again (flow/clock_layers.tcl). The clock nets keep
-# their wires, lifted ones too.
-source $::env(ECO_FLOW_DIR)/clock_layers.tcl
-if {[file exists $::env(ECO_LIFTED_NETS)]} {
-  set file [open $::env(ECO_LIFTED_NETS)]
-  set lift_nets {}
-  foreach name [split [string trim [read $file]] "\n"] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && $net ne ""} {
-      lappend lift_nets $net
-    }
-  }
-  close $file
-  if {[llength $lift_nets] > 0} {
-    lift_guides $lift_nets
-  }
-} else {
-  utl::warn FLW 953 "The base lifted no slow nets ($::env(ECO_LIFTED_NETS) is missing)."
-}
-reroute_detailed $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(ECO_END_ITERATION)
+source $::env(ECO_FLOW_DIR)/route_rules.tcl
+reroute_supplies
+route_kept_rules $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(ECO_END_ITERATION)
 
 # ANTENNAS
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas -iterations 1
-  reroute_detailed $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt $::env(ECO_END_ITERATION)
+  reroute_supplies
+  route_kept_rules $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt $::env(ECO_END_ITERATION)
 }
 # Nets still over the rule get a buffer beside each violating pin, as in the
 # base's routed-database stage (flow/antenna_buffers.tcl).
@@ -322,7 +313,7 @@ for {set pass 1} {$pass <= $::env(ROUTE_FIX_ANTENNA_BUFFER_ROUNDS) && [check_ant
   check_antennas -report_file $report
   antenna_buffer_pins $report $::env(ROUTE_FIX_ANTENNA_BUFFER)
   reroute_supplies
-  reroute_detailed $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt $::env(ECO_END_ITERATION)
+  route_kept_rules $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt $::env(ECO_END_ITERATION)
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
