@@ -56,6 +56,13 @@ rt7    -        routed repair    -0.009   -          +0.059  -         157    - 
 e8     9af9a7d  ECO on r12       -0.174   -0.533     +0.043  0         0      -               20_run_r13.rst
 e9     9af9a7d  ECO on r13       +0.015   0          +0.048  0         0      -               20_run_r13.rst
 e9     9af9a7d  sign-off         +0.006   0          +0.021  0         0      -               20_run_r13.rst
+rt8    -        touch-up         -0.006   -0.006     +0.059  -         0      -               21_run_r14.rst
+r14    ed400c9  touch-up         +0.124   0          +0.059  -         0      -               21_run_r14.rst
+r14    ed400c9  sign-off         +0.136   0          +0.016  0         0      -               21_run_r14.rst
+e10    ed400c9  ECO on r14       -        -          -       -         -      -               21_run_r14.rst
+e11    -        ECO on r14       +0.124   0          +0.059  -         0      -               21_run_r14.rst
+e12    f5f0161  ECO on r14       +0.124   0          +0.059  -         0      -               21_run_r14.rst
+e12    f5f0161  sign-off         ECO_SETUP   0          ECO_HOLD  0         0      -               21_run_r14.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
 t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
@@ -148,3 +155,11 @@ hold the worst corner). Trial rt7 is a sizing repair on r13's routes with
 an incremental route, stopped with 157 violations; its slacks are the
 repair's own estimate. Trials e8 and e9 are the ECO script of the current
 commit, read as e5.
+
+Trial rt8 and run r14 are the touch-up (``flow/route_touch.tcl``) on r13's
+routes, rt8 with a margin of 0.1 ns and 0.15 ns of wire and r14 with the
+committed 0.15 ns and 0.05 ns; their touch-up rows are the stage's closing
+extraction, both corners loaded, and r14's sign-off row the whole ``signoff
+run`` (hold the worst corner). ECO run e10, the full-reroute script on r14,
+was stopped during its reroute. Trial e11 and run e12 are the incremental
+ECO script, read as e5.
