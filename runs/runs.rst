@@ -62,7 +62,7 @@ r14    ed400c9  sign-off         +0.136   0          +0.016  0         0      - 
 e10    ed400c9  ECO on r14       -        -          -       -         -      -               21_run_r14.rst
 e11    -        ECO on r14       +0.124   0          +0.059  -         0      -               21_run_r14.rst
 e12    f5f0161  ECO on r14       +0.124   0          +0.059  -         0      -               21_run_r14.rst
-e12    f5f0161  sign-off         ECO_SETUP   0          ECO_HOLD  0         0      -               21_run_r14.rst
+e12    f5f0161  sign-off         +0.136   0          +0.016  0         0      -               21_run_r14.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
 t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst

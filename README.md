@@ -9,29 +9,31 @@ maximal ratio, runs a four-state max* forward-backward detector and returns
 extrinsic LLRs. It is one flat sky130hd block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 78 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout of run r13: macros, signal routing and the met4 and met5 grid](runs/r13_routed.png)
+![Routed layout of run r14: macros, signal routing and the met4 and met5 grid](runs/r14_routed.png)
 
 The design is **not signed off**: neither revision has given `SIGNOFF PASS`,
-and release 1.0 has not been made. The base revision is run r13
-(`runs/20_run_r13.rst`): run r11's routes (flow of commit dece373, from an
+and release 1.0 has not been made. The base revision is run r14
+(`runs/21_run_r14.rst`): run r11's routes (flow of commit dece373, from an
 empty build folder) taken through the routed-database stage of commit
-ae17d98, which lifts the long clock nets and the slow signal nets to met3
-and met4, repairs in three rounds and buffers the pins still over the
-antenna rule. The whole `signoff run` on r13 in both modes at every corner,
-recorded in `runs/signoff.csv`, gave `SIGNOFF OPEN`: 26 checks passed (DRC,
-LVS, routing, antenna, equivalence, gate-level simulation, IR drop among
-them), and slack, clocks, electrical and the outline goal are open, each
-with its row in `signoff/pending`. The ECO revision is run e9, `make eco`
-on r13 with the script of the current commit. It meets setup and hold at
-every corner (setup +0.006 ns at ss). Its whole `signoff run` gave
-`SIGNOFF FAIL` only because `signoff/pending` still listed the setup miss
-of the earlier ECO trial; with that row removed, the slack check run again
-alone passed (`SIGNOFF PARTIAL`), and clocks, electrical and the outline
-goal are open as on the base.
+ae17d98 (run r13: long clock nets and slow signal nets lifted to met3 and
+met4, three repair rounds, antenna buffers) and then the touch-up of commit
+ed400c9, which lifts the slow wires of the paths near failing setup and
+resizes on those routes, routing only the nets that it changes. The whole
+`signoff run` on r14 in both modes at every corner, recorded in
+`runs/signoff.csv`, gave `SIGNOFF OPEN`: 27 checks passed, slack among them
+(setup +0.136 ns at ss, hold +0.016 ns at ff), and clocks, electrical and
+the outline goal are open, each with its row in `signoff/pending`. The ECO
+revision is run e12, `make eco` on r14 with the script of commit f5f0161,
+which routes only its changed nets and keeps every other wire of the base.
+Its whole `signoff run` gave `SIGNOFF OPEN` with 28 checks passed (slack:
+setup +0.136 ns at ss, hold +0.016 ns at ff, as on the base; the frozen
+table and 0.142% of instances changed) and the same open items as the base:
+clocks, electrical and the outline goal.
 
-The stage's rounds of r13 were run by hand with the make recipe's commands
-after two stops (recorded in `runs/19_trial_rt6.rst`), so r13 is not yet a
-rebuild from an empty folder by one make command.
+The routed-database stage's rounds of r13 were run by hand with the make
+recipe's commands after two stops (`runs/19_trial_rt6.rst`); the touch-up
+and finish of r14 ran by make. So r14 is not yet a rebuild from an empty
+folder by one make command.
 
 ## RTL freeze
 
@@ -42,26 +44,27 @@ a report, a review or a failing test.
 
 Figures name their run (`runs/runs.rst`). The design is flat, so sign-off's
 own timing is the flat timing. Base figures are from sign-off's whole run
-on r13 and our own scripts on the same layout; ECO figures are from the
-ECO's sign-off and our own scripts on e9.
+on r14 (commit f5f0161, which holds r14's stages) and our own scripts on
+the same layout; ECO figures are from the ECO's sign-off and our own
+scripts on e12 (commit f5f0161).
 
-| target | specification | base, run r13 | ECO, run e9 | from |
+| target | specification | base, run r14 | ECO, run e12 | from |
 |---|---|---|---|---|
 | longest pass | at most 2,200 cycles | 2,170 | same RTL | testbench workload, commit 0f32192 |
 | block, five passes | at most 11,000 cycles | 10,825 (10,829 bounded at the pins) | same RTL | same |
-| throughput | at least 14.5 Mb/s | 14.75 Mb/s | same RTL | sign-off bench on r13 |
-| core clock | 12.82 ns at ss | setup -0.561 ns at ss, 5 of 23,214 endpoints | setup +0.006 ns at ss, met | sign-off slack |
-| hold, removal, recovery | no negative slack at any corner | met at every corner (hold +0.016 ns at ff) | met at every corner (hold +0.021 ns at ff) | same |
-| decoder port budgets | 40% base, 55% ECO | met (sign-off sdc and slack) | met at 55% (+1.119 ns setup, +0.209 ns hold on the ECO script's extraction); 68 ports at 7.0 ns in its SDC | sign-off; `scripts/check_eco_sdc.py` |
-| ECO share of instances | at most 2% | - | 0.145% by sign-off (0.362% by the script, antenna diodes and buffers counted) | sign-off goals, `make eco` |
+| throughput | at least 14.5 Mb/s | 14.75 Mb/s | same RTL | sign-off bench on r14 |
+| core clock | 12.82 ns at ss | setup +0.136 ns at ss, met | setup +0.136 ns at ss, met | sign-off slack |
+| hold, removal, recovery | no negative slack at any corner | met at every corner (hold +0.016 ns at ff) | met at every corner (hold +0.016 ns at ff) | same |
+| decoder port budgets | 40% base, 55% ECO | met (sign-off sdc and slack) | met at 55% (+1.102 ns setup, +0.210 ns hold on the ECO script's extraction); 68 ports at 7.0 ns in its SDC | sign-off; `scripts/check_eco_sdc.py` |
+| ECO share of instances | at most 2% | - | 0.142% by sign-off (0.091% by the script, antenna diodes counted) | sign-off goals, `make eco` |
 | outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um; 48.7% routed, over 46% within 2 points | same die, 48.7% | `scripts/check_floorplan.py` |
 | cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,862 synthesized | same netlist | sign-off size |
 | detector window | 20 to 40, planned 32 | 20 | same | `runs/01_window_length.rst` |
 | idle standard-cell power | at most 15% of full load | 12.6% (12.90 of 102.70 mW at ss) | 12.8% (13.10 of 102.70 mW at ss) | `scripts/idle_power.py` |
-| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 831 slew pins over at ss (347 clock tree inputs, worst 1.28 ns; 320 antenna diodes on slow nets; 135 other signal pins, worst 1.82 ns), 116 at tt, 25 at ff; no pin over its capacitance limit | 897 slew pins over at ss (worst 1.62 ns, a signal pin and its antenna diode), 146 at tt, 46 at ff | sign-off electrical |
-| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 212 clock pins over at tt (worst 269 ps); `clk` port skew 0.690 ns at ss, met at tt and ff | 243 clock pins over at tt (worst 261 ps); `clk` port skew 0.675 ns at ss, met at tt and ff | sign-off clocks |
-| insertion delay, skew | 3.5 ns, 0.7 ns | at ss `clk` 4.06 ns and 1.28 ns at the registers, 3.73 ns at the macros, `axi_clk` 3.36 ns, 0.66 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 0.64 ns, met | at ss `clk` 4.08 ns and 1.31 ns, 3.73 ns at the macros, 0.63 ns at the crossings; at ff `clk` skew 0.65 ns, met | `scripts/clock_report.sh` |
-| routing | met1 to met5, no overflow | no overflow, detailed routing converged with no violations | detailed routing of every signal net converged with no violations | flow and sign-off routing |
+| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 823 slew pins over at ss (worst signal pin `wire10242/A` 1.82 ns on a long repeater net, worst clock tree input 1.28 ns; the rest antenna diodes on slow nets and SRAM inputs), 113 at tt, 22 at ff; no pin over its capacitance limit | 796 slew pins over at ss (the same worst pins), 114 at tt, 22 at ff | sign-off electrical |
+| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 212 clock pins over at tt (worst 263 ps); `clk` port skew 0.693 ns at ss, met at tt and ff | 212 clock pins over at tt (worst 263 ps); `clk` port skew 0.694 ns at ss, met at tt and ff | sign-off clocks |
+| insertion delay, skew | 3.5 ns, 0.7 ns | at ss `clk` 4.06 ns and 1.28 ns at the registers, 3.74 ns at the macros, `axi_clk` 3.37 ns, 0.66 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 0.64 ns, met | the base's to the last digit (4.06 ns and 1.28 ns at ss, 0.64 ns at ff) | `scripts/clock_report.sh` |
+| routing | met1 to met5, no overflow | no overflow, detailed routing converged with no violations | its 203 changed nets routed with no violations, every other wire the base's | flow and sign-off routing |
 | IR drop, antennas | 3% per rail, clean | 0.066% (VDD), 0.051% (VSS); clean | 0.066% (VDD), 0.051% (VSS); clean | sign-off ir and antenna |
 | DRC, LVS | clean | clean (SRAMs as black boxes; no density check) | clean | sign-off drc and lvs |
 | scan flush, reset X-propagation | every chain; no unknown control output | pass (8 chains); pass | pass (8 chains); same RTL | `scripts/scan_flush.sh`, `scripts/xprop_reset.sh` |
@@ -94,24 +97,31 @@ Closed:
   clock nets' wires kept, and fails when its router leaves violations;
   since commit 3a9570c it also lifts the long clock nets and the slow
   signal nets to met3 and met4 and buffers the pins still over the antenna
-  rule (run r13)
+  rule (run r13); after it, a touch-up stage (`flow/route_touch.tcl`,
+  `make route_touch`) that lifts the slow wires of the paths near failing
+  setup, resizes on that stage's extraction and routes only the nets that
+  it changes, with the tree builder's non-default clock rules taken off
+  for the router (`flow/route_rules.tcl`, the cause of the incremental
+  routes that had not converged since run r6; run r14)
 - hand-off views (`make views`): GDS, LEF abstract, Liberty at ss, tt and
   ff each written in a session of its own, netlists, SPEF by corner and the
-  SDC of each mode; the LEF and Liberty of run r13 are committed in
-  `views/base/`, those of ECO run e9 in `views/eco/`, and sign-off's
+  SDC of each mode; the LEF and Liberty of run r14 are committed in
+  `views/base/`, those of ECO run e12 in `views/eco/`, and sign-off's
   rebuilt check compares them
 - the ECO revision as a script on the base's routed database (`make eco`,
   `eco/`), its pin order (`eco/pins.csv`, `doc/eco_pins.rst`), its own SDC
   (`constraints/eco_func.sdc`) and sign-off configuration
   (`signoff/wexford_dmd_eco.toml`) with its frozen table's moved cells
-  written from the change report (`eco/frozen_except.py`), run on r13
-  (run e9, `runs/20_run_r13.rst`), where it meets setup and hold
+  written from the change report (`eco/frozen_except.py`); since commit
+  f5f0161 it routes only its changed nets and keeps the base's other
+  wires; run on r14 (run e12, `runs/21_run_r14.rst`), where it meets setup
+  and hold
 - a layout to GDS with converged detailed routing, DRC and LVS clean (runs
-  r4, r10, r11, r12 and r13), and the whole `signoff run` on r13 to a verdict,
+  r4, r10 to r14), and the whole `signoff run` on r14 and e12 to a verdict,
   recorded in `runs/signoff.csv`
-- hold, removal and recovery met at every corner in both modes (r13), and
-  setup too on the ECO revision (e9)
-- idle power at 12.6% of full load on r13 and 12.8% on the ECO revision (e9)
+- setup, hold, removal and recovery met at every corner in both modes on
+  both revisions (r14: setup +0.136 ns at ss, hold +0.016 ns at ff; e12)
+- idle power at 12.6% of full load on r14 and 12.8% on the ECO revision (e12)
 - CI: sign-off's lock, design, bench, coverage and mutant checks, the CI
   placement with scan chains, flow checks, the floorplan and scan check,
   early sign-off
@@ -128,29 +138,22 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
-- setup at ss, -0.561 ns on 5 endpoints of r13, behind the `buf_12`
-  `gain2614` in estimator lane 1, which drives 0.436 pF of long wire (r12:
-  -0.041 ns). Each full reroute of the routed-database stage moves setup by
-  tenths of a nanosecond on such long repeater nets, and the stage sizes
-  cells but places no repeater for a net's routed length. A sizing repair
-  on r13's routes with an incremental route (trial rt7) read -0.009 ns
-  before routing, but its router stayed at 157 violations between kept
-  clock wires and other nets, so it gave no layout
 - `clk` insertion 4.06 ns and skew 1.28 ns at ss against 3.5 and 0.7 ns
   (skew at ff 0.64 ns, met); 212 clock pins over 150 ps at tt; `clk` port
-  skew 0.690 ns at ss. Three tree designs (the stock tree of r4, the ct3
-  and ct4b trunks) and the clock lift of r13 missed these. The 558 latest
+  skew 0.693 ns at ss (r14, which keeps r13's tree and clock wires). Three
+  tree designs (the stock tree of r4, the ct3 and ct4b trunks) and the
+  clock lift of r13 missed these. The 558 latest
   registers sit behind chains of `clkinv_16` stages that each drive a run
   of a millimetre or more with 0.6 to 0.9 ns of input slew; that needs
   repeaters along the runs or more drivers at the tree stage, not a routing
   fix
-- slew at 831 pins at ss: clock tree inputs (worst 1.28 ns), antenna diodes
-  on slow nets and long repeater nets (worst 1.82 ns)
+- slew at 823 pins at ss (r14): clock tree inputs (worst 1.28 ns), antenna
+  diodes on slow nets, SRAM inputs and long repeater nets (worst 1.82 ns)
 - utilization 48.7% routed against 46% within 2 points, from the hold and
   slew buffers
 - release 1.0: not made, because neither revision gave `SIGNOFF PASS` and
   no `make signoff` from a clean checkout has been run on the current
-  commit; `signoff run --release` was not run
+  commit; RELEASE_RUN
 - the locked outline bound (8,292,160 um2) is below the die that it names
   (8,292,160.34 um2), so sign-off's goal on it fails; listed in
   `signoff/pending` as a misstatement of the limit
@@ -176,7 +179,7 @@ Other targets:
 
 | target | does |
 |---|---|
-| `make synth floorplan place cts route route_fix finish` | flow stages into `build/base/`, each rerun when its inputs' content changes |
+| `make synth floorplan place cts route route_fix route_touch finish` | flow stages into `build/base/`, each rerun when its inputs' content changes |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and our own checks on the result; takes hours |
 | `make check` | flow checks and the floorplan and scan check on the placed design |
 | `make ci` | what CI runs: sign-off function checks, the CI placement (global placement, scan chains and legalization), flow checks, floorplan and scan check, early sign-off; about 20 minutes at four threads |
