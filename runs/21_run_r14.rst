@@ -139,6 +139,53 @@ ran beside the second of r14 and was killed after its LVS check (both
 Each was run again with nothing beside it but our own checks. Two
 sign-offs of this block do not fit side by side in 47 GB.
 
+Release bars on r14
+-------------------
+
+``signoff run signoff/wexford_dmd.toml -D variant=base -j 8 --release`` on
+r14, the release bars with nothing allowed to stay open, after the whole
+run above. Its check lines and verdict::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 16 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  coverage     3 of 3 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  crossings    5 of 5 items passed, 155 s
+    PASS  equiv        6 of 6 items passed, 162 s
+    PASS  placement    4 of 4 items passed, 247 s
+    PASS  gatesim      20 of 20 items passed, 343 s
+    PASS  mutants      2 of 2 items passed, 354 s
+    PASS  antenna      1 of 1 items passed, 456 s
+    PASS  grid         7 of 7 items passed, 632 s
+    PASS  macros       7 of 7 items passed, 723 s
+    PASS  power        5 of 5 items passed, 725 s
+    PASS  parasitics   3 of 3 items passed, 744 s
+    FAIL  electrical   13 of 19 items passed, 744 s
+    PASS  slack        42 of 42 items passed, 746 s
+    PASS  corners      12 of 12 items passed, 746 s
+    PASS  constrained  19 of 19 items passed, 950 s
+    FAIL  clocks       19 of 22 items passed, 950 s
+    PASS  exceptions   3 of 3 items passed, 951 s
+    PASS  sdc          22 of 22 items passed, 951 s
+    PASS  ir           2 of 2 items passed, 969 s
+    PASS  rtl          7 of 7 items passed, 1243 s
+    PASS  routing      6 of 6 items passed, 1273 s
+    PASS  lvs          10 of 10 items passed, 1515 s
+    PASS  drc          3 of 3 items passed, 2880 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        3 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL wexford_dmd-base (not signed off): 28 passed; failed: clocks, electrical, goals; not applicable: frozen, levels, faults
+
+The release run fails on exactly the items that the pending list holds
+open (clocks, electrical, the outline goal); no check failed there that
+the ordinary run passes. The ECO revision's release run was not made.
+
 Not done
 --------
 

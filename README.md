@@ -153,7 +153,10 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   slew buffers
 - release 1.0: not made, because neither revision gave `SIGNOFF PASS` and
   no `make signoff` from a clean checkout has been run on the current
-  commit; RELEASE_RUN
+  commit; `signoff run --release` on the base (r14) gave `SIGNOFF FAIL`
+  on the same three open items, clocks, electrical and the outline goal,
+  with 28 checks passed (`runs/21_run_r14.rst`); the ECO revision's release
+  run was not made
 - the locked outline bound (8,292,160 um2) is below the die that it names
   (8,292,160.34 um2), so sign-off's goal on it fails; listed in
   `signoff/pending` as a misstatement of the limit
