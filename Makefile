@@ -1,6 +1,10 @@
 VARIANT ?= base
 WINDOW_LENGTH ?= 20
-NUM_CORES ?= 8
+# Routed results repeat exactly only at the same thread count, so the
+# release run's count is the default. Sign-off gets fewer jobs, because its
+# timing sessions of this block at more than eight jobs do not fit in 47 GB.
+NUM_CORES ?= 12
+SIGNOFF_JOBS ?= 8
 ASSUMED_CELL_AREA ?=
 
 export PDK_ROOT ?= /opt/pdk
@@ -201,7 +205,7 @@ FINAL := $(RESULTS)/6_final
 CHECKS := $(CURDIR)/build/checks/$(VARIANT)
 signoff: $(STAMPS)/finish.done handoff
 	@status=0; \
-	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) -j $(NUM_CORES) --record --out build/signoff/$(VARIANT) || status=1; \
+	signoff run signoff/wexford_dmd.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --record --out build/signoff/$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status

@@ -98,7 +98,7 @@ eco_scan: $(ECO_STAMPS)/eco.done
 eco_signoff: $(ECO_STAMPS)/eco.done
 	@status=0; \
 	$(MAKE) --no-print-directory VARIANT=eco handoff || status=1; \
-	signoff run signoff/wexford_dmd_eco.toml -j $(NUM_CORES) --record --out build/signoff/eco || status=1; \
+	signoff run signoff/wexford_dmd_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/eco || status=1; \
 	scripts/check_eco_sdc.py --odb $(ECO_FINAL).odb constraints/eco_func.sdc || status=1; \
 	$(MAKE) --no-print-directory -k eco_checks || status=1; \
 	exit $$status
