@@ -135,7 +135,77 @@ proc touch_slow_wires {margin wire_delay} {
   return [dict keys $nets]
 }
 
+# CLOCK NETS KEPT HIGH
+# The detailed router rips up neighbours of the nets that it routes, lifted
+# clock nets among them, and may draw them again on met1 and met2. In run
+# r15 it put 1,834 um of clock_enable_gate_85_3_2_out back on met2
+# (3.7 kOhm), one detector tap arrived 2.0 ns late at ss, and hold missed by
+# 0.47 ns. A clock net whose wire on met1 and met2 grew by more than
+# clock_low_growth_um is lifted and routed again.
+proc touch_low_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  set total 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] && $layer in {met1 met2}} {
+        incr total [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set top [[$via getTopLayer] getName]
+      set layer [expr {$layer eq $top ? [[$via getBottomLayer] getName] : $top}]
+    }
+  }
+  return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc touch_clock_lengths {} {
+  set lengths {}
+  foreach net [clock_layers_select $::env(ROUTE_FIX_CLOCK_LIFT_UM)] {
+    dict set lengths [$net getName] [touch_low_length $net]
+  }
+  return $lengths
+}
+
+proc touch_keep_clocks {before report} {
+  set clock_low_growth_um 100
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set grown {}
+    dict for {name length} $before {
+      set net [$block findNet $name]
+      if {[touch_low_length $net] > $length + $clock_low_growth_um} {
+        lappend grown $net
+      }
+    }
+    utl::info FLW 966 "Clock pass $pass: [llength $grown] clock nets with more than $clock_low_growth_um um more on met1 and met2."
+    if {![llength $grown]} {
+      return
+    }
+    foreach net $grown {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lift_guides $grown
+    reroute_supplies
+    touch_route $report
+  }
+  utl::warn FLW 967 "Clock nets still on met1 and met2 after three passes."
+}
+
 set cells_before [touch_cells]
+set clock_low [touch_clock_lengths]
 set pins_before [touch_pins]
 set slow [touch_slow_wires $::env(TOUCH_SETUP_MARGIN) $::env(TOUCH_WIRE_DELAY)]
 
@@ -227,6 +297,7 @@ if {[llength $lift_nets] > 0} {
 }
 reroute_supplies
 touch_route $::env(REPORTS_DIR)/5_5_route_touch_drc.rpt
+touch_keep_clocks $clock_low $::env(REPORTS_DIR)/5_5_route_touch_clock_drc.rpt
 
 # The ECO lifts the base's slow nets again after its full reroute, so the
 # stage's lifted nets join the routed-database stage's list.
@@ -268,6 +339,7 @@ for {set pass 1} {$pass <= 2 && $violations > 0} {incr pass} {
   set violations [check_antennas]
   utl::info FLW 964 "Antenna buffer round $pass: $buffers buffers, $violations nets over the rule left."
 }
+touch_keep_clocks $clock_low $::env(REPORTS_DIR)/5_5_route_touch_clock_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_route_touch_antennas.log
 
 # FILL
