@@ -63,6 +63,14 @@ e10    ed400c9  ECO on r14       -        -          -       -         -      - 
 e11    -        ECO on r14       +0.124   0          +0.059  -         0      -               21_run_r14.rst
 e12    f5f0161  ECO on r14       +0.124   0          +0.059  -         0      -               21_run_r14.rst
 e12    f5f0161  sign-off         +0.136   0          +0.016  0         0      -               21_run_r14.rst
+ct5a   -        clock tree       -        -          -       -         -      -               22_run_r15.rst
+ct5b   -        global route     -0.541   -7.07      +0.023  0         -      -               22_run_r15.rst
+r15    4d7e3df  global route     -0.068   -0.205     +0.058  0         -      -               22_run_r15.rst
+r15    4d7e3df  routed repair    -0.137   -0.987     -0.390  0         0      -               22_run_r15.rst
+r15    4d7e3df  touch-up         +0.020   0          -0.470  -         0      -               22_run_r15.rst
+r15    4d7e3df  sign-off         +0.012   0          -0.543  0         0      -               22_run_r15.rst
+rt9    -        touch-up         -        -          -       -         -      -               22_run_r15.rst
+r16    12603b3  touch-up         +0.021   0          +0.051  -         0      -               22_run_r15.rst
 t4     -        routed repair    -0.128   -0.27      +0.027  -         0      -               12_closure.rst
 t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      -               12_closure.rst
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
@@ -163,3 +171,12 @@ extraction, both corners loaded, and r14's sign-off row the whole ``signoff
 run`` (hold the worst corner). ECO run e10, the full-reroute script on r14,
 was stopped during its reroute. Trial e11 and run e12 are the incremental
 ECO script, read as e5.
+
+Trials ct5a and ct5b are a tree with repeaters on the long trunk runs,
+rebuilt on r15's placement; ct5b's row is its global route after the
+repair there. Run r15 is ``make signoff`` from an empty build folder; its
+routed-repair and touch-up rows are each stage's closing extraction, both
+corners loaded, and its sign-off row the whole ``signoff run`` (hold the
+worst corner). Trial rt9, the touch-up of commit 12603b3 on r15's
+routed-database stage at three threads, was stopped once make ran it at 12
+threads as run r16, whose row is its closing extraction.

@@ -31,9 +31,20 @@ table and 0.142% of instances changed) and the same open items as the base:
 clocks, electrical and the outline goal.
 
 The routed-database stage's rounds of r13 were run by hand with the make
-recipe's commands after two stops (`runs/19_trial_rt6.rst`); the touch-up
-and finish of r14 ran by make. So r14 is not yet a rebuild from an empty
-folder by one make command.
+recipe's commands after two stops (`runs/19_trial_rt6.rst`), so r14 is not
+a rebuild from an empty folder by one make command, and its databases are
+no longer in the build cache. Run r15 (`runs/22_run_r15.rst`) is `make
+signoff` on commit 4d7e3df from an empty build folder at 12 flow threads:
+it repeated r11 up to global route, and its own routed-database rounds and
+touch-up gave another layout, whose whole `signoff run` gave `SIGNOFF FAIL`
+(25 passed): setup +0.012 ns at ss, but hold -0.461 ns at ss, -0.543 ns at
+tt and -0.444 ns at ff behind one lifted clock net that the touch-up's
+router had drawn again on met2, and the committed hand-off models (r14's)
+differ from the rebuilt ones. Commit 12603b3 makes the touch-up lift and
+route such clock nets again; run r16, that touch-up on r15's
+routed-database stage, lifted two clock nets again and closed at setup
++0.021 ns and hold +0.051 ns on its own extraction, not yet signed off.
+r14's figures stay the base revision's below.
 
 ## RTL freeze
 
@@ -151,12 +162,18 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   diodes on slow nets, SRAM inputs and long repeater nets (worst 1.82 ns)
 - utilization 48.7% routed against 46% within 2 points, from the hold and
   slew buffers
+- hold on the layout that the current make builds: run r15 missed hold
+  by 0.46 to 0.54 ns at every corner behind one clock net that its
+  touch-up had drawn again on met2; the touch-up of commit 12603b3 routes
+  such nets again (run r16), not yet signed off
+- the committed hand-off models are r14's and differ from those of the
+  layout that make builds now, so sign-off's rebuilt check fails
 - release 1.0: not made, because neither revision gave `SIGNOFF PASS` and
-  no `make signoff` from a clean checkout has been run on the current
-  commit; `signoff run --release` on the base (r14) gave `SIGNOFF FAIL`
-  on the same three open items, clocks, electrical and the outline goal,
-  with 28 checks passed (`runs/21_run_r14.rst`); the ECO revision's release
-  run was not made
+  the one `make signoff` from an empty build folder (run r15) gave `SIGNOFF
+  FAIL` on slack and rebuilt; `signoff run --release` on the base (r14) gave
+  `SIGNOFF FAIL` on clocks, electrical and the outline goal, with 28 checks
+  passed (`runs/21_run_r14.rst`); the ECO revision's release run was not
+  made
 - the locked outline bound (8,292,160 um2) is below the die that it names
   (8,292,160.34 um2), so sign-off's goal on it fails; listed in
   `signoff/pending` as a misstatement of the limit
