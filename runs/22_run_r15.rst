@@ -129,15 +129,20 @@ lifted and routed them again::
     worst slack min 0.051
     tns max 0.000
 
-No antenna was over the rule after the last route. The same touch-up at
+No antenna was over the rule after the last route. r16 then went through
+``make finish``, and two of our own checks ran on it before this record's
+stop: ``scripts/clock_report.sh`` with its SPEF gave ``clk`` insertion
+4.229 ns and skew 1.455 ns at ss and skew 1.119 ns at ff (r14: 4.058,
+1.283 and 0.641 ns), ``clk`` to ``axi_clk`` 0.580 ns at the crossings, and
+``scripts/check_floorplan.py`` 48.7% utilization (fail). The same touch-up at
 three threads in a scratch folder (trial rt9) had found no moved clock net
 after its first route and was stopped during its antenna rounds.
 
 Not done
 --------
 
-* At this record's commit, r16 had not been through finish, our own
-  checks or sign-off, and the ECO had not been run on it.
+* r16 had not been through sign-off or the rest of our own checks (idle
+  power, X-propagation, scan flush), and the ECO had not been run on it.
 * r15 is not a clean-checkout run of one commit to the end: its own
   checks and everything after them ran on r16.
 * The hand-off models of r15 and r16 were not committed.
