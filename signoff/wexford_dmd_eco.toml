@@ -47,10 +47,10 @@ except = [
     "hold15811",
     "input3564",
     "input3575",
+    "input3578",
     "output3698",
     "output3715",
     "wire12266",
-    "wire12269",
     "wire12273",
     "wire12276",
     "wire12376",
@@ -70,7 +70,6 @@ except = [
     "wire12415",
     "wire12417",
     "wire12418",
-    "wire12446",
     "wire12468",
     "wire12469",
     "wire12514",
