@@ -13,16 +13,16 @@ The block ships in two revisions. The base revision has the decoder buses on
 the east edge. The ECO revision moves them to the north edge and raises their
 budgets, and is otherwise the same layout.
 
-Figures below name the run they come from. Run r14 is the current base
-layout: run r11's routes from the flow of commit dece373, taken through the
-routed-database stage of commit ae17d98 (clock and slow nets lifted to met3
-and met4, three repair rounds, antenna buffers; run r13) and then the
-touch-up of commit ed400c9, which routed 19 nets again and lifted 9 of them,
-from the RTL frozen at commit 0f32192. Its LEF and Liberty views were
-written by ``make views`` and are committed in ``views/base``, and the
-figures of the views below are read from them. Run r14 is not signed off
-(its clock tree, slew and outline items are open), so its figures can still
-change.
+Figures below name the run they come from. Run r16 is the current base
+layout, built by ``make`` from the RTL frozen at commit 0f32192: the flow
+of commit 4d7e3df from an empty build folder to its routed-database stage
+(run r15), then the touch-up of commit 12603b3, which lifts the slow wires
+of the paths near failing setup and keeps the lifted clock nets on met3 and
+met4. The ECO revision is run e13, the ECO script on r16. Their LEF and
+Liberty views were written by ``make views`` and are committed in
+``views/base`` and ``views/eco``, and the figures of the views below are
+read from them. Neither revision is signed off (clock tree, slew and
+outline items are open), so the figures can still change.
 
 Clocks
 ------
@@ -38,23 +38,23 @@ clock          frequency   source
 Each clock has its own tree inside the block, from its pin. The Liberty views
 carry the insertion delay of each tree as its earliest and latest path from
 the pin to a sink, without derate. The figures below are for a rising edge at
-the pin, read from the hand-off views of run r14.
+the pin, read from the hand-off views of run r16.
 
 =========  ===========  ===============  ===============
 corner     clock        earliest (ns)    latest (ns)
 =========  ===========  ===============  ===============
-ss         ``clk``      2.462            3.823
-ss         ``axi_clk``  2.778            3.046
-ss         ``fe_clk``   1.747            2.050
-tt         ``clk``      1.400            2.219
-tt         ``axi_clk``  1.531            1.689
-tt         ``fe_clk``   0.971            1.136
-ff         ``clk``      0.960            1.497
-ff         ``axi_clk``  1.031            1.136
-ff         ``fe_clk``   0.649            0.755
+ss         ``clk``      2.462            4.250
+ss         ``axi_clk``  2.782            3.040
+ss         ``fe_clk``   1.748            2.060
+tt         ``clk``      1.399            2.566
+tt         ``axi_clk``  1.533            1.685
+tt         ``fe_clk``   0.974            1.145
+ff         ``clk``      0.959            1.772
+ff         ``axi_clk``  1.032            1.134
+ff         ``fe_clk``   0.651            0.761
 =========  ===========  ===============  ===============
 
-The specification caps insertion at 3.5 ns. Run r14 misses that on ``clk`` at
+The specification caps insertion at 3.5 ns. Run r16 misses that on ``clk`` at
 ss, where the long trunk runs below the detector's gate arrive last. Top-level
 budgets must use the figures of the views, not the cap, until the base is
 closed. The ``clk`` figures at ss and ff are estimates, because the macros on
@@ -78,11 +78,11 @@ The 0.5 ns holds at the pins, whatever the views say about the trees inside.
 The block matches the two trees itself, with a delay at the ``axi_clk`` root,
 so that the crossing registers see both clocks together. Note that a chip tree
 builder that balances through the views' insertion delays would skew the two
-pins by their difference (0.78 ns at ss in run r14), which breaks the
+pins by their difference (1.21 ns at ss in run r16), which breaks the
 alignment. The two pins must be balanced to each other as pins.
 
-On run r14 our clock report (``scripts/clock_report.sh``) gives 0.663 ns at
-ss and 0.344 ns at ff between ``clk`` and ``axi_clk`` at the crossing
+On run r16 our clock report (``scripts/clock_report.sh``) gives 0.580 ns at
+ss and 0.381 ns at ff between ``clk`` and ``axi_clk`` at the crossing
 registers inside the block, against a target of 0.7 ns. Sign-off times every
 crossing path with the propagated trees and the 0.5 ns at the pins together.
 
@@ -235,7 +235,7 @@ Pins
 
 The outline is a 1.6:1 rectangle, wider than tall, 3,642.28 um by 2,276.64 um.
 The base revision places its pins as follows, read from the LEF view of run
-r12, which is the same file for runs r13 and r14. Positions are pin centres, measured
+r12, which is the same file for runs r13 to r16. Positions are pin centres, measured
 along the edge from the die's south-west corner.
 
 .. list-table::
@@ -320,18 +320,18 @@ over the macros tied to their met4 supply pins. The block's supply pins are
 ``VSS``, across the whole width of the block. The chip must connect every one
 of them, because our drop figure assumes that each strap is fed.
 
-Sign-off's static IR check on run r14 gives the drop inside the block, from
+Sign-off's static IR check on run r16 gives the drop inside the block, from
 the supply pins to the cells, with every pin shape as an ideal source:
 
 =====  ==========  =========  =======================
 rail   drop (mV)   drop (%)   share of the 3% budget
 =====  ==========  =========  =======================
-VDD    1.190       0.066      2.2%
+VDD    1.182       0.066      2.2%
 VSS    0.926       0.051      1.7%
 =====  ==========  =========  =======================
 
 These figures are estimates. They are taken at tt and 1.8 V with the
-workload's 200.4 mW, in which the macros are counted from their typical
+workload's 200.3 mW, in which the macros are counted from their typical
 view and the specification's assumed 6 mW for each active macro.
 
 In a hierarchy the drops of the levels add. Of a 3% limit per rail from the
@@ -340,9 +340,9 @@ up to 2.93% on the way to our supply pins.
 
 Clock gates at the roots of the estimator, combiner and detector subtrees close
 when no pass runs. Standard-cell power while the block waits on priors with
-nothing queued is at most 15% of that in a pass. On run r14 our idle power
-check (``scripts/idle_power.py``) read 12.90 mW against 102.70 mW at ss,
-12.6%, from the final netlist with its parasitics.
+nothing queued is at most 15% of that in a pass. On run r16 our idle power
+check (``scripts/idle_power.py``) read 13.00 mW against 102.70 mW at ss,
+12.7%, from the final netlist with its parasitics.
 
 SRAM timing model
 -----------------
@@ -364,8 +364,8 @@ Hand-off views
 those of the ECO revision into ``build/eco/views``. ``make handoff_models``
 also copies the LEF and the three Liberty files into ``views/VARIANT``, where
 they are committed. Sign-off compares the committed copies with freshly built
-ones. The committed views of the base revision are those of run r14, and
-those of the ECO revision are those of run e12.
+ones. The committed views of the base revision are those of run r16, and
+those of the ECO revision are those of run e13.
 
 ===========  =================================  ============================================
 view         file                               use
@@ -391,7 +391,7 @@ LEF
   outline above. Signal pins are on met2 (south edge) and met3 (east and west
   edges), and ``VDD`` and ``VSS`` are ``USE POWER`` and ``USE GROUND`` pins
   on the met5 straps. Signals use met1 to met5, so the obstructions cover
-  li1 to met5 over the area that the layout occupies. In runs r12 to r14
+  li1 to met5 over the area that the layout occupies. In runs r12 to r16
   that area ends at y = 2,266 um, and the 10.6 um along the north edge are free.
 
   The LEF carries no antenna areas, so the chip's antenna check cannot see
@@ -440,7 +440,7 @@ SDC
   parasitics. Port delays are set against a register at the mean clock
   arrival (``-reference_pin``), which is why they need the netlist of the
   same revision. At the chip the Liberty views take their place. Read alone
-  with the netlist and the ss SPEF of run r14 in OpenSTA (``sta``), they
-  give setup +0.136 ns and hold +0.282 ns at ss in ``func``, and setup
-  9.802 ns and hold +0.282 ns in ``shift``, as sign-off's slack check on
-  r14 reads at ss. The ECO revision's were not read this way.
+  with the netlist and the ss SPEF of run r16 in OpenSTA (``sta``), they
+  give setup +0.013 ns and hold +0.329 ns at ss in ``func``, and setup
+  9.757 ns and hold +0.329 ns in ``shift``, as sign-off's slack check on
+  r16 reads at ss.

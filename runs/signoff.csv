@@ -5,38 +5,38 @@ wexford_dmd-base,bench_idle_to_ns,490943
 wexford_dmd-base,bench_load_from_ns,303681
 wexford_dmd-base,bench_load_to_ns,331488
 wexford_dmd-base,bench_pass_cycles,2170
-wexford_dmd-base,cell_area_um2,1.04448e+06
+wexford_dmd-base,cell_area_um2,1.04445e+06
 wexford_dmd-base,core_area_um2,8.16727e+06
 wexford_dmd-base,die_area_um2,8.29216e+06
 wexford_dmd-base,excepted_endpoints,244
 wexford_dmd-base,exceptions,17
-wexford_dmd-base,hold_slack_ns,0.016093
+wexford_dmd-base,hold_slack_ns,0.004831
 wexford_dmd-base,max_delays_ns,38.46
 wexford_dmd-base,period_ns,12.82
-wexford_dmd-base,power_mw,200.412
-wexford_dmd-base,setup_slack_ns,0.136191
+wexford_dmd-base,power_mw,200.34
+wexford_dmd-base,setup_slack_ns,0.01253
 wexford_dmd-base,synth_cells,93862
 wexford_dmd-base,throughput_mbps,14.7515
 wexford_dmd-base,timed_endpoints,47598
-wexford_dmd-base,wire_length_um,5.45072e+06
+wexford_dmd-base,wire_length_um,5.45271e+06
 wexford_dmd-eco,bench_block_cycles,10829
 wexford_dmd-eco,bench_idle_from_ns,470687
 wexford_dmd-eco,bench_idle_to_ns,490943
 wexford_dmd-eco,bench_load_from_ns,303681
 wexford_dmd-eco,bench_load_to_ns,331488
 wexford_dmd-eco,bench_pass_cycles,2170
-wexford_dmd-eco,cell_area_um2,1.04556e+06
+wexford_dmd-eco,cell_area_um2,1.04558e+06
 wexford_dmd-eco,core_area_um2,8.16727e+06
 wexford_dmd-eco,die_area_um2,8.29216e+06
-wexford_dmd-eco,eco_changed_pct,0.142471
+wexford_dmd-eco,eco_changed_pct,0.14145
 wexford_dmd-eco,excepted_endpoints,244
 wexford_dmd-eco,exceptions,17
-wexford_dmd-eco,hold_slack_ns,0.016093
+wexford_dmd-eco,hold_slack_ns,0.004831
 wexford_dmd-eco,max_delays_ns,38.46
 wexford_dmd-eco,period_ns,12.82
-wexford_dmd-eco,power_mw,200.677
-wexford_dmd-eco,setup_slack_ns,0.13608
+wexford_dmd-eco,power_mw,200.626
+wexford_dmd-eco,setup_slack_ns,0.016508
 wexford_dmd-eco,synth_cells,93862
 wexford_dmd-eco,throughput_mbps,14.7515
 wexford_dmd-eco,timed_endpoints,47598
-wexford_dmd-eco,wire_length_um,5.4773e+06
+wexford_dmd-eco,wire_length_um,5.47987e+06

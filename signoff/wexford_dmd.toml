@@ -12,6 +12,17 @@ synth = "build/$variant/results/1_2_yosys.v"
 odb = "build/$variant/results/6_final.odb"
 gds = "build/$variant/results/6_final.gds"
 
+# CLOCK GATES WHILE IDLE
+# The detector's gate left open showed at no port in the mutant check, so
+# this bench fails on any edge of the four unit gated clocks inside the
+# workload's idle window. Sign-off runs it for coverage and mutants only.
+[[extra_bench]]
+top = "idle_gates_tb"
+files = ["tb/wexford_dmd_tb.sv", "tb/idle_gate_watch.sv", "tb/idle_gates_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload"]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
