@@ -122,3 +122,86 @@ ECO run e13
 
 Its moved cells were written into the frozen table by ``make
 eco_frozen`` and its hand-off models committed (commit 007a38b).
+
+Its whole ``signoff run``, both modes at every corner, gave ``SIGNOFF
+OPEN`` with 28 checks passed, among them the frozen table (8 of 8) and the
+ECO's share of instances at 0.141%, against 0.092% by the script, which
+leaves out the antenna diodes. Clocks, electrical and the outline goal are
+open as on the base. Setup at ss is +0.017 ns (the same path from
+``u_sequencer.proc_bank`` as on the base), hold at ff +0.005 ns, and the
+decoder ports at 55% have 3.07 ns of setup at tt from
+``dec_extrinsic_ready``. ``scripts/check_eco_sdc.py`` passed (68 ports at
+7.000 ns). Our own checks on e13: clock report as on r16 (``clk`` 4.229
+and 1.455 ns at ss, skew 1.120 ns at ff), floorplan with the north pins
+48.7% (fail on utilization only), scan flush of 8 chains passed.
+``scripts/idle_power.py``, which ``make signoff`` runs on the base only,
+was run by hand on e13 beside the release run's base sign-off: 13.20 of
+102.70 mW, 12.9%.
+
+Release run
+-----------
+
+Release 1.0 is commit c192da6: the pending rows above, the clock gate
+bench, and r16's and e13's committed models. Its ``make signoff``, in a
+clean checkout with the build folder of r15 and r16 at 12 flow threads,
+found every stage and both revisions' hand-off views current, and ran the
+two sign-offs and our own checks::
+
+    SIGNOFF OPEN wexford_dmd-base (not signed off): 27 passed; open: clocks, electrical, goals; not applicable: frozen, levels, faults, record
+    FAIL utilization 48.7% is not within 2.0 points of 46.0%
+    clock_report: FAIL
+    idle_power: PASS idle 13.00 mW is 12.7% of load 102.70 mW (limit 15%)
+    xprop_reset: PASS 844 clk cycles checked, no unknown control output after reset (rtl)
+    scan_flush: PASS 8 chains, 1440 cycles, 11258 flops
+    SIGNOFF OPEN wexford_dmd-eco (not signed off): 28 passed; open: clocks, electrical, goals; not applicable: levels, faults, record
+    check_eco_sdc: passed, 68 ports at 7.000 ns on clk
+    FAIL utilization 48.7% is not within 2.0 points of 46.0%
+    clock_report: FAIL
+    scan_flush: PASS 8 chains, 1440 cycles, 11258 flops
+
+Both sign-offs repeated every figure of the first ones on commit 007a38b
+to the last digit (setup +0.01253 ns, hold +0.004831 ns on the base), but
+for the RTL simulation time and the mutant share, and
+``runs/signoff.csv``, which both record, came out unchanged. With the
+clock gate bench, 27 of the 30 mutants are caught (90.0%);
+sign-off notes that at a release only the main bench binds, which
+catches 26 (86.7%, bar 85%). make ends with an error, from the two own
+checks that fail on the items held in pending.
+
+Release bars on e13
+-------------------
+
+``signoff run signoff/wexford_dmd_eco.toml -j 8 --release`` on e13, after
+the release's ``make signoff``, with nothing allowed to stay open::
+
+    FAIL  electrical   13 of 19 items passed, 658 s
+    PASS  slack        42 of 42 items passed, 661 s
+    FAIL  clocks       19 of 22 items passed, 837 s
+    PASS  drc          3 of 3 items passed, 2514 s
+    FAIL  goals        4 of 5 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL wexford_dmd-eco (not signed off): 29 passed; failed: clocks, electrical, goals; not applicable: levels, faults
+
+It fails on exactly the items that pending holds open for the ECO, and no
+check failed there that the ordinary run passes. The record check
+compares the figures with ``runs/signoff.csv`` and passed. At a release
+only the main bench counts for mutants, so survivor 18 is listed again
+there, with 26 of 30 caught.
+
+Not done
+--------
+
+* The base revision's ``signoff run --release`` was not run on r16. On
+  r14 it failed on exactly the items that pending holds open
+  (``runs/21_run_r14.rst``).
+* The release's ``make signoff`` resumed from the stages that r15 built
+  from an empty folder. A second build from an empty folder has shown the
+  flow to repeat up to global route (r11 and r15), not through the
+  routed-database stage and the touch-up.
+* Setup at ss (+0.013 ns) and hold at ff (+0.005 ns) have little margin,
+  and they hold for r16's routes only.
+* No new attempt was made on the clock tree, slew or utilization in this
+  record; their rows stand with the figures above.
+* Survivors 22, 23 and 28 rest on the reading above, not on a proof, and
+  the coverage hole at ``rtl/llr_scaling.sv`` line 143 was not looked
+  into.

@@ -76,6 +76,9 @@ t4     -        sign-off timing  -0.525   -9.37      +0.040  -         -      - 
 e1     -        ECO on r4        -0.956   -25.8      -0.790  -         0      -               eco_trial.rst
 e2     2b94648  ECO on r4        -0.956   -25.7      -0.790  -         0      -               eco_trial.rst
 e4     -        ECO on r4        -0.956   -25.7      -0.790  -         0      -               eco_trial.rst
+r16    c192da6  sign-off         +0.013   0          +0.005  0         0      -               23_run_r16.rst
+e13    f5f0161  ECO on r16       +0.025   0          +0.049  -         0      -               23_run_r16.rst
+e13    c192da6  sign-off         +0.017   0          +0.005  0         0      -               23_run_r16.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -180,3 +183,8 @@ corners loaded, and its sign-off row the whole ``signoff run`` (hold the
 worst corner). Trial rt9, the touch-up of commit 12603b3 on r15's
 routed-database stage at three threads, was stopped once make ran it at 12
 threads as run r16, whose row is its closing extraction.
+
+Run r16's and ECO run e13's sign-off rows are the whole ``signoff run`` in
+the ``make signoff`` of release 1.0 (commit c192da6), hold the worst
+corner. e13's ECO row is the script's closing extraction, both corners
+loaded.

@@ -9,42 +9,27 @@ maximal ratio, runs a four-state max* forward-backward detector and returns
 extrinsic LLRs. It is one flat sky130hd block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 78 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout of run r14: macros, signal routing and the met4 and met5 grid](runs/r14_routed.png)
+![Routed layout of run r16: macros, signal routing and the met4 and met5 grid](runs/r16_routed.png)
 
-The design is **not signed off**: neither revision has given `SIGNOFF PASS`,
-and release 1.0 has not been made. The base revision is run r14
-(`runs/21_run_r14.rst`): run r11's routes (flow of commit dece373, from an
-empty build folder) taken through the routed-database stage of commit
-ae17d98 (run r13: long clock nets and slow signal nets lifted to met3 and
-met4, three repair rounds, antenna buffers) and then the touch-up of commit
-ed400c9, which lifts the slow wires of the paths near failing setup and
-resizes on those routes, routing only the nets that it changes. The whole
-`signoff run` on r14 in both modes at every corner, recorded in
-`runs/signoff.csv`, gave `SIGNOFF OPEN`: 27 checks passed, slack among them
-(setup +0.136 ns at ss, hold +0.016 ns at ff), and clocks, electrical and
-the outline goal are open, each with its row in `signoff/pending`. The ECO
-revision is run e12, `make eco` on r14 with the script of commit f5f0161,
-which routes only its changed nets and keeps every other wire of the base.
-Its whole `signoff run` gave `SIGNOFF OPEN` with 28 checks passed (slack:
-setup +0.136 ns at ss, hold +0.016 ns at ff, as on the base; the frozen
-table and 0.142% of instances changed) and the same open items as the base:
-clocks, electrical and the outline goal.
+The design is **not signed off**: neither revision has given `SIGNOFF
+PASS`. Release 1.0 is commit c192da6, whose `make signoff` gave every
+figure below (`runs/23_run_r16.rst`). Sign-off's verdict on both
+revisions is `SIGNOFF OPEN`: 27 checks passed on the base and
+28 on the ECO revision, and the clock tree, slew and the outline
+goal stay open, each with its best figure and cause in `signoff/pending`.
 
-The routed-database stage's rounds of r13 were run by hand with the make
-recipe's commands after two stops (`runs/19_trial_rt6.rst`), so r14 is not
-a rebuild from an empty folder by one make command, and its databases are
-no longer in the build cache. Run r15 (`runs/22_run_r15.rst`) is `make
-signoff` on commit 4d7e3df from an empty build folder at 12 flow threads:
-it repeated r11 up to global route, and its own routed-database rounds and
-touch-up gave another layout, whose whole `signoff run` gave `SIGNOFF FAIL`
-(25 passed): setup +0.012 ns at ss, but hold -0.461 ns at ss, -0.543 ns at
-tt and -0.444 ns at ff behind one lifted clock net that the touch-up's
-router had drawn again on met2, and the committed hand-off models (r14's)
-differ from the rebuilt ones. Commit 12603b3 makes the touch-up lift and
-route such clock nets again; run r16, that touch-up on r15's
-routed-database stage, lifted two clock nets again and closed at setup
-+0.021 ns and hold +0.051 ns on its own extraction, not yet signed off.
-r14's figures stay the base revision's below.
+The base revision is run r16. Its stages up to the routed-database stage
+were built by `make signoff` on commit 4d7e3df from an empty build folder
+(run r15, `runs/22_run_r15.rst`), and its touch-up by the stage of commit
+12603b3, which keeps the lifted clock nets on met3 and met4. No input of
+those stages has changed since, so the release's `make signoff` (12 flow
+threads, sign-off at 8 jobs), from a clean checkout with that build
+folder, found every stage and both revisions' hand-off views current, and
+ran both sign-offs and our own checks. The ECO revision is
+run e13, `make eco` on r16 with the script of commit f5f0161. Run r14,
+the base revision before r16, had more setup slack (+0.136 ns) and less
+`clk` skew (1.28 ns at ss, met at ff), but it was not rebuilt by one make
+command and its database no longer exists.
 
 ## RTL freeze
 
@@ -55,31 +40,32 @@ a report, a review or a failing test.
 
 Figures name their run (`runs/runs.rst`). The design is flat, so sign-off's
 own timing is the flat timing. Base figures are from sign-off's whole run
-on r14 (commit f5f0161, which holds r14's stages) and our own scripts on
-the same layout; ECO figures are from the ECO's sign-off and our own
-scripts on e12 (commit f5f0161).
+on r16 and our own scripts on the same layout, ECO figures from the ECO's
+sign-off and our own scripts on e13, all in the `make signoff` of release
+1.0 (commit c192da6), whose base sign-off is recorded in
+`runs/signoff.csv`.
 
-| target | specification | base, run r14 | ECO, run e12 | from |
+| target | specification | base, run r16 | ECO, run e13 | from |
 |---|---|---|---|---|
-| longest pass | at most 2,200 cycles | 2,170 | same RTL | testbench workload, commit 0f32192 |
-| block, five passes | at most 11,000 cycles | 10,825 (10,829 bounded at the pins) | same RTL | same |
-| throughput | at least 14.5 Mb/s | 14.75 Mb/s | same RTL | sign-off bench on r14 |
-| core clock | 12.82 ns at ss | setup +0.136 ns at ss, met | setup +0.136 ns at ss, met | sign-off slack |
-| hold, removal, recovery | no negative slack at any corner | met at every corner (hold +0.016 ns at ff) | met at every corner (hold +0.016 ns at ff) | same |
-| decoder port budgets | 40% base, 55% ECO | met (sign-off sdc and slack) | met at 55% (+1.102 ns setup, +0.210 ns hold on the ECO script's extraction); 68 ports at 7.0 ns in its SDC | sign-off; `scripts/check_eco_sdc.py` |
-| ECO share of instances | at most 2% | - | 0.142% by sign-off (0.091% by the script, antenna diodes counted) | sign-off goals, `make eco` |
+| longest pass | at most 2,200 cycles | 2,170 | same RTL | testbench workload |
+| block, five passes | at most 11,000 cycles | 10,829 bounded at the pins | same RTL | same |
+| throughput | at least 14.5 Mb/s | 14.75 Mb/s | same RTL | sign-off goals |
+| core clock | 12.82 ns at ss | setup +0.013 ns at ss, met | setup +0.017 ns at ss, met | sign-off slack |
+| hold, removal, recovery | no negative slack at any corner | met at every corner (hold +0.005 ns at ff, removal +0.144 ns at ff) | met at every corner (hold +0.005 ns at ff) | same |
+| decoder port budgets | 40% base, 55% ECO | met (sign-off sdc and slack) | met at 55%; 68 ports at 7.0 ns in its SDC | sign-off; `scripts/check_eco_sdc.py` |
+| ECO share of instances | at most 2% | - | 0.141% by sign-off (34 added, 36 moved, 98 resized by the script, 0.092%) | sign-off goals, `make eco` |
 | outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um; 48.7% routed, over 46% within 2 points | same die, 48.7% | `scripts/check_floorplan.py` |
 | cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,862 synthesized | same netlist | sign-off size |
 | detector window | 20 to 40, planned 32 | 20 | same | `runs/01_window_length.rst` |
-| idle standard-cell power | at most 15% of full load | 12.6% (12.90 of 102.70 mW at ss) | 12.8% (13.10 of 102.70 mW at ss) | `scripts/idle_power.py` |
-| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 823 slew pins over at ss (worst signal pin `wire10242/A` 1.82 ns on a long repeater net, worst clock tree input 1.28 ns; the rest antenna diodes on slow nets and SRAM inputs), 113 at tt, 22 at ff; no pin over its capacitance limit | 796 slew pins over at ss (the same worst pins), 114 at tt, 22 at ff | sign-off electrical |
-| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 212 clock pins over at tt (worst 263 ps); `clk` port skew 0.693 ns at ss, met at tt and ff | 212 clock pins over at tt (worst 263 ps); `clk` port skew 0.694 ns at ss, met at tt and ff | sign-off clocks |
-| insertion delay, skew | 3.5 ns, 0.7 ns | at ss `clk` 4.06 ns and 1.28 ns at the registers, 3.74 ns at the macros, `axi_clk` 3.37 ns, 0.66 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 0.64 ns, met | the base's to the last digit (4.06 ns and 1.28 ns at ss, 0.64 ns at ff) | `scripts/clock_report.sh` |
-| routing | met1 to met5, no overflow | no overflow, detailed routing converged with no violations | its 203 changed nets routed with no violations, every other wire the base's | flow and sign-off routing |
+| idle standard-cell power | at most 15% of full load | 12.7% (13.00 of 102.70 mW at ss) | 12.9% (13.20 of 102.70 mW at ss), run by hand on the same layout, since `make signoff` runs it on the base only | `scripts/idle_power.py` |
+| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 828 slew pins over at ss, 153 at tt, 22 at ff (worst the clock tap input `clock_enable_gate_85_3_0_3/A`, 2.28 ns at ss); no pin over its capacitance limit | 798 slew pins over at ss, 156 at tt, 22 at ff (the same worst pin); no pin over its capacitance limit | sign-off electrical |
+| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 229 clock pins over at tt (worst 259 ps); `clk` port skew 0.591 ns at ss, met at tt and ff | 229 clock pins over at tt (worst 259 ps); `clk` port skew 0.591 ns at ss | sign-off clocks |
+| insertion delay, skew | 3.5 ns, 0.7 ns | at ss `clk` 4.23 ns and 1.46 ns at the registers, 3.76 ns at the macros, `axi_clk` 3.37 ns, 0.58 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 1.12 ns | at ss `clk` 4.23 ns and 1.46 ns, 3.76 ns at the macros, 0.58 ns from `clk` to `axi_clk`; at ff `clk` skew 1.12 ns | `scripts/clock_report.sh` |
+| routing | met1 to met5, no overflow | no overflow, detailed routing converged with no violations | its 202 changed nets routed with no violations, every other wire the base's | flow and sign-off routing |
 | IR drop, antennas | 3% per rail, clean | 0.066% (VDD), 0.051% (VSS); clean | 0.066% (VDD), 0.051% (VSS); clean | sign-off ir and antenna |
 | DRC, LVS | clean | clean (SRAMs as black boxes; no density check) | clean | sign-off drc and lvs |
 | scan flush, reset X-propagation | every chain; no unknown control output | pass (8 chains); pass | pass (8 chains); same RTL | `scripts/scan_flush.sh`, `scripts/xprop_reset.sh` |
-| mutants, coverage | 85% of 30 and 70% of 20; 90% lines and branches | 26 of 30, 20 of 20; 99.70% lines, 98.78% branches | same RTL | sign-off mutants and coverage |
+| mutants, coverage | 85% of 30 and 70% of 20; 90% lines and branches | 26 of 30 (27 with the clock gate bench), 20 of 20; 99.70% lines, 98.78% branches | same RTL | sign-off mutants and coverage |
 
 ## Status
 
@@ -88,7 +74,10 @@ Closed:
 - specification, interface and integration notes, design review table (`doc/`)
 - bit-accurate model and vector generator (`model/`, vectors in `tests/cases/`)
 - RTL of every unit at full size, `WINDOW_LENGTH` 20, frozen (`rtl/`)
-- self-checking testbench, ten runs, under 6 s together (`tb/`)
+- self-checking testbench, ten runs, under 6 s together (`tb/`), and a
+  bench that fails on any edge of the four unit gated clocks in the
+  workload's idle window (`tb/idle_gates_tb.sv`), which catches the mutant
+  that leaves the detector's gate open
 - constraints for the `func` and `shift` modes (`constraints/`), with the
   crossing, lockup-link and reset exceptions scoped to pins; every flow
   stage reads them as committed
@@ -116,8 +105,8 @@ Closed:
   routes that had not converged since run r6; run r14)
 - hand-off views (`make views`): GDS, LEF abstract, Liberty at ss, tt and
   ff each written in a session of its own, netlists, SPEF by corner and the
-  SDC of each mode; the LEF and Liberty of run r14 are committed in
-  `views/base/`, those of ECO run e12 in `views/eco/`, and sign-off's
+  SDC of each mode; the LEF and Liberty of run r16 are committed in
+  `views/base/`, those of ECO run e13 in `views/eco/`, and sign-off's
   rebuilt check compares them
 - the ECO revision as a script on the base's routed database (`make eco`,
   `eco/`), its pin order (`eco/pins.csv`, `doc/eco_pins.rst`), its own SDC
@@ -125,14 +114,15 @@ Closed:
   (`signoff/wexford_dmd_eco.toml`) with its frozen table's moved cells
   written from the change report (`eco/frozen_except.py`); since commit
   f5f0161 it routes only its changed nets and keeps the base's other
-  wires; run on r14 (run e12, `runs/21_run_r14.rst`), where it meets setup
+  wires; run on r16 (run e13, `runs/23_run_r16.rst`), where it meets setup
   and hold
 - a layout to GDS with converged detailed routing, DRC and LVS clean (runs
-  r4, r10 to r14), and the whole `signoff run` on r14 and e12 to a verdict,
+  r4, r10 to r16), and the whole `signoff run` on r16 and e13 to a verdict,
   recorded in `runs/signoff.csv`
 - setup, hold, removal and recovery met at every corner in both modes on
-  both revisions (r14: setup +0.136 ns at ss, hold +0.016 ns at ff; e12)
-- idle power at 12.6% of full load on r14 and 12.8% on the ECO revision (e12)
+  both revisions (r16: setup +0.013 ns at ss, hold +0.005 ns at ff; e13:
+  setup +0.017 ns, hold +0.005 ns)
+- idle power at 12.7% of full load on r16
 - CI: sign-off's lock, design, bench, coverage and mutant checks, the CI
   placement with scan chains, flow checks, the floorplan and scan check,
   early sign-off
@@ -149,34 +139,33 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
-- `clk` insertion 4.06 ns and skew 1.28 ns at ss against 3.5 and 0.7 ns
-  (skew at ff 0.64 ns, met); 212 clock pins over 150 ps at tt; `clk` port
-  skew 0.693 ns at ss (r14, which keeps r13's tree and clock wires). Three
-  tree designs (the stock tree of r4, the ct3 and ct4b trunks) and the
-  clock lift of r13 missed these. The 558 latest
-  registers sit behind chains of `clkinv_16` stages that each drive a run
-  of a millimetre or more with 0.6 to 0.9 ns of input slew; that needs
-  repeaters along the runs or more drivers at the tree stage, not a routing
-  fix
-- slew at 823 pins at ss (r14): clock tree inputs (worst 1.28 ns), antenna
-  diodes on slow nets, SRAM inputs and long repeater nets (worst 1.82 ns)
+- `clk` insertion 4.23 ns and skew 1.46 ns at ss against 3.5 and 0.7 ns,
+  skew 1.12 ns at ff; 229 clock pins over 150 ps at tt; `clk` port skew
+  0.591 ns at ss (r16, and e13, which keeps its tree). Four tree designs
+  (the stock tree of r4, the ct3 and ct4b trunks, repeaters on the trunk
+  runs in ct5a and ct5b) and the clock lift of r13 missed these. The latest
+  registers sit behind gates and inverters that each drive several runs of
+  a millimetre or more (`runs/22_run_r15.rst`)
+- slew at 828 pins at ss (r16): clock tree inputs on lifted trunk runs
+  (worst 2.28 ns), antenna diodes on slow nets, SRAM inputs and long
+  repeater nets
 - utilization 48.7% routed against 46% within 2 points, from the hold and
   slew buffers
-- hold on the layout that the current make builds: run r15 missed hold
-  by 0.46 to 0.54 ns at every corner behind one clock net that its
-  touch-up had drawn again on met2; the touch-up of commit 12603b3 routes
-  such nets again (run r16), not yet signed off
-- the committed hand-off models are r14's and differ from those of the
-  layout that make builds now, so sign-off's rebuilt check fails
-- release 1.0: not made, because neither revision gave `SIGNOFF PASS` and
-  the one `make signoff` from an empty build folder (run r15) gave `SIGNOFF
-  FAIL` on slack and rebuilt; `signoff run --release` on the base (r14) gave
-  `SIGNOFF FAIL` on clocks, electrical and the outline goal, with 28 checks
-  passed (`runs/21_run_r14.rst`); the ECO revision's release run was not
-  made
 - the locked outline bound (8,292,160 um2) is below the die that it names
   (8,292,160.34 um2), so sign-off's goal on it fails; listed in
   `signoff/pending` as a misstatement of the limit
+- setup (+0.013 ns) and hold at ff (+0.005 ns) are met with little margin,
+  on r16's routes only; a build at another thread count routes differently
+- release 1.0 carries these open items. `signoff run --release` on the
+  ECO revision (e13) gave `SIGNOFF FAIL` on clocks, electrical and the
+  outline goal only, with 29 checks passed; the base revision's release
+  run was made on r14 (`runs/21_run_r14.rst`, the same three items) and
+  not yet on r16
+- mutants 22, 23 and 28 survive: by our reading none can change an output
+  (`runs/23_run_r16.rst`), and sign-off's own proof stopped undecided.
+  The clock gate bench counts for mutants and coverage but not at a
+  release, where 26 of 30 are caught. No run reaches the branch of
+  `rtl/llr_scaling.sv` line 143
 - sign-off's DRC does not check density
 - the estimator lane of the south strip is split across the macro row, so
   its clock and data cross the 60 um channel east of the south-west macro
@@ -186,9 +175,10 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 ## Use
 
 Tools: the installed OpenROAD, Yosys (with `read_slang`), Verilator, Icarus
-Verilog, KLayout, Magic, OpenROAD-flow-scripts in `$FLOW_HOME` and the sky130A
-kit in `$PDK_ROOT`. Sign-off is the installed `signoff` command, which this
-project needs and does not contain. Only a `SIGNOFF PASS` verdict counts as
+Verilog, KLayout, Magic, OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A
+kit in `$PDK_ROOT`, and `xvfb-run` for the layout pictures. Sign-off is
+the installed `signoff` command, which this project needs and does not
+contain. Only a `SIGNOFF PASS` verdict counts as
 signed off.
 
 The test command, which CI runs through `.ci/run`:
