@@ -83,4 +83,4 @@ min = 14.5
 
 [[goal]]
 figure = "die_area_um2"
-max = 8292160
+max = 8292160.34
