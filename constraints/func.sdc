@@ -70,7 +70,7 @@ set_false_path -hold -from $reset_inputs
 # clock period, and hold is meaningless across the crossing. The exceptions
 # end on the data pins of the receiving registers only, so scan links between
 # the domains keep their checks.
-set fe_to_core [get_pins {u_ingest.in_l*/D u_ingest.in_r*/D u_ingest.in_start*/D u_ingest.u_fifo_?.g_pointer_sync*.u_write_pointer.stage1*/D}]
+set fe_to_core [get_pins {u_ingest.in_l*/D u_ingest.in_r*/D u_ingest.in_start*/D u_ingest.in_open*/D u_ingest.u_fifo_?.g_pointer_sync*.u_write_pointer.stage1*/D}]
 set core_to_fe [get_pins {u_ingest.u_fifo_?.g_pointer_sync*.u_read_pointer.stage1*/D}]
 set_max_delay 12.82 -ignore_clock_latency -from [get_clocks fe_clk] -to $fe_to_core
 set_false_path -hold -from [get_clocks fe_clk] -to $fe_to_core

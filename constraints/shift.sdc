@@ -50,7 +50,7 @@ set_case_analysis 1 [get_ports {rst_n axi_rst_n fe_rst_n}]
 # domains are timed as synchronous paths. The functional crossings keep the
 # functional mode's bounds on the receiving registers' data pins, which take
 # nothing while the scan enable is high.
-set fe_to_core [get_pins {u_ingest.in_l*/D u_ingest.in_r*/D u_ingest.in_start*/D u_ingest.u_fifo_?.g_pointer_sync*.u_write_pointer.stage1*/D}]
+set fe_to_core [get_pins {u_ingest.in_l*/D u_ingest.in_r*/D u_ingest.in_start*/D u_ingest.in_open*/D u_ingest.u_fifo_?.g_pointer_sync*.u_write_pointer.stage1*/D}]
 set core_to_fe [get_pins {u_ingest.u_fifo_?.g_pointer_sync*.u_read_pointer.stage1*/D}]
 set_max_delay 12.82 -ignore_clock_latency -from [get_clocks fe_clk] -to $fe_to_core
 set_false_path -hold -from [get_clocks fe_clk] -to $fe_to_core

@@ -186,17 +186,25 @@ module axi_registers (
     end
   end
 
+  // The held flags select the write's address and data, so they clear only at
+  // an edge, like the write stage below.
+  always_ff @(posedge axi_clk) begin
+    if (reset_seen) begin
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+    end else begin
+      address_held <= address_held_next;
+      data_held    <= data_held_next;
+    end
+  end
+
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
-      address_held  <= 1'b0;
-      data_held     <= 1'b0;
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_bvalid  <= 1'b0;
       s_axi_bresp   <= RESPONSE_OKAY;
     end else begin
-      address_held  <= address_held_next;
-      data_held     <= data_held_next;
       s_axi_awready <= ~axi_reset_flag & ~write_response_next & ~address_held_next;
       s_axi_wready  <= ~axi_reset_flag & ~write_response_next & ~data_held_next;
       s_axi_bvalid  <= write_response_next;
@@ -206,11 +214,33 @@ module axi_registers (
     end
   end
 
-  // WRITE DECODE
-  logic write_ctrl;
-  logic write_command;
+  // WRITE STAGE
+  // Writes to the registers that clk reads, and to the configuration they
+  // copy, are applied one axi_clk edge after they are accepted. The stage
+  // loads from registers that axi_rst_n never clears at once, so a reset
+  // racing the accepting edge applies the whole write or none of it. Reads
+  // see the staged write.
+  logic        stage_go;
+  logic [9:0]  stage_index;
+  logic [31:0] stage_data;
+  logic [3:0]  stage_strobe;
+
+  always_ff @(posedge axi_clk) begin
+    stage_go     <= write_ok & ~reset_seen;
+    stage_index  <= write_index;
+    stage_data   <= write_data;
+    stage_strobe <= write_strobe;
+  end
+
+  // DIRECT WRITES
   logic write_irq_status;
   logic write_irq_enable;
+
+  assign write_irq_status = write_ok & (write_index == INDEX_IRQ_STATUS);
+  assign write_irq_enable = write_ok & (write_index == INDEX_IRQ_ENABLE);
+
+  // STAGED WRITES
+  logic write_ctrl;
   logic write_pattern_lo;
   logic write_pattern_hi;
   logic write_prior_weight;
@@ -218,57 +248,59 @@ module axi_registers (
   logic commit_now;
   logic clear_now;
 
-  assign write_ctrl         = write_ok & (write_index == INDEX_CTRL);
-  assign write_command      = write_ok & (write_index == INDEX_COMMAND);
-  assign write_irq_status   = write_ok & (write_index == INDEX_IRQ_STATUS);
-  assign write_irq_enable   = write_ok & (write_index == INDEX_IRQ_ENABLE);
-  assign write_pattern_lo   = write_ok & (write_index == INDEX_PATTERN_LO);
-  assign write_pattern_hi   = write_ok & (write_index == INDEX_PATTERN_HI);
-  assign write_prior_weight = write_ok & (write_index == INDEX_PRIOR_WEIGHT);
-  assign write_llr_scale    = write_ok & (write_index == INDEX_LLR_SCALE);
-  assign commit_now         = write_command & write_strobe[0] & write_data[0];
-  assign clear_now          = write_command & write_strobe[0] & write_data[1];
+  assign write_ctrl         = stage_go & (stage_index == INDEX_CTRL) & stage_strobe[0];
+  assign write_pattern_lo   = stage_go & (stage_index == INDEX_PATTERN_LO);
+  assign write_pattern_hi   = stage_go & (stage_index == INDEX_PATTERN_HI);
+  assign write_prior_weight = stage_go & (stage_index == INDEX_PRIOR_WEIGHT);
+  assign write_llr_scale    = stage_go & (stage_index == INDEX_LLR_SCALE) & stage_strobe[0];
+  assign commit_now         = stage_go & (stage_index == INDEX_COMMAND) & stage_strobe[0] & stage_data[0];
+  assign clear_now          = stage_go & (stage_index == INDEX_COMMAND) & stage_strobe[0] & stage_data[1];
 
   // CONFIGURATION
   logic [31:0] pattern_lo;
   logic [31:0] pattern_hi;
   logic [19:0] prior_weight;
   logic [4:0]  llr_scale;
+  logic [31:0] pattern_lo_view;          // with the staged write
+  logic [31:0] pattern_hi_view;
+  logic [19:0] prior_weight_view;
+  logic [4:0]  llr_scale_view;
+  logic        ctrl_enable_view;
   logic [2:0]  irq_enable;
   logic [31:0] prior_weight_word;
-  logic [19:0] prior_weight_merged;
+
+  assign pattern_lo_view  = write_pattern_lo ? merge_bytes(pattern_lo, stage_data, stage_strobe) : pattern_lo;
+  assign pattern_hi_view  = write_pattern_hi ? merge_bytes(pattern_hi, stage_data, stage_strobe) : pattern_hi;
+  assign llr_scale_view   = write_llr_scale ? stage_data[4:0] : llr_scale;
+  assign ctrl_enable_view = write_ctrl ? stage_data[0] : ctrl_enable;
 
   // One 5-bit weight in the low bits of each byte
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      prior_weight_word[8*i +: 8]   = {3'b000, prior_weight[5*i +: 5]};
-      prior_weight_merged[5*i +: 5] = write_strobe[i] ? write_data[8*i +: 5] : prior_weight[5*i +: 5];
+      prior_weight_view[5*i +: 5] = (write_prior_weight & stage_strobe[i]) ? stage_data[8*i +: 5] : prior_weight[5*i +: 5];
+      prior_weight_word[8*i +: 8] = {3'b000, prior_weight_view[5*i +: 5]};
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (reset_seen_delay) begin
+      pattern_lo   <= PATTERN_LO_RESET;
+      pattern_hi   <= PATTERN_HI_RESET;
+      prior_weight <= PRIOR_WEIGHT_RESET;
+      llr_scale    <= LLR_SCALE_RESET;
+    end else begin
+      pattern_lo   <= pattern_lo_view;
+      pattern_hi   <= pattern_hi_view;
+      prior_weight <= prior_weight_view;
+      llr_scale    <= llr_scale_view;
     end
   end
 
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
-      pattern_lo   <= PATTERN_LO_RESET;
-      pattern_hi   <= PATTERN_HI_RESET;
-      prior_weight <= PRIOR_WEIGHT_RESET;
-      llr_scale    <= LLR_SCALE_RESET;
-      irq_enable   <= 3'b000;
-    end else begin
-      if (write_pattern_lo) begin
-        pattern_lo <= merge_bytes(pattern_lo, write_data, write_strobe);
-      end
-      if (write_pattern_hi) begin
-        pattern_hi <= merge_bytes(pattern_hi, write_data, write_strobe);
-      end
-      if (write_prior_weight) begin
-        prior_weight <= prior_weight_merged;
-      end
-      if (write_llr_scale & write_strobe[0]) begin
-        llr_scale <= write_data[4:0];
-      end
-      if (write_irq_enable & write_strobe[0]) begin
-        irq_enable <= write_data[2:0];
-      end
+      irq_enable <= 3'b000;
+    end else if (write_irq_enable & write_strobe[0]) begin
+      irq_enable <= write_data[2:0];
     end
   end
 
@@ -282,9 +314,7 @@ module axi_registers (
       commit_prior_weight <= PRIOR_WEIGHT_RESET;
       commit_llr_scale    <= LLR_SCALE_RESET;
     end else begin
-      if (write_ctrl & write_strobe[0]) begin
-        ctrl_enable <= write_data[0];
-      end
+      ctrl_enable <= ctrl_enable_view;
       if (commit_now) begin
         commit_pattern      <= {pattern_hi, pattern_lo};
         commit_prior_weight <= prior_weight;
@@ -355,7 +385,7 @@ module axi_registers (
   assign read_response_next = read_accept | (s_axi_rvalid & ~s_axi_rready);
 
   assign status_word = {22'd0,
-                        commit_toggle != commit_ack_toggle,
+                        (commit_toggle != commit_ack_toggle) | commit_now,
                         status_bank_state,
                         status_pass,
                         status_busy,
@@ -366,7 +396,7 @@ module axi_registers (
     if (!read_refused) begin
       case (read_index)
         INDEX_ID:           read_value = ID_VALUE;
-        INDEX_CTRL:         read_value = {31'd0, ctrl_enable};
+        INDEX_CTRL:         read_value = {31'd0, ctrl_enable_view};
         INDEX_STATUS:       read_value = status_word;
         INDEX_IRQ_STATUS:   read_value = {29'd0, irq_status};
         INDEX_IRQ_ENABLE:   read_value = {29'd0, irq_enable};
@@ -375,10 +405,10 @@ module axi_registers (
         INDEX_TRUNCATED:    read_value = {16'd0, count_truncated};
         INDEX_PASS_CYCLES:  read_value = {16'd0, pass_cycles_max};
         INDEX_BLOCK_CYCLES: read_value = {16'd0, block_cycles};
-        INDEX_PATTERN_LO:   read_value = pattern_lo;
-        INDEX_PATTERN_HI:   read_value = pattern_hi;
+        INDEX_PATTERN_LO:   read_value = pattern_lo_view;
+        INDEX_PATTERN_HI:   read_value = pattern_hi_view;
         INDEX_PRIOR_WEIGHT: read_value = prior_weight_word;
-        INDEX_LLR_SCALE:    read_value = {27'd0, llr_scale};
+        INDEX_LLR_SCALE:    read_value = {27'd0, llr_scale_view};
         default:            read_value = 32'd0;
       endcase
     end

@@ -52,27 +52,49 @@ module sample_ingest (
   localparam logic [1:0] FRAME_PREAMBLE = 2'd1;
   localparam logic [1:0] FRAME_FILL     = 2'd2;
 
-  // FIFO RESETS
-  // Either reset clears both pointer sets. Each side leaves reset through its
-  // own synchronizer.
+  // RESETS
+  // fe_rst_n never clears a FIFO pointer. The write side marks each sample
+  // with its own reset state, and the core side drains the FIFOs and clears
+  // the framing at clk edges only, through a synchronized level. A block's
+  // last write and its complete state therefore always land together.
   logic fifo_rst_n;
   logic write_rst_n;
-  logic read_rst_n;
+  logic sample_open;                     // samples are taken
+  logic fe_reset_n;                      // fe_rst_n after its clk synchronizer
+  logic framing_run;
 
   assign fifo_rst_n = rst_n & fe_rst_n;
 
   reset_sync u_write_reset (
     .clk       (fe_clk),
-    .rst_in_n  (fifo_rst_n),
+    .rst_in_n  (rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (write_rst_n)
   );
 
-  reset_sync u_read_reset (
-    .clk       (clk),
+  reset_sync u_sample_open (
+    .clk       (fe_clk),
     .rst_in_n  (fifo_rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (read_rst_n)
+    .rst_out_n (sample_open)
+  );
+
+  reset_sync u_fe_reset (
+    .clk       (clk),
+    .rst_in_n  (fe_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (fe_reset_n)
+  );
+
+  // The level is taken from the reset synchronizer rather than the pin, so a
+  // pulse shorter than a clock period still reaches the framing.
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_framing_run (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (fe_reset_n),
+    .q     (framing_run)
   );
 
   // SAMPLE FIFOS
@@ -82,10 +104,8 @@ module sample_ingest (
   logic        pop;
   logic        empty_r;
   logic        empty_l;
-  logic [16:0] head_r;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [16:0] head_l;                   // framing takes the start flag from RHCP
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] head_r;                   // {start flag, sample}
+  logic [16:0] head_l;                   // {taken in reset when 0, sample}
 
   // Both FIFOs take a sample only when neither is full, to stay in step.
   assign push = smp_valid & ~full_r & ~full_l;
@@ -97,7 +117,7 @@ module sample_ingest (
     .wr_data  ({smp_start, smp_data[31:16]}),
     .full     (full_r),
     .rd_clk   (clk),
-    .rd_rst_n (read_rst_n),
+    .rd_rst_n (core_rst_n),
     .rd_en    (pop),
     .rd_data  (head_r),
     .empty    (empty_r)
@@ -107,10 +127,10 @@ module sample_ingest (
     .wr_clk   (fe_clk),
     .wr_rst_n (write_rst_n),
     .wr_en    (push),
-    .wr_data  ({smp_start, smp_data[15:0]}),
+    .wr_data  ({sample_open, smp_data[15:0]}),
     .full     (full_l),
     .rd_clk   (clk),
-    .rd_rst_n (read_rst_n),
+    .rd_rst_n (core_rst_n),
     .rd_en    (pop),
     .rd_data  (head_l),
     .empty    (empty_l)
@@ -122,12 +142,14 @@ module sample_ingest (
   assign pop = ~empty_r & ~empty_l;
 
   logic        in_valid;
+  logic        in_open;
   logic        in_start;
   logic [15:0] in_r;                     // {I, Q}
   logic [15:0] in_l;
+  logic        in_take;
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= pop;
@@ -136,11 +158,16 @@ module sample_ingest (
 
   always_ff @(posedge clk) begin
     if (pop) begin
+      in_open  <= head_l[16];
       in_start <= head_r[16];
       in_r     <= head_r[15:0];
       in_l     <= head_l[15:0];
     end
   end
+
+  // While the front end is in reset the FIFOs drain and their words are
+  // dropped, as are words written during the reset.
+  assign in_take = in_valid & in_open & framing_run;
 
   // FRAMING DECODE
   logic [1:0]  frame_state;
@@ -163,26 +190,29 @@ module sample_ingest (
   assign claim_ok   = (bank_stored[0] == BANK_FREE) | (bank_stored[1] == BANK_FREE);
   assign claim_bank = (bank_stored[0] != BANK_FREE);
 
-  assign start_block   = in_valid & in_start & ctrl_enable;
-  assign truncate      = in_valid & in_start & (frame_state != FRAME_WAIT);
-  assign preamble_word = start_block | (in_valid & ~in_start & (frame_state == FRAME_PREAMBLE) & ~frame_count[6]);
-  assign claim_attempt = in_valid & ~in_start & (frame_state == FRAME_PREAMBLE) & frame_count[6];
+  assign start_block   = in_take & in_start & ctrl_enable;
+  assign truncate      = in_take & in_start & (frame_state != FRAME_WAIT);
+  assign preamble_word = start_block | (in_take & ~in_start & (frame_state == FRAME_PREAMBLE) & ~frame_count[6]);
+  assign claim_attempt = in_take & ~in_start & (frame_state == FRAME_PREAMBLE) & frame_count[6];
   assign claim         = claim_attempt & claim_ok;
   assign drop          = claim_attempt & ~claim_ok;
-  assign fill_word     = in_valid & ~in_start & (frame_state == FRAME_FILL);
+  assign fill_word     = in_take & ~in_start & (frame_state == FRAME_FILL);
   assign hold_word     = claim | (fill_word & ~frame_count[0]);
   assign write_word    = fill_word & frame_count[0];
   assign complete      = fill_word & (frame_count == 11'd2047);
 
   // FRAMING STATE
   // A start flag always ends the block in progress. It begins a new one only
-  // while CTRL.ENABLE is set.
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  // while CTRL.ENABLE is set. A front-end reset ends it at a clk edge.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       frame_state <= FRAME_WAIT;
       frame_count <= 11'd0;
       fill_bank   <= 1'b0;
-    end else if (in_valid) begin
+    end else if (!framing_run) begin
+      frame_state <= FRAME_WAIT;
+      frame_count <= 11'd0;
+    end else if (in_take) begin
       if (in_start) begin
         frame_state <= ctrl_enable ? FRAME_PREAMBLE : FRAME_WAIT;
         frame_count <= 11'd1;
@@ -203,8 +233,8 @@ module sample_ingest (
     end
   end
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       event_truncated <= 1'b0;
       event_dropped   <= 1'b0;
     end else begin
@@ -241,8 +271,8 @@ module sample_ingest (
     end
   end
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       history_valid <= 2'b00;
     end else if (start_block) begin
       history_valid <= 2'b01;
@@ -270,8 +300,8 @@ module sample_ingest (
   logic        term_earlier_bit;         // pattern bit p-2
   logic        term_earlier_valid;
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       term_valid <= 1'b0;
       term_store <= 1'b0;
     end else begin
@@ -361,8 +391,8 @@ module sample_ingest (
   logic       sum_bank;
   logic [3:0] sum_energy;
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       part_valid <= 1'b0;
       part_store <= 1'b0;
       sum_valid  <= 1'b0;
@@ -472,8 +502,8 @@ module sample_ingest (
     end
   end
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       wr_en <= 1'b0;
     end else begin
       wr_en <= write_word;
@@ -491,7 +521,7 @@ module sample_ingest (
 
   // BANK STATES
   // A filling bank is stored as free and shown as filling while the framing
-  // fills it, so a FIFO reset that aborts the block frees the bank with it.
+  // fills it, so a front-end reset that ends the block frees the bank with it.
   logic older_bank;                      // first to complete when both are
 
   always_ff @(posedge clk or negedge core_rst_n) begin

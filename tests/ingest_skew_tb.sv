@@ -247,7 +247,7 @@ module ingest_skew_tb;
   integer sample_tag = 0;
 
   always @(posedge fe_clk) begin
-    if (smp_valid && u_dut.write_rst_n && !u_dut.full_r && !u_dut.full_l) begin
+    if (smp_valid && u_dut.sample_open && !u_dut.full_r && !u_dut.full_l) begin
       model_accept(smp_start, smp_data, sample_tag);
     end
   end
@@ -493,8 +493,8 @@ module ingest_skew_tb;
   task automatic send_block_after_reset(input integer tag, input integer words);
     logic [15:0] value;
     sample_tag = tag;
-    if (!u_dut.write_rst_n) begin
-      @(posedge u_dut.write_rst_n);
+    if (!u_dut.sample_open) begin
+      @(posedge u_dut.sample_open);
     end
     #1;
     smp_valid = 1'b1;
