@@ -79,7 +79,9 @@
       "+test=reset_axi",
       "+test=config",
       "+test=misplaced_start",
-      "+test=weak_channels"
+      "+test=weak_channels",
+      "+test=fe_reset_last",
+      "+test=fe_reset_claim,fe_reset_truncate"
     ]
   },
   "spec": "doc/spec.rst",

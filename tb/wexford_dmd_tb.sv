@@ -40,7 +40,7 @@ module wexford_dmd_tb;
   localparam int VECTOR_SETS   = 9;
   localparam int BLOCK_SAMPLES = 2112;
   localparam int WORDS         = 512;
-  localparam int RECORDS       = 32;
+  localparam int RECORDS       = 256;
   localparam int CLAIM_WORD    = 64;
 
   // Events closer than this many clk cycles are not ordered by the bench, because the
@@ -80,6 +80,8 @@ module wexford_dmd_tb;
   logic axi_rst_n = 1'b0;
   logic fe_rst_n  = 1'b0;
 
+  localparam real FE_PERIOD_NS = 50.0;
+
   real period_ns = 12.82;
   string test_name = "workload";
 
@@ -101,19 +103,23 @@ module wexford_dmd_tb;
     #(3.713);
     forever begin
       fe_clk = 1'b1;
-      #(25.0);
+      #(FE_PERIOD_NS / 2.0);
       fe_clk = 1'b0;
-      #(25.0);
+      #(FE_PERIOD_NS / 2.0);
     end
   end
 
-  int cycle = 0;
+  int  cycle = 0;
+  real clk_edge_ns = 0.0;   // last rising edge of clk
 
   function automatic real axi_period_ns();
     return 2.0 * period_ns;
   endfunction
 
-  always @(posedge clk) cycle = cycle + 1;
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    clk_edge_ns = $realtime;
+  end
 
   // DESIGN
   logic        smp_valid = 1'b0;
@@ -307,6 +313,11 @@ module wexford_dmd_tb;
                                     input int phantom, input bit start_flag);
     int r;
 
+    if (record_count == RECORDS) begin
+      fail($sformatf("bench sequence: more than %0d records", RECORDS));
+      $display("BENCH FAIL %0d failed checks", failures);
+      $finish;
+    end
     r = record_count;
     record_count = record_count + 1;
     record_set[r] = set;
@@ -371,6 +382,10 @@ module wexford_dmd_tb;
 
   int  progress_cycle = 0;
   bit  irq_must_stay_low = 1'b0;
+
+  // Set by runs that let fe_rst_n race the end of a block. Such a run reads the outcome
+  // from the design and corrects the model itself.
+  bit  fe_reset_race = 1'b0;
 
   initial begin
     core_config[0] = PATTERN_LO_RESET;
@@ -501,7 +516,7 @@ module wexford_dmd_tb;
   end
 
   always @(negedge fe_rst_n) begin
-    if (cycle - last_complete_cycle < GUARD) fail("bench timing: fe_rst_n follows the end of a block too closely");
+    if (!fe_reset_race && cycle - last_complete_cycle < GUARD) fail("bench timing: fe_rst_n follows the end of a block too closely");
     if (frame_active) begin
       release_bank(frame_bank);
       if (frame_record >= 0) record_state[frame_record] = RECORD_DISCARDED;
@@ -1355,19 +1370,46 @@ module wexford_dmd_tb;
 
   // RUNS
   // Each run starts from its own process, so that the runs build as separate functions.
-  bit run_ready = 1'b0;
-  bit run_done = 1'b0;
-  bit run_known = 1'b0;
+  // +test may name several runs, separated by commas, and they then follow each other in
+  // one simulation.
+  bit    run_ready = 1'b0;
+  bit    run_done = 1'b0;
+  int    run_known = 0;
+  int    run_turn = 0;
+  string run_names [$];
+
+  function automatic void split_test_name();
+    int from;
+
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic int run_position(input string name);
+    for (int i = 0; i < run_names.size(); i++) begin
+      if (run_names[i] == name) return i;
+    end
+    return -1;
+  endfunction
 
   `include "wexford_dmd_tb_runs.svh"
 
   `define RUN(NAME, TASK) \
     initial begin \
+      int position; \
       wait (run_ready); \
-      if (test_name == NAME) begin \
-        run_known = 1'b1; \
+      position = run_position(NAME); \
+      if (position >= 0) begin \
+        run_known = run_known + 1; \
+        wait (run_turn == position); \
         TASK(); \
-        run_done = 1'b1; \
+        run_turn = run_turn + 1; \
+        if (run_turn == run_names.size()) run_done = 1'b1; \
       end \
     end
 
@@ -1381,14 +1423,17 @@ module wexford_dmd_tb;
   `RUN("config", run_config)
   `RUN("misplaced_start", run_misplaced_start)
   `RUN("weak_channels", run_weak_channels)
+  `RUN("fe_reset_last", run_fe_reset_last)
+  `RUN("fe_reset_claim", run_fe_reset_claim)
+  `RUN("fe_reset_truncate", run_fe_reset_truncate)
 
   `undef RUN
 
   initial begin
     wait (run_ready);
     #(1.0);
-    if (!run_known) begin
-      fail($sformatf("unknown test %s", test_name));
+    if (run_known != run_names.size()) begin
+      fail($sformatf("unknown test in %s", test_name));
       run_done = 1'b1;
     end
   end
@@ -1397,6 +1442,7 @@ module wexford_dmd_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.82;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
+    split_test_name();
 
     load_vectors();
     start_up();

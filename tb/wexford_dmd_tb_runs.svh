@@ -567,3 +567,309 @@ task automatic run_weak_channels();
   void'(send_block(SET));
   wait_finished(1);
 endtask
+
+// FRONT-END RESET RACES
+// Each sweep lets fe_rst_n fall at a range of offsets after the fe_clk edge that takes one
+// framing event, and holds it low for five fe_clk cycles. Every block is sent so that this
+// edge comes race_lead_ns before a rising edge of clk, so the offset alone moves the reset
+// across the clk cycles in which the framing takes the sample.
+localparam real RACE_FIRST_NS   = 1.0;
+localparam real RACE_LAST_NS    = 111.0;
+localparam real RACE_LEAD_SPAN  = 0.25;
+localparam int  RACE_CUT_LENGTH = CLAIM_WORD + 16;
+
+real   race_lead_ns = 6.0;   // +lead_ns, from the event's fe_clk edge to the next clk edge
+real   race_offset  [$];
+string race_outcome [$];
+int    race_record  [$];     // block processed after the point
+
+// The decoder runs at full rate, and the first point finds both banks free.
+task automatic race_start(input real step, input logic [2:0] irq_enable, output int points);
+  for (int b = 0; b < VECTOR_SETS; b++) need_vectors(b);
+  void'($value$plusargs("lead_ns=%f", race_lead_ns));
+  points = int'($floor((RACE_LAST_NS - RACE_FIRST_NS) / step)) + 1;
+  time_limit_ns = $realtime + 200000.0 * points + 1000000.0;
+  turnaround_min = 4;
+  turnaround_max = 4;
+  write_register(IRQ_ENABLE_ADDRESS, {29'h0, irq_enable});
+  prepare_vectors(0);
+  set_enable(1'b1);
+endtask
+
+// time from a given time to the next rising edge of clk
+function automatic real clk_lead(input real at_ns);
+  real since;
+
+  since = at_ns - clk_edge_ns;
+  since = since - period_ns * $floor(since / period_ns);
+  return period_ns - since;
+endfunction
+
+// The clk phase moves by only 0.02 ns every ten fe_clk cycles, so this can take several
+// hundred fe_clk cycles.
+task automatic align_source(input int sample);
+  real lead;
+
+  while (source_active >= 0 || source_queue.size() > 0) @(posedge fe_clk);
+  forever begin
+    @(posedge fe_clk);
+    lead = clk_lead($realtime + FE_PERIOD_NS * (sample + 1));
+    if (lead >= race_lead_ns && lead < race_lead_ns + RACE_LEAD_SPAN) break;
+  end
+endtask
+
+// Returns just after the fe_clk edge that takes the sample.
+task automatic wait_sample(input int r, input int index);
+  real lead;
+
+  wait (source_record == r && source_index == index);
+  @(posedge fe_clk);
+  lead = clk_lead($realtime);
+  if (lead < race_lead_ns || lead >= race_lead_ns + RACE_LEAD_SPAN) begin
+    fail($sformatf("bench timing: sample %0d taken %0.3f ns before a clk edge, not %0.3f ns", index, lead, race_lead_ns));
+  end
+endtask
+
+task automatic fe_reset_pulse(input real offset);
+  #(offset);
+  fe_rst_n = 1'b0;
+  #(5.0 * FE_PERIOD_NS);
+  fe_rst_n = 1'b1;
+endtask
+
+function automatic int send_filler(input int length);
+  int r;
+
+  r = new_record(-1, length, 0, 0, -1, 1'b1);
+  source_queue.push_back(r);
+  return r;
+endfunction
+
+task automatic wait_bank_free();
+  while (source_active >= 0 || source_queue.size() > 0 || frame_active ||
+         (bank_state[0] != BANK_FREE && bank_state[1] != BANK_FREE)) begin
+    @(negedge clk);
+  end
+  wait_clk(8);
+endtask
+
+task automatic wait_idle();
+  while (source_active >= 0 || source_queue.size() > 0 || frame_active ||
+         processing_queue.size() > 0 || decoder_record >= 0) begin
+    @(negedge clk);
+  end
+  wait_clk(8);
+endtask
+
+// A block that the model queued as complete, but which the design discarded.
+function automatic void forget_block(input int r);
+  for (int i = 0; i < processing_queue.size(); i++) begin
+    if (processing_queue[i] == r) begin
+      processing_queue.delete(i);
+      break;
+    end
+  end
+  release_bank(record_bank[r]);
+  record_state[r] = RECORD_DISCARDED;
+endfunction
+
+task automatic expect_banks(input string label);
+  logic [31:0] status;
+  int field;
+  bit busy;
+  bit match;
+
+  read_register(STATUS_ADDRESS, status);
+  busy = 1'b0;
+  for (int b = 0; b < 2; b++) begin
+    field = status[6 + 2 * b -: 2];
+    if (field == BANK_PROCESSING) busy = 1'b1;
+
+    // The model marks a bank processing only at its first extrinsic word.
+    if (bank_state[b] == BANK_COMPLETE) begin
+      match = field == BANK_COMPLETE || field == BANK_PROCESSING;
+    end else begin
+      match = field == bank_state[b];
+    end
+    if (!match) fail($sformatf("STATUS 0x%08x %s: bank %0d in state %0d, expected %0d", status, label, b, field, bank_state[b]));
+  end
+  if (status[1] !== busy) fail($sformatf("STATUS 0x%08x %s: BUSY disagrees with the bank states", status, label));
+endtask
+
+task automatic expect_counts(input string label);
+  expect_register(BLOCKS_ADDRESS, model_blocks & 32'hFFFF, 32'hFFFF_FFFF, {"BLOCKS ", label});
+  expect_register(DROPPED_ADDRESS, model_dropped & 32'hFFFF, 32'hFFFF_FFFF, {"DROPPED ", label});
+  expect_register(TRUNCATED_ADDRESS, model_truncated & 32'hFFFF, 32'hFFFF_FFFF, {"TRUNCATED ", label});
+  expect_register(IRQ_STATUS_ADDRESS, {29'h0, model_irq_status}, 32'hFFFF_FFFF, {"IRQ_STATUS ", label});
+endtask
+
+function automatic void race_report(input string event_name);
+  string line;
+  int    r;
+
+  for (int i = 0; i < race_offset.size(); i++) begin
+    line = $sformatf("fe_rst_n %5.1f ns after %s: %s", race_offset[i], event_name, race_outcome[i]);
+    r = race_record[i];
+    if (r >= 0 && record_state[r] == RECORD_FINISHED) begin
+      line = {line, $sformatf(", block_%02d processed from bank %0d, words differing by pass %0d %0d %0d %0d %0d",
+                              record_set[r], record_bank[r], record_mismatches[r][0], record_mismatches[r][1],
+                              record_mismatches[r][2], record_mismatches[r][3], record_mismatches[r][4])};
+    end
+    $display("%s", line);
+  end
+  race_offset.delete();
+  race_outcome.delete();
+  race_record.delete();
+endfunction
+
+// FRONT-END RESET AFTER THE LAST SAMPLE
+// The block is either discarded and counted nowhere, or kept whole and processed. From the
+// second point on, the block ahead of it is in processing in the other bank.
+task automatic run_fe_reset_last();
+  localparam real STEP = 2.0;
+  int    points;
+  int    set;
+  int    r;
+  int    bank;
+  real   offset;
+  string label;
+  logic [31:0] status;
+
+  race_start(STEP, 3'b111, points);
+  fe_reset_race = 1'b1;
+
+  for (int point = 0; point < points; point++) begin
+    offset = RACE_FIRST_NS + STEP * point;
+    set = point % VECTOR_SETS;
+    label = $sformatf("after fe_rst_n %0.1f ns past word 2111", offset);
+    wait_bank_free();
+    prepare_vectors(set);
+    align_source(BLOCK_SAMPLES - 1);
+    r = send_block(set);
+    wait_sample(r, BLOCK_SAMPLES - 1);
+    fe_reset_pulse(offset);
+    wait_clk(16);
+
+    bank = record_bank[r];
+    if (bank < 0) begin
+      fail($sformatf("bench sequence: block_%02d found no bank", set));
+      continue;
+    end
+    read_register(STATUS_ADDRESS, status);
+    race_offset.push_back(offset);
+    race_record.push_back(r);
+    case (status[6 + 2 * bank -: 2])
+      BANK_FREE: begin
+        if (decoder_record == r) fail($sformatf("block_%02d sends extrinsic words from bank %0d, which STATUS shows free", set, bank));
+        forget_block(r);
+        race_outcome.push_back("discarded");
+      end
+      BANK_FILLING: begin
+        fail($sformatf("STATUS 0x%08x %s: bank %0d still filling", status, label, bank));
+        race_outcome.push_back("left filling");
+      end
+      default: race_outcome.push_back("kept");
+    endcase
+    expect_banks(label);
+    expect_counts(label);
+  end
+
+  wait_idle();
+  race_report("word 2111");
+  fe_reset_race = 1'b0;
+endtask
+
+// FRONT-END RESET AFTER THE BANK CLAIM
+// The block is discarded whether the reset reaches the framing before or after word 64,
+// and the block that follows must get the freed bank.
+task automatic run_fe_reset_claim();
+  localparam real STEP = 4.0;
+  int    points;
+  int    set;
+  int    claimant;
+  real   offset;
+  string label;
+
+  race_start(STEP, 3'b111, points);
+
+  for (int point = 0; point < points; point++) begin
+    offset = RACE_FIRST_NS + STEP * point;
+    set = point % VECTOR_SETS;
+    label = $sformatf("after fe_rst_n %0.1f ns past word 64", offset);
+    wait_bank_free();
+    prepare_vectors(set);
+    align_source(CLAIM_WORD);
+    claimant = send_filler(CLAIM_WORD + 4);
+    wait_sample(claimant, CLAIM_WORD);
+    fe_reset_pulse(offset);
+    wait_clk(16);
+
+    if (record_state[claimant] != RECORD_DISCARDED) fail("bench sequence: the claiming block was not discarded");
+    expect_banks(label);
+    expect_counts(label);
+    race_offset.push_back(offset);
+    race_outcome.push_back("discarded");
+    race_record.push_back(send_block(set));
+  end
+
+  wait_idle();
+  race_report("word 64");
+endtask
+
+// FRONT-END RESET AFTER A TRUNCATING START FLAG
+// A block that holds a bank is cut by the start flag of a new one, and fe_rst_n falls after
+// that flag. If the framing took the flag first, the cut block is counted in TRUNCATED and
+// the new one is discarded. Otherwise the flag was emptied with the FIFO, and the cut block
+// is the one discarded, counted nowhere. Either way both banks are free afterwards.
+task automatic run_fe_reset_truncate();
+  localparam real STEP = 4.0;
+  int    points;
+  int    set;
+  int    cut;
+  int    flagged;
+  real   offset;
+  string label;
+  logic [31:0] count;
+
+  // TRUNCATED stays out of IRQ_ENABLE, because the model learns only from the counter
+  // whether the flag reached the framing.
+  race_start(STEP, IRQ_DONE | IRQ_DROPPED, points);
+
+  for (int point = 0; point < points; point++) begin
+    offset = RACE_FIRST_NS + STEP * point;
+    set = point % VECTOR_SETS;
+    label = $sformatf("after fe_rst_n %0.1f ns past the start flag", offset);
+    wait_bank_free();
+    prepare_vectors(set);
+    write_register(IRQ_STATUS_ADDRESS, {29'h0, IRQ_TRUNCATED});
+    align_source(RACE_CUT_LENGTH);
+    cut = send_filler(RACE_CUT_LENGTH);
+    flagged = send_filler(4);
+    wait_sample(flagged, 0);
+    fe_reset_pulse(offset);
+    wait_clk(16);
+
+    if (record_state[cut] != RECORD_CUT || record_state[flagged] != RECORD_DISCARDED) begin
+      fail("bench sequence: the start flag and fe_rst_n did not meet the blocks as planned");
+    end
+    race_offset.push_back(offset);
+    read_register(TRUNCATED_ADDRESS, count);
+    if (count[15:0] == model_truncated[15:0]) begin
+      race_outcome.push_back("cut block truncated, new block discarded");
+    end else if (count[15:0] == model_truncated[15:0] - 16'd1) begin
+      model_truncated = model_truncated - 1;
+      model_irq_status = model_irq_status & ~IRQ_TRUNCATED;
+      record_state[cut] = RECORD_DISCARDED;
+      race_outcome.push_back("start flag emptied with the FIFO, cut block discarded");
+    end else begin
+      fail($sformatf("TRUNCATED reads %0d %s, expected %0d or %0d", count[15:0], label, model_truncated - 1, model_truncated));
+      race_outcome.push_back("miscounted");
+    end
+    expect_banks(label);
+    expect_counts(label);
+    race_record.push_back(send_block(set));
+  end
+
+  wait_idle();
+  race_report("the start flag");
+endtask
