@@ -84,13 +84,17 @@ Findings of the review
        reset alone left 13 old words that were read as samples. No block
        boundary crossed the FIFO, so every later block was misframed.
      - serious
-     - 17-bit FIFO word with a start flag. Either reset clears both pointer
-       sets, each released through its own synchronizer, and samples are
-       discarded until the first start flag after both sides are out of
-       reset.
+     - 17-bit FIFO word with a start flag. ``rst_n`` clears both pointer
+       sets, each side released through its own synchronizer. ``fe_rst_n``
+       moves no pointer: samples taken during it are marked in the LHCP word
+       and dropped, and the framing drains both FIFOs from a ``clk`` edge.
+       Samples are discarded until the first start flag after both sides
+       are out of reset.
      - ``test=reset_fe`` and ``test=reset_core``, each reset in mid-block
        with an access in the first cycle after release, later blocks
-       bit-exact
+       bit-exact; ``test=fe_reset_last``, ``fe_reset_claim`` and
+       ``fe_reset_truncate``, ``fe_rst_n`` swept across the framing's
+       cycles
    * - D7
      - With ``clk`` and ``axi_clk`` reset apart, a command toggle was replayed
        after ``rst_n`` alone, an aborted block raised ``irq``, and
@@ -234,17 +238,20 @@ Later reading of the plan
      - serious
      - In segment 0 each estimator lane takes four bits a cycle from both
        sample ports and follows the prior writes word by word.
-     - ``test=workload``, the ``pass_cycles`` figure (2,168 at
+     - ``test=workload``, the ``pass_cycles`` figure (2,170 at
        ``WINDOW_LENGTH`` 20)
    * - R4
      - ``axi_rst_n`` cleared the registers at once. The commit toggle could
        flip, which the core took as a commit, and the core could copy a
        configuration that was half reset.
      - serious
-     - Registers that the core reads are cleared synchronously, after the
-       reset is synchronized into ``axi_clk``. A flag reaches the core at least
-       one ``axi_clk`` cycle earlier and blocks commits, commands and
-       configuration loads until the registers are released.
+     - Registers that the core reads, and the configuration that a commit
+       copies, are cleared synchronously, after the reset is synchronized
+       into ``axi_clk``. Writes reach them through a write stage that the
+       reset does not clear at once, so a write accepted before the reset
+       is applied whole. A flag reaches the core at least one ``axi_clk``
+       cycle earlier and blocks commits, commands and configuration loads
+       until the registers are released.
      - ``test=reset_axi`` after an odd number of commits
    * - R5
      - The two channel FIFOs cross into ``clk`` through separate

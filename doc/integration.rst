@@ -117,25 +117,37 @@ effect. Any of them can be asserted alone at any time.
    * - ``rst_n``
      - ``u_core_reset``
      - ``clk``
-     - sequencer, bank state, estimator, combiner, detector, LLR scaling,
-       decoder interface
-   * - ``rst_n``, ``fe_rst_n``
-     - ``u_ingest.u_read_reset``
-     - ``clk``
-     - read side of both sample FIFOs, block framing
-   * - ``rst_n``, ``fe_rst_n``
+     - sequencer, bank state, read side of both sample FIFOs, block framing,
+       estimator, combiner, detector, LLR scaling, decoder interface
+   * - ``rst_n``
      - ``u_ingest.u_write_reset``
      - ``fe_clk``
      - write side of both sample FIFOs
+   * - ``rst_n``, ``fe_rst_n``
+     - ``u_ingest.u_sample_open``
+     - ``fe_clk``
+     - the sample gate, whose level is written into every LHCP FIFO word
+   * - ``fe_rst_n``
+     - ``u_ingest.u_fe_reset``, then ``u_ingest.u_framing_run``
+     - ``clk``
+     - nothing at once; the level holds the framing waiting from a ``clk``
+       edge and drains the FIFOs
    * - ``axi_rst_n``
      - ``u_registers.u_axi_reset``
      - ``axi_clk``
-     - register file, AXI4-Lite slave, ``irq``
+     - AXI4-Lite slave outputs, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq``
+   * - ``axi_rst_n``
+     - ``u_registers.u_reset_level``
+     - ``axi_clk``
+     - configuration registers, ``CTRL``, the committed copy and the write
+       stage, at ``axi_clk`` edges only
 
-Both FIFO synchronizers take the AND of ``rst_n`` and ``fe_rst_n``, so either
-reset empties both FIFOs. The core's reset state reaches the register file
-through a further synchronizer on ``axi_clk`` (``u_registers.u_core_reset_level``),
-which drives ``STATUS.CORE_RESET``. A reset has these effects:
+Only ``rst_n`` resets the FIFO pointers. A front-end reset never moves a
+pointer: the samples taken during it are marked and dropped, and the framing
+drains both FIFOs at ``clk`` edges. The core's reset state reaches the
+register file through a further synchronizer on ``axi_clk``
+(``u_registers.u_core_reset_level``), which drives ``STATUS.CORE_RESET``. A
+reset has these effects:
 
 * ``rst_n`` aborts the block in processing, frees both sample banks, empties
   both FIFOs and holds both decoder buses idle.
@@ -196,7 +208,9 @@ a signed 8-bit value, and is taken on a rising edge of ``fe_clk`` with
 ``smp_valid`` high. ``smp_start`` marks the first preamble sample of a block.
 A block is 2,112 samples (a 64-bit preamble and the 2,048 codeword bits), and
 gaps in ``smp_valid`` are allowed. The front end gets no back-pressure, and
-the FIFOs cannot fill at any ``fe_clk`` up to 20 MHz.
+the FIFOs cannot fill at any ``fe_clk`` up to 20 MHz. ``fe_clk`` may stop
+between any two samples, inside a block or after it, because every sample
+already taken reaches the core without a further ``fe_clk`` edge.
 
 The block holds two sample banks, one in processing and one filling or
 waiting. A block that finds no free bank at its first codeword sample is

@@ -71,6 +71,9 @@ rates. A sample offered while either the front-end side or the core is in
 reset is ignored, as is every sample before the first ``smp_start`` after both
 sides are out of reset.
 
+``fe_clk`` may stop between any two samples, inside a block or after it. Every
+sample that has been taken reaches the core without a further ``fe_clk`` edge.
+
 Samples are counted from the one that carries ``smp_start``, as words of the
 block:
 
@@ -166,7 +169,9 @@ offset   name              access  reset              fields
                                                       [1] ``CLEAR``: clear the counters (write 1)
 0x00C    ``STATUS``        RO                         [0] ``CORE_RESET``: the core is in reset;
                                                       [1] ``BUSY``: a block is in processing;
-                                                      [4:2] ``PASS``: the pass in processing;
+                                                      [4:2] ``PASS``: the pass in processing, 0 while
+                                                      ``BUSY`` is 0, the next pass while the core
+                                                      waits for its priors;
                                                       [6:5] ``BANK0``, [8:7] ``BANK1``: 0 free, 1 filling,
                                                       2 complete, 3 processing;
                                                       [9] ``COMMIT_PENDING``: a commit not yet taken by the core
@@ -200,10 +205,38 @@ all lie in bits 7:0 (``CTRL``, ``COMMAND``, ``IRQ_STATUS``, ``IRQ_ENABLE``,
 ``BLOCK_CYCLES`` stop at 0xFFFF, so a stalled decoder cannot make them read
 low.
 
-A commit reaches the core within one ``clk`` cycle of the write, so
-``STATUS.COMMIT_PENDING`` reads 0 in the normal case. ``irq`` changes on the
+A write to ``CTRL``, ``COMMAND`` or a configuration register is applied
+inside the block one ``axi_clk`` edge after it takes effect on the bus, while
+reads follow the transfer rules below. ``COMMIT`` and
+``CLEAR`` reach the core, and ``CTRL.ENABLE`` reaches the framing, at the
+third ``clk`` edge after the ``axi_clk`` edge at which the write takes effect.
+``STATUS.COMMIT_PENDING`` reads 1 until the core has taken the commit, so a
+``STATUS`` read accepted at the next ``axi_clk`` edge reads 1 and a later one
+reads 0 in the normal case. ``irq`` changes on the
 same ``axi_clk`` edge as the ``IRQ_STATUS`` or ``IRQ_ENABLE`` bit that sets or
 clears it.
+
+A read accepted at an ``axi_clk`` edge returns the values from before that
+edge. Core events reach the registers as follows:
+
+* A pass, and with pass 4 its block, ends at the ``clk`` edge at which its
+  last extrinsic word moves. A drop or a truncation happens at the ``clk``
+  edge at which the framing takes the sample.
+* A sample reaches the framing at the fourth ``clk`` edge after the
+  ``fe_clk`` edge that takes it, or at the fifth when a write pointer
+  synchronizer misses an edge.
+* The counters, ``PASS_CYCLES``, ``BLOCK_CYCLES``, ``STATUS.BUSY`` and
+  ``STATUS.PASS`` change at the first ``clk`` edge after the event. The bank
+  freed at the end of a block shows as free in ``STATUS`` from the second
+  ``clk`` edge, and the bank of a truncated block from the event edge itself.
+  A read accepted at the third ``clk`` edge after the event or later sees all
+  of them.
+* The event's ``IRQ_STATUS`` bit, and ``irq`` if it is enabled, is set at the
+  first ``axi_clk`` edge at or after the second ``clk`` edge after the event.
+  That is the second or the third ``clk`` edge.
+* After ``axi_rst_n`` is released, core events set no ``IRQ_STATUS`` bit
+  before the edge at which the slave's ready outputs rise. The counters still
+  count them.
 
 AXI4-Lite transfers
 -------------------
@@ -261,17 +294,19 @@ behind it is in reset.
        ``STATUS.CORE_RESET`` reads 1 and ``COMMAND`` writes get SLVERR. The
        aborted block sets no ``IRQ_STATUS`` bit.
      - The core runs from the third ``clk`` edge after ``rst_n`` rises.
-       ``STATUS.CORE_RESET`` clears two ``axi_clk`` edges later, and until
-       then ``COMMAND`` writes still get SLVERR. Software must commit its
-       configuration again. Priors offered are not taken until a pass 0 has
+       ``STATUS.CORE_RESET`` clears at the second ``axi_clk`` edge at or
+       after that ``clk`` edge. Until then ``COMMAND`` writes get SLVERR,
+       and so does one that takes effect at that edge. Software must commit
+       its configuration again. Priors offered are not taken until a pass 0 has
        ended. Samples are taken from the third ``fe_clk`` edge after
        ``rst_n`` rises, and the first of them that carries ``smp_start``
        begins a block.
    * - ``axi_rst_n``
-     - All ready and valid outputs of the slave and ``irq`` are low at once.
-       ``IRQ_STATUS``, ``IRQ_ENABLE`` and the configuration registers take
-       their reset values at once. ``CTRL.ENABLE`` and the committed copy are
-       cleared at the fourth ``axi_clk`` edge after ``axi_rst_n`` falls, after
+     - All ready and valid outputs of the slave and ``irq`` are low at once,
+       and ``IRQ_STATUS`` and ``IRQ_ENABLE`` take their reset values at once.
+       A write accepted before the fall is applied whole. The configuration
+       registers, ``CTRL.ENABLE`` and the committed copy take their reset
+       values at the fourth ``axi_clk`` edge after ``axi_rst_n`` falls, after
        the core has been told to take no commit, so the core keeps its
        committed configuration and the block in processing completes. Core
        events in this time set no ``IRQ_STATUS`` bit, but the core's counters
@@ -282,9 +317,12 @@ behind it is in reset.
        ``CTRL.ENABLE`` reads 0, so no new block is received until it is set
        again. ``STATUS.COMMIT_PENDING`` reads 0.
    * - ``fe_rst_n``
-     - Samples are ignored. Both FIFOs are emptied, and the block being
-       received is discarded without being counted, which frees its bank if
-       it had claimed one. The block in processing and a complete bank
+     - Samples are ignored. From the third ``clk`` edge after the fall (the
+       fourth when its synchronizer misses an edge) the framing drops every
+       word and empties both FIFOs. The block being received is discarded
+       without being counted, which frees its bank if it had claimed one. A
+       block whose word 2,111 the framing took before that edge is complete
+       and keeps all its samples. The block in processing and a complete bank
        waiting for it are kept.
      - Samples are taken from the third ``fe_clk`` edge after ``fe_rst_n``
        rises, so a sample with ``smp_start`` at that edge begins a block.
@@ -305,7 +343,8 @@ Requests that meet
    * - Write to ``IRQ_STATUS`` clearing a bit in the same ``axi_clk`` cycle as
        a core event that sets it
      - The bit stays set.
-   * - ``COMMAND.CLEAR`` taken in the same ``clk`` cycle as a counted event
+   * - ``COMMAND.CLEAR`` reaching the core (the third ``clk`` edge after the
+       write takes effect) in the same ``clk`` cycle as a counted event
      - The clear acts first, so the counter reads 1. A pass or block that
        ends in that cycle is kept in ``PASS_CYCLES`` or ``BLOCK_CYCLES``.
    * - ``COMMIT`` and ``CLEAR`` in one write

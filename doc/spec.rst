@@ -73,9 +73,11 @@ Framing
 ~~~~~~~
 
 Samples arrive on ``fe_clk`` and cross into ``clk`` through one dual-clock FIFO
-per channel. A FIFO word is 17 bits: the start flag, I and Q. Both FIFOs are
-written by the same ``smp_valid`` and are popped together, only in a cycle in
-which neither is empty. One framing counter and one bank claim follow that
+per channel. A FIFO word is 17 bits: a flag, I and Q. The RHCP word's flag is
+the start flag, and the LHCP word's flag is set when the sample was taken
+outside a front-end reset. Both FIFOs are written by the same ``smp_valid``
+and are popped together, only in a cycle in which neither is empty. The
+framing drops a word pair whose LHCP flag is clear. One framing counter and one bank claim follow that
 common pop, so the two channels always stay aligned even when their write
 pointers cross into ``clk`` one cycle apart.
 
@@ -124,8 +126,9 @@ where codeword bit ``k`` lies in half ``k / 1024`` at address
 ``(k mod 1024) / 2``. A bank is in one of four states: free, filling, complete
 or processing. Ingest writes only the bank it fills. The bank being processed
 is never written. A bank is freed when pass 4's last extrinsic word is
-accepted, when its block is truncated, or by a core reset. When both banks are
-complete, the older block is processed first.
+accepted, when its block is truncated, when a front-end reset discards its
+block, or by a core reset. When both banks are complete, the older block is
+processed first.
 
 Preamble sums
 ~~~~~~~~~~~~~
@@ -151,7 +154,8 @@ In passes 1 to 4 the estimator forms soft symbols from the decoder's priors
 
     t_k = clamp(2 L_k, -32, 32)
 
-a clamped linear stand-in for 32 tanh(LLR / 2). For ``k < 0`` the symbols come
+a clamped linear stand-in for 32 tanh(LLR / 4), with the LLR in nats, which
+has the same slope at zero. For ``k < 0`` the symbols come
 from the bank's preamble pattern: ``t_(-1) = 32 d`` of pattern bit 63 and
 ``t_(-2) = 32 d`` of pattern bit 62. The soft references of bit ``k`` are::
 
@@ -362,7 +366,22 @@ word assembly and extrinsic write                   2
 sender tail, the last windows' words in order       L/2 + 2
 ==================================================  =================
 
-The exact count at the chosen window length follows.
+``WINDOW_LENGTH`` is 20. Of the other multiples of 4 in the accepted range, 24
+to 32 also keep a pass within 2,200 cycles, while 36 and 40 do not. At full
+decoder rate:
+
+=====  ======================  =============
+L      longest feedback pass   longest block
+=====  ======================  =============
+20     2,170                   10,825
+24     2,183                   10,890
+28     2,199                   10,970
+32     2,191                   10,930
+36     2,204                   10,995
+40     2,235                   11,150
+=====  ======================  =============
+
+The exact count at ``WINDOW_LENGTH`` 20 follows.
 
 Pass cycle count
 ~~~~~~~~~~~~~~~~
@@ -386,14 +405,29 @@ cycle    event
 2169     last extrinsic word accepted
 =======  =====================================================================
 
-A feedback pass therefore takes 2,170 cycles. Pass 0 starts when the
-sequencer takes a complete bank, reaches the detector with bit 0 in cycle 23
-and takes 2,145 cycles, so a block takes 2,145 + 4 x 2,170 = 10,825 cycles
-(14.76 Mb/s at 78 MHz). ``dec_prior_ready`` rises in the third cycle after a
-pass ends. Those cycles fall in the decoder's turnaround as defined above;
-counted in, a block takes 10,837 cycles. The drain at L = 20 is 12 cycles
-longer than the plan's 2L + 8 because the next-to-last window still waits for
-the backward recursion when 2048 mod L is less than L.
+A feedback pass therefore takes 2,170 cycles, or 2,169 when cycle 3 falls in
+a combiner slot of prior port 1. The slot bit toggles in every cycle from the
+core reset, not from the pass, and segment 1's estimator reads wait for an
+estimator slot. The events above are those of a pass that starts in an
+estimator slot.
+
+Pass 0 starts when the sequencer takes a complete bank, reaches the detector
+with bit 0 in cycle 23 and takes 2,145 cycles. A block therefore takes at most
+2,145 + 4 x 2,170 = 10,825 cycles (14.76 Mb/s at 78 MHz), and this is the
+count that ``BLOCK_CYCLES`` reads. With the least turnaround the slot phase
+repeats from pass 2 on, so only pass 1 can take 2,169 cycles and a block takes
+10,824 or 10,825. A longer turnaround can put any feedback pass in a combiner
+slot, down to 10,821 cycles for the block.
+
+``dec_prior_ready`` is high in the third cycle after the one in which the last
+extrinsic word moved, and prior word 0 can move in that cycle. The two cycles
+between fall in the decoder's turnaround as defined above. Counted in, with
+the least turnaround, a block takes 10,833 cycles, or 10,832 when pass 1 takes
+2,169.
+
+The drain at L = 20 is 12 cycles longer than the plan's 2L + 8 because the
+next-to-last window still waits for the backward recursion when 2048 mod L is
+less than L.
 
 Clocks and resets
 -----------------
@@ -419,21 +453,32 @@ Each reset is active low, asserted asynchronously and released through a
 * ``rst_n`` frees both banks, aborts the block in processing, holds
   ``dec_prior_ready`` and ``dec_extrinsic_valid`` low and resets both FIFOs.
   The decoder's interface is reset with it.
-* ``fe_rst_n`` resets both FIFOs and discards the block being received.
+* ``fe_rst_n`` empties both FIFOs and discards the block being received.
   Ingest waits for the next start flag.
 * ``axi_rst_n`` returns the registers to their reset values, which clears
   ``CTRL.ENABLE``. The block in processing completes with its own
   configuration, and the core keeps its committed configuration.
 
-Both FIFO pointer sets are reset by either ``rst_n`` or ``fe_rst_n``, each
-side released through its own synchronizer. Samples are discarded until the
-first start flag after both sides are out of reset.
+Both FIFO pointer sets are reset by ``rst_n`` only, each side released
+through its own synchronizer. ``fe_rst_n`` moves no pointer and clears no
+``clk`` register at once. In ``fe_clk`` it closes the sample gate, whose
+level is written into every LHCP word. In ``clk`` its level passes a
+``reset_sync`` and two more flops, and while it is set the framing waits for
+a start flag and drops every word pair that it pops, so the FIFOs drain. The
+framing therefore takes or drops each word at one ``clk`` edge, and a block
+whose word 2,111 it has taken is complete with every write done. Samples are
+discarded until the first start flag after both sides are out of reset.
 
 Each domain's reset state is synchronized into the other. A toggle receiver
 reloads its reference copy after a reset of either side. The AXI registers that
-``clk`` reads (configuration, commit and command toggles, enable) are reset
-synchronously to ``axi_clk`` by a synchronized copy of ``axi_rst_n`` that is
-delayed by one more ``axi_clk`` register. The core receives a flag from the
+``clk`` reads (configuration, commit and command toggles, enable) and the
+configuration registers that a commit copies are reset synchronously to
+``axi_clk`` by a synchronized copy of ``axi_rst_n`` that is delayed by one
+more ``axi_clk`` register. Writes to ``CTRL``, ``COMMAND`` and the
+configuration registers are applied one ``axi_clk`` edge after they are
+accepted, from a write stage that ``axi_rst_n`` does not clear at once, so a
+reset that meets the accepting edge applies the whole write or none of it.
+Reads return the staged value. The core receives a flag from the
 synchronizer's output, at least one ``axi_clk`` cycle (two ``clk`` cycles)
 before those registers change, and the flag stays set until they have been released. While
 the flag is set the core takes no command, commit or configuration, and its

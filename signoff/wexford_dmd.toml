@@ -76,7 +76,7 @@ reason = "Lockup latches where a scan chain changes clock, each clocked by the c
 scheme = "reset"
 from = ["rst_n", "axi_rst_n", "fe_rst_n"]
 modes = ["func"]
-reason = "Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain it clears. rst_n and fe_rst_n both clear the sample FIFOs' pointer pairs."
+reason = "Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain it clears. rst_n clears the sample FIFOs' pointer pairs. fe_rst_n clears only its own synchronizers: in fe_clk the sample gate, whose level is written into each FIFO word, and in clk a synchronizer whose level goes through two more flops before it clears the framing at a clk edge."
 
 # Synthesis merges the top bit of each binary pointer with the equal bit of
 # its Gray copy, so the synchronizers also start at binary[4].
@@ -88,7 +88,7 @@ reason = "Gray-coded FIFO pointers, one bit changing per write or read, each bit
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingest.u_fifo_r.storage", "u_ingest.u_fifo_l.storage"]
-reason = "FIFO words are written in fe_clk and read in clk only once the synchronized write pointer shows them written, and are not rewritten until the synchronized read pointer shows them read."
+reason = "FIFO words are written in fe_clk and read in clk only once the synchronized write pointer shows them written, and are not rewritten until the synchronized read pointer shows them read. Bit 16 of the LHCP words is the sample gate's level, which the storage flop samples at the write like any other sample bit."
 
 # CONSTANT OUTPUTS
 [[allow]]

@@ -48,7 +48,7 @@ sign-off and our own scripts on e13, all in the `make signoff` of release
 | target | specification | base, run r16 | ECO, run e13 | from |
 |---|---|---|---|---|
 | longest pass | at most 2,200 cycles | 2,170 | same RTL | testbench workload |
-| block, five passes | at most 11,000 cycles | 10,829 bounded at the pins | same RTL | same |
+| block, five passes | at most 11,000 cycles | 10,825 as `BLOCK_CYCLES` counts it; the testbench's figure of 10,829 counts pass 0 from the block's last sample at the pins | same RTL | same |
 | throughput | at least 14.5 Mb/s | 14.75 Mb/s | same RTL | sign-off goals |
 | core clock | 12.82 ns at ss | setup +0.013 ns at ss, met | setup +0.017 ns at ss, met | sign-off slack |
 | hold, removal, recovery | no negative slack at any corner | met at every corner (hold +0.005 ns at ff, removal +0.144 ns at ff) | met at every corner (hold +0.005 ns at ff) | same |
@@ -56,7 +56,7 @@ sign-off and our own scripts on e13, all in the `make signoff` of release
 | ECO share of instances | at most 2% | - | 0.141% by sign-off (34 added, 36 moved, 98 resized by the script, 0.092%) | sign-off goals, `make eco` |
 | outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um; 48.7% routed, over 46% within 2 points | same die, 48.7% | `scripts/check_floorplan.py` |
 | cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,862 synthesized | same netlist | sign-off size |
-| detector window | 20 to 40, planned 32 | 20 | same | `runs/01_window_length.rst` |
+| detector window | 20 to 40, planned 32 | 20; 24 to 32 also keep a pass within 2,200 cycles, 36 and 40 do not | same | `runs/01_window_length.rst`; specification, Pass timing |
 | idle standard-cell power | at most 15% of full load | 12.7% (13.00 of 102.70 mW at ss) | 12.9% (13.20 of 102.70 mW at ss), run by hand on the same layout, since `make signoff` runs it on the base only | `scripts/idle_power.py` |
 | slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 828 slew pins over at ss, 153 at tt, 22 at ff (worst the clock tap input `clock_enable_gate_85_3_0_3/A`, 2.28 ns at ss); no pin over its capacitance limit | 798 slew pins over at ss, 156 at tt, 22 at ff (the same worst pin); no pin over its capacitance limit | sign-off electrical |
 | clock pin slew at tt, port skew | 150 ps; 0.5 ns | 229 clock pins over at tt (worst 259 ps); `clk` port skew 0.591 ns at ss, met at tt and ff | 229 clock pins over at tt (worst 259 ps); `clk` port skew 0.591 ns at ss | sign-off clocks |
