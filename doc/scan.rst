@@ -1,7 +1,7 @@
 Wexford-DMD scan chains
 =======================
 
-Every flop of Wexford-DMD is a scan flop, and the 11,258 of them shift in eight
+Every flop of Wexford-DMD is a scan flop, and the 11,326 of them shift in eight
 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched in the
 placed database by ``flow/scan_stitch.tcl``, and ``scripts/scan_flush.sh``
 shifts a pattern through all of them on the netlist.
@@ -38,31 +38,31 @@ given, so it runs the same on global and on legal placement.
 The new latches and buffers are set down on the flop beside them and are
 legalized by the next detailed placement.
 
-Chains on the first placement
------------------------------
+Chains of run r17
+-----------------
 
-Stitched on the legal placement of the base run before its clock tree, and
-legalized (largest displacement 5.4 um):
+Stitched by the placement stage of run r17 on its global placement, then
+legalized with the rest:
 
 =====  ======  =================================  ==============  ===========
 chain  length  domains in order                   lockup latches  length (mm)
 =====  ======  =================================  ==============  ===========
-0      1407    ``axi_clk``, ``fe_clk``, ``clk``   2               30.3
-1      1407    ``clk``                            0               24.7
-2      1407    ``clk``                            0               25.1
-3      1408    ``clk``                            0               25.8
-4      1407    ``clk``                            0               26.1
-5      1407    ``clk``                            0               25.0
-6      1407    ``clk``                            0               28.2
-7      1408    ``clk``                            0               28.3
+0      1415    ``axi_clk``, ``fe_clk``, ``clk``   2               29.9
+1      1416    ``clk``                            0               29.7
+2      1416    ``clk``                            0               30.1
+3      1416    ``clk``                            0               26.0
+4      1415    ``clk``                            0               27.8
+5      1416    ``clk``                            0               28.1
+6      1416    ``clk``                            0               28.5
+7      1416    ``clk``                            0               31.9
 =====  ======  =================================  ==============  ===========
 
 The length column is the Manhattan sum between successive cells, from the
-input pin to the output pin. Nearest-neighbour order took the total from
-272 mm (bands alone) to 213 mm. Chain 0 begins in ``axi_clk``, which is timed
-with ``clk``, and every chain ends in ``clk``, so the scan ports see only the
-clock they are constrained on. One reset synchronizer's first stage
-(``u_ingest.u_read_reset.stage1``) would have ended chain 3 and was moved.
+input pin to the output pin, 232.0 mm in all. Chain 0 begins in
+``axi_clk``, which is timed with ``clk``, and every chain ends in ``clk``,
+so the scan ports see only the clock they are constrained on. One
+synchronizer first stage would have ended a chain or a domain run and was
+moved.
 
 Flow
 ----
