@@ -79,6 +79,8 @@ e4     -        ECO on r4        -0.956   -25.7      -0.790  -         0      - 
 r16    c192da6  sign-off         +0.013   0          +0.005  0         0      -               23_run_r16.rst
 e13    f5f0161  ECO on r16       +0.025   0          +0.049  -         0      -               23_run_r16.rst
 e13    c192da6  sign-off         +0.017   0          +0.005  0         0      -               23_run_r16.rst
+r17    8f70279  global route     -0.126   -0.140     +0.026  0         -      3,922,604       24_run_r17.rst
+r17    8f70279  detailed route   -        -          -       0         0      -               24_run_r17.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -188,3 +190,8 @@ Run r16's and ECO run e13's sign-off rows are the whole ``signoff run`` in
 the ``make signoff`` of release 1.0 (commit c192da6), hold the worst
 corner. e13's ECO row is the script's closing extraction, both corners
 loaded.
+
+Run r17 is ``make`` from an empty build folder on the mended RTL (commit
+8f70279). Its global-route row is the hook's repair, both corners loaded,
+with the area before that repair; its detailed-route row the router's end.
+Its routed-database stage had not ended when the record was written.

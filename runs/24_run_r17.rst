@@ -1,0 +1,184 @@
+Reset races and run r17
+=======================
+
+Two faults had one cause: a reset asserted asynchronously cleared registers
+whose values, in the same clock, fed registers that the reset left alone.
+Commit 8f70279 mends both in the RTL, and run r17 is the first layout of
+that RTL, built by ``make`` from an empty build folder at 12 threads. The
+RTL freeze moves to 8f70279.
+
+Front-end reset after a block's last sample
+-------------------------------------------
+
+``sample_ingest`` cleared the FIFO read side and the framing through
+``u_read_reset`` (``rst_n & fe_rst_n``, asserted at once), while the bank
+states, bank copies, ``older_bank`` and the event pulses into the counters
+were on the core reset only. Word 2,111 is an odd codeword word, so
+``complete`` and ``write_word`` were true in the same cycle. At that ``clk``
+edge the bank became complete and ``wr_en`` was loaded for the macro write
+at the next edge. A fall of ``fe_rst_n`` between the two edges cleared
+``wr_en``, so the write of bits 2,046 and 2,047 never happened while the bank
+stayed complete, and pass 0 read the previous block's macro word 511 of
+half 1. In silicon the same fall would also move the macro's ``csb0``,
+``web0`` and ``addr0`` inside their setup window.
+
+The new testbench runs (commit 5db82cf) sweep ``fe_rst_n`` across the
+framing's cycles, five ``fe_clk`` cycles low each time, with the event's
+``fe_clk`` edge 6 ns ahead of a ``clk`` edge. On the RTL before the mend::
+
+    fe_reset_last       1 to 43 ns   discarded, counted nowhere        pass
+                        45 to 57 ns  kept                              fail
+                        59 to 111 ns kept, five passes bit-exact       pass
+    BENCH FAIL at 2976490.9 ns: block_04 pass 0 word 511: got 0x7f81817f, expected 0x7f7f817f
+    fe_reset_claim      1 to 109 ns  discarded, next block bit-exact   pass
+    fe_reset_truncate   1 to 109 ns  as allowed, next block bit-exact  pass
+
+The fail window moved with the ``clk`` phase (41 to 51 ns with the edge
+1 ns ahead, 51 to 61 ns with 11 ns), and the 2 ns step found it at every
+phase tried.
+
+The mend takes ``fe_rst_n`` off every pointer and every ``clk`` register:
+
+* The FIFO write side is reset by ``rst_n`` only. ``u_sample_open``
+  (``fe_clk``, ``rst_n & fe_rst_n``) is written with each sample into bit 16
+  of the LHCP word, which carried an unread copy of the start flag, so a
+  sample taken during the reset or at the first two ``fe_clk`` edges after it
+  reaches the framing marked, and is dropped.
+* ``u_fe_reset`` and ``u_framing_run`` bring the level into ``clk`` through
+  four flops, so a pulse shorter than a period still arrives. While it is
+  set the framing waits at a ``clk`` edge, and the FIFOs keep popping into
+  nothing until they are empty.
+
+The framing now takes or drops each word at one ``clk`` edge, so
+``complete`` and the last write come from one decision, and the bank
+copies, ``older_bank`` and the counters change only with it. After the
+mend the same sweeps::
+
+    fe_reset_last       1 to 19 ns   discarded, counted nowhere
+                        21 to 111 ns kept, five passes bit-exact
+    fe_reset_claim      every point discarded, next block bit-exact
+    fe_reset_truncate   1 to 57 ns   cut block discarded, TRUNCATED 0
+                        61 to 109 ns TRUNCATED 1, new block discarded
+
+The boundary moved from about 45 ns to 20 ns because the reset now takes
+two or three ``clk`` edges to reach the framing, while a sample takes four.
+Both outcomes are the ones that the interface document (section Resets)
+allows. The ingest unit test with random synchronizer delays
+(``tests/run_ingest_skew.sh``) follows the sample gate instead of the write
+reset and passes its five runs.
+
+Register reset at a commit's accepting edge
+-------------------------------------------
+
+The configuration registers, the write channel's held flags and its readies
+were cleared by ``axi_rst_n`` at once, while the committed copy,
+``commit_toggle``, ``clear_toggle`` and ``CTRL.ENABLE`` loaded from them with
+a synchronous reset only. A fall just before the edge accepting a
+``COMMIT`` could leave each committed bit old, new or reset, and the core
+took the mixture as a commit. Zero-delay simulation cannot show this, so the
+evidence here is a reading of the RTL of 8f70279, not a simulation with
+timing.
+
+Registers that ``clk`` reads from ``u_registers``, and how each changes:
+
+=============================================  =====================================================
+register                                       clocking and reset
+=============================================  =====================================================
+``ctrl_enable``                                ``axi_clk`` edge only; synchronous reset
+                                               ``reset_seen_delay``; D from the write stage
+``commit_toggle``, ``clear_toggle``            same; enable from the write stage
+``commit_pattern``, ``commit_prior_weight``,   same; D from the configuration registers, which are
+``commit_llr_scale``                           ``axi_clk`` edge only with the same synchronous reset
+``axi_reset_flag``                             OR of ``u_reset_level.q`` (a ``sync_2ff`` with no
+                                               asynchronous reset) and its delayed copy
+=============================================  =====================================================
+
+None of them has an asynchronous reset, and none takes data or an enable
+from a register that ``axi_rst_n`` clears at once. The write stage
+(``stage_go``, ``stage_index``, ``stage_data``, ``stage_strobe``) is where
+the bus meets them: ``stage_go`` is the one flop whose input depends on the
+cleared readies, and a reset near the accepting edge decides only whether
+that one flop is set. Its index and data come from the ports or from the
+held address and data, whose select flags (``address_held``, ``data_held``)
+now clear at an edge. ``held_address`` and ``held_data`` can load partly in
+that cycle, but a partly loaded word is never selected, because the held
+flag and ``stage_go`` cannot both be set from it once the readies are low.
+A write accepted before the fall is therefore applied whole one edge later,
+and the core then either takes the commit whole or, once
+``axi_reset_flag`` is set, absorbs the toggle and keeps its configuration.
+The cost is one ``axi_clk`` cycle: ``COMMIT``, ``CLEAR`` and
+``CTRL.ENABLE`` now reach the core at the third ``clk`` edge after the write
+takes effect, and reads see the staged value.
+
+The bench's ten earlier runs pass unchanged on 8f70279, ``reset_axi`` and
+``config`` among them.
+
+Function checks
+---------------
+
+Sign-off's lock, design, bench, coverage and mutant checks on commit 5db82cf
+(three jobs, beside the flow) pass::
+
+    PASS  bench        17 of 17 items passed, 156 s
+    PASS  coverage     3 of 3 items passed, 199 s
+            note: lines: 99.7% by the design's own bench alone, which is what binds at a release
+            note: branches: 98.8% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 715 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 93 (control): rtl/sample_ingest.sv:151: u_ingest.in_valid is never reset
+
+Survivors 22, 23 and 28 are those of ``runs/23_run_r16.rst``. Control
+mutant 93 is new with the mended RTL: ``in_valid`` loads ``pop`` at every
+``clk`` edge, and ``pop`` is 0 while the core reset holds both pointer sets
+at zero, which lasts at least two ``clk`` edges. Without its reset the
+register is therefore 0 from the first edge of any core reset, and
+``in_take`` is also gated by ``framing_run``, which the core reset clears at
+once. By our reading no output can differ; sign-off's mutant check lists it
+as a survivor. ``make ci`` (four flow threads, beside the flow) passed in
+887 s, its mutant check in 222 s.
+
+Run r17 up to detailed routing
+------------------------------
+
+``make VARIANT=base finish`` on commit 8f70279 in an empty build folder, 12
+threads, started beside the function checks and ``make ci``, which slowed the
+placement and the global-route repair. Stage times::
+
+    synthesis to placement                      29 min
+    clock tree                                  12 min
+    global route with repair                    72 min
+    detailed route and three antenna rounds     1 h 44 min
+
+The global-route hook's repairs, both corners loaded, against run r11's
+(the last run whose figures before the routed-database stage were
+recorded in full)::
+
+    r17 before repair  worst slack max -1.082 / min -0.633 / tns max -62.613
+    r11 before repair  worst slack max -1.209 / min -0.789 / tns max -62.667
+    r17 [INFO RSZ-0034] Found 5268 slew violations.
+    r17 [INFO RSZ-0038] Inserted 524 buffers in 649 nets.
+    r17 [INFO RSZ-0032] Inserted 1020 hold buffers.
+    r17 after repair   worst slack max -0.126 / min 0.026 / tns max -0.140
+    r11 after repair   worst slack max -0.068 / min 0.058 / tns max -0.205
+
+Global route used 19.46% with no overflow. The scan stitch put the 11,326
+flops (11,258 before the mend) in eight chains of 1,415 or 1,416, 232.0 mm
+in all. Detailed routing converged with no violations, and its antenna
+rounds left 7 nets over the rule (144, 15, then 7), which the
+routed-database stage's antenna buffers are there to take. The
+routed-database stage started at 20:08 and had not ended when this record
+was written; its rounds, the touch-up, finish and sign-off are open.
+
+Not done
+--------
+
+* Run r17's routed-database stage, touch-up and finish, its hand-off
+  views and ``make signoff``, and the ECO revision on it.
+* No gate-level simulation with timing of ``axi_rst_n`` inside a commit's
+  setup window.
+* ``rst_n`` was not reworked. It clears every register of the core at once,
+  and the few that it leaves (data registers, the macros, the event toggles)
+  are read only once the core has restarted, apart from single-bit events
+  such as a block end that meets the reset, whose ``DONE`` bit may then be
+  set or not.

@@ -12,29 +12,38 @@ extrinsic LLRs. It is one flat sky130hd block with ten
 ![Routed layout of run r16: macros, signal routing and the met4 and met5 grid](runs/r16_routed.png)
 
 The design is **not signed off**: neither revision has given `SIGNOFF
-PASS`. Release 1.0 is commit c192da6, whose `make signoff` gave every
-figure below (`runs/23_run_r16.rst`). Sign-off's verdict on both
-revisions is `SIGNOFF OPEN`: 27 checks passed on the base and
-28 on the ECO revision, and the clock tree, slew and the outline
-goal stay open, each with its best figure and cause in `signoff/pending`.
+PASS`. Commit 8f70279 mends two reset races in the RTL (`runs/24_run_r17.rst`),
+so the layouts below, runs r16 and e13 of release 1.0, no longer match the
+RTL. Run r17, the first layout of the mended RTL, is `make` from an empty
+build folder at 12 threads; it has reached detailed routing, and its
+routed-database stage, touch-up, sign-off, the ECO on it and a new release
+are open. Until then the targets table, the committed hand-off views in
+`views/` and the picture are those of r16 and e13.
 
-The base revision is run r16. Its stages up to the routed-database stage
-were built by `make signoff` on commit 4d7e3df from an empty build folder
-(run r15, `runs/22_run_r15.rst`), and its touch-up by the stage of commit
-12603b3, which keeps the lifted clock nets on met3 and met4. No input of
-those stages has changed since, so the release's `make signoff` (12 flow
-threads, sign-off at 8 jobs), from a clean checkout with that build
-folder, found every stage and both revisions' hand-off views current, and
-ran both sign-offs and our own checks. The ECO revision is
-run e13, `make eco` on r16 with the script of commit f5f0161. Run r14,
-the base revision before r16, had more setup slack (+0.136 ns) and less
-`clk` skew (1.28 ns at ss, met at ff), but it was not rebuilt by one make
-command and its database no longer exists.
+Release 1.0 is commit c192da6, whose `make signoff` gave every figure in
+the table (`runs/23_run_r16.rst`). Sign-off's verdict on both revisions was
+`SIGNOFF OPEN`: 27 checks passed on the base and 28 on the ECO revision,
+and the clock tree, slew and the outline goal stayed open. The outline
+goal's locked bound now covers the die (8,292,160.34 um2), so its pending
+rows are gone, and the next sign-off must pass it. Release 1.0 carries both
+reset faults: a front-end reset that meets a block's last sample can keep
+a bank with the previous block's last word, and a register reset that meets
+the edge accepting a commit can hand the core a mixed configuration. It
+must not be used for new work.
+
+The base revision of release 1.0 is run r16: run r15's stages (`make
+signoff` on commit 4d7e3df from an empty build folder,
+`runs/22_run_r15.rst`) with the touch-up of commit 12603b3. Its ECO
+revision is run e13, `make eco` on r16 with the script of commit f5f0161.
+No ECO or metal-change script of the tree was written for r16's routes
+alone: the ECO script and the touch-up run on any base that `make` builds.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0f32192. Later RTL changes need a reason from
-a report, a review or a failing test.
+The RTL is frozen at commit 8f70279, which makes every reset act on the
+registers that another domain reads only at clock edges
+(`runs/24_run_r17.rst`). Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
@@ -74,7 +83,9 @@ Closed:
 - specification, interface and integration notes, design review table (`doc/`)
 - bit-accurate model and vector generator (`model/`, vectors in `tests/cases/`)
 - RTL of every unit at full size, `WINDOW_LENGTH` 20, frozen (`rtl/`)
-- self-checking testbench, ten runs, under 6 s together (`tb/`), and a
+- self-checking testbench, twelve runs, about 40 s together (`tb/`),
+  among them `fe_rst_n` swept across the framing's cycles after a block's
+  last sample, its bank claim and a truncating start flag, and a
   bench that fails on any edge of the four unit gated clocks in the
   workload's idle window (`tb/idle_gates_tb.sv`), which catches the mutant
   that leaves the detector's gate open
@@ -139,6 +150,15 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
+- run r17, the layout of the mended RTL (commit 8f70279), is built to
+  detailed routing only; its routed-database stage, touch-up and finish,
+  its hand-off views, its `make signoff`, the ECO revision rebuilt on it
+  and its sign-off, and a release from them are still to come. The rows
+  below and in `signoff/pending` carry r16's and e13's figures
+- the register reset at a commit's accepting edge is shown safe by a
+  reading of the RTL (`runs/24_run_r17.rst`), not by a gate-level
+  simulation with timing
+
 - `clk` insertion 4.23 ns and skew 1.46 ns at ss against 3.5 and 0.7 ns,
   skew 1.12 ns at ff; 229 clock pins over 150 ps at tt; `clk` port skew
   0.591 ns at ss (r16, and e13, which keeps its tree). Four tree designs
@@ -151,9 +171,6 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   repeater nets
 - utilization 48.7% routed against 46% within 2 points, from the hold and
   slew buffers
-- the locked outline bound (8,292,160 um2) is below the die that it names
-  (8,292,160.34 um2), so sign-off's goal on it fails; listed in
-  `signoff/pending` as a misstatement of the limit
 - setup (+0.013 ns) and hold at ff (+0.005 ns) are met with little margin,
   on r16's routes only; a build at another thread count routes differently
 - release 1.0 carries these open items. `signoff run --release` on the
@@ -163,6 +180,9 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   not yet on r16
 - mutants 22, 23 and 28 survive: by our reading none can change an output
   (`runs/23_run_r16.rst`), and sign-off's own proof stopped undecided.
+  Control mutant 93 (the reset of `u_ingest.in_valid` removed) survives on
+  the mended RTL, output-equivalent by our reading (`runs/24_run_r17.rst`);
+  the mutant figures in the table are release 1.0's.
   The clock gate bench counts for mutants and coverage but not at a
   release, where 26 of 30 are caught. No run reaches the branch of
   `rtl/llr_scaling.sv` line 143
