@@ -139,12 +139,21 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 # reads 5_3_fillcell.odb and writes 5_route.odb, which the touch-up reads, with
 # one session for each repair round. ORFS's run target hides the script's
 # exit status behind tee, so old results are removed first and a missing
-# database fails the stage.
+# database fails the stage. Each round reads only the database of the round
+# before, so a run that stopped keeps the rounds whose database was written
+# before the next round began, when the stage's inputs are those it started
+# with (5_4_route_fix.inputs), and starts again after the last of them.
 ROUTE_FIX_ROUNDS := $(shell sed -n 's/^export ROUTE_FIX_REPAIR_ROUNDS *= *//p' flow/config.mk)
 route_fix: $(STAMPS)/route_fix.done
 $(STAMPS)/route_fix.done: $(STAMPS)/route_fix.sum
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_*
+	cmp -s $< $(RESULTS)/5_4_route_fix.inputs || rm -f $(RESULTS)/5_4_* $(BUILD)/logs/5_4_*
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_fix_clock.odb
+	cp $< $(RESULTS)/5_4_route_fix.inputs
 	for round in $$(seq 1 $(ROUTE_FIX_ROUNDS)); do \
+		if test $$round -lt $(ROUTE_FIX_ROUNDS) && test -s $(RESULTS)/5_4_route_fix_round$$round.odb \
+			&& test -s $(BUILD)/logs/5_4_route_fix_$$((round + 1)).log; then \
+			echo "route_fix: round $$round kept from the run that stopped"; continue; \
+		fi; \
 		ROUTE_FIX_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix_$$round; \
 		test $$round -eq $(ROUTE_FIX_ROUNDS) || test -s $(RESULTS)/5_4_route_fix_round$$round.odb || exit 1; \
 	done
