@@ -168,7 +168,12 @@ in all. Detailed routing converged with no violations, and its antenna
 rounds left 7 nets over the rule (144, 15, then 7), which the
 routed-database stage's antenna buffers are there to take. The
 routed-database stage started at 20:08 and had not ended when this record
-was written; its rounds, the touch-up, finish and sign-off are open.
+was written; its rounds, the touch-up, finish and sign-off are open. Since
+commit 8cfc5d8 a stopped run of that stage keeps the rounds it finished,
+so a later ``make`` on the same inputs starts after the last of them (the
+marker of r17's run, a copy of its input stamp, was put in place by hand
+after the run had started, since the stage's recipe of 8f70279 did not
+write it).
 
 Not done
 --------

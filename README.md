@@ -108,7 +108,8 @@ Closed:
   clock nets' wires kept, and fails when its router leaves violations;
   since commit 3a9570c it also lifts the long clock nets and the slow
   signal nets to met3 and met4 and buffers the pins still over the antenna
-  rule (run r13); after it, a touch-up stage (`flow/route_touch.tcl`,
+  rule (run r13), and since commit 8cfc5d8 a run that stopped starts again
+  after its last finished round; after it, a touch-up stage (`flow/route_touch.tcl`,
   `make route_touch`) that lifts the slow wires of the paths near failing
   setup, resizes on that stage's extraction and routes only the nets that
   it changes, with the tree builder's non-default clock rules taken off
