@@ -78,5 +78,16 @@ proc reroute_all {congestion_report} {
     odb::dbWire_destroy [$net getWire]
   }
   utl::info FLW 943 "Kept the wires of $kept clock nets."
-  global_route -congestion_report_file $congestion_report
+
+  # The kept clock wires narrow the tracks, and run r17's clock lift stopped
+  # on one GCell over by a single track (GRT-0116). Such local overflow is
+  # left to the detailed route, whose violations fail the stage.
+  global_route -allow_congestion -congestion_report_file $congestion_report
+  set congested 0
+  if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    set congested [regexp -all {violation type} [read $report]]
+    close $report
+  }
+  utl::info FLW 968 "Global route left $congested congested GCells for the detailed route."
 }
