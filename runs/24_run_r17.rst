@@ -166,14 +166,29 @@ Global route used 19.46% with no overflow. The scan stitch put the 11,326
 flops (11,258 before the mend) in eight chains of 1,415 or 1,416, 232.0 mm
 in all. Detailed routing converged with no violations, and its antenna
 rounds left 7 nets over the rule (144, 15, then 7), which the
-routed-database stage's antenna buffers are there to take. The
-routed-database stage started at 20:08 and had not ended when this record
-was written; its rounds, the touch-up, finish and sign-off are open. Since
-commit 8cfc5d8 a stopped run of that stage keeps the rounds it finished,
-so a later ``make`` on the same inputs starts after the last of them (the
-marker of r17's run, a copy of its input stamp, was put in place by hand
-after the run had started, since the stage's recipe of 8f70279 did not
-write it).
+routed-database stage's antenna buffers are there to take.
+
+The routed-database stage stopped 13 minutes in, in its first round's
+clock lift, where every signal net is routed again around the kept clock
+wires::
+
+    [INFO FLW-0943] Kept the wires of 1076 clock nets.
+    [WARNING GRT-0704] Try reduce the layer adjustment from 20% to 10%
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+    violation type: Vertical congestion
+            srcs: net:scan_enable_4_0 net:net5533 ... net:clock_enable_gate_0_0_0_out net:net12635
+            comment: capacity:12 usage:13 overflow:1
+            bbox = (2228.7000, 917.7000) - (2235.6000, 924.6000) on Layer -
+
+One GCell was over by one track. The flow's other incremental routes
+already allow congestion, so the reroute now does too (commit cf5d44f),
+logs the congested GCells, and leaves them to the detailed route, which
+fails the stage on any violation left. The stage was started again at
+21:04 on those inputs; it had not ended when this record was written.
+Since commit 8cfc5d8 a stopped run of the stage keeps the rounds it
+finished, so a later ``make`` on the same inputs starts after the last of
+them.
 
 Not done
 --------
