@@ -15,9 +15,10 @@ The design is **not signed off**: neither revision has given `SIGNOFF
 PASS`. Commit 8f70279 mends two reset races in the RTL (`runs/24_run_r17.rst`),
 so the layouts below, runs r16 and e13 of release 1.0, no longer match the
 RTL. Run r17, the first layout of the mended RTL, is `make` from an empty
-build folder at 12 threads; it has reached detailed routing, and its
-routed-database stage, touch-up, sign-off, the ECO on it and a new release
-are open. Until then the targets table, the committed hand-off views in
+build folder at 12 threads; it has reached detailed routing with no
+violations. Its routed-database stage stopped once on one congested GCell
+and runs again with the reroute of commit cf5d44f; that stage, the
+touch-up, sign-off, the ECO on it and a new release are open. Until then the targets table, the committed hand-off views in
 `views/` and the picture are those of r16 and e13.
 
 Release 1.0 is commit c192da6, whose `make signoff` gave every figure in
