@@ -82,7 +82,16 @@ proc reroute_all {congestion_report} {
   # The kept clock wires narrow the tracks, and run r17's clock lift stopped
   # on one GCell over by a single track (GRT-0116). Such local overflow is
   # left to the detailed route, whose violations fail the stage.
+  # That GCell stays at capacity 12 and usage 13 with any layer adjustment
+  # from 0.1 to 0.2, so the kept wires fill it alone. At the platform's 0.2
+  # the router's rip-up then sent signal nets round it by up to 1.6 mm
+  # (r17's net1095 went from 0.18 to 0.80 pF, and setup to -1.42 ns). At
+  # 0.1 no guide reached more than 361 um beyond its pins, as in the
+  # stage's first global route, so the reroute runs at 0.1 and the
+  # platform's setting is restored after it.
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.1
   global_route -allow_congestion -congestion_report_file $congestion_report
+  source $::env(FASTROUTE_TCL)
   set congested 0
   if {[file exists $congestion_report]} {
     set report [open $congestion_report]

@@ -132,16 +132,21 @@ proc route_fix_slow_nets {report} {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
+    # Output ports are listed by their own names (scan_out[0] in run r17).
     set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} {
+        continue
+      }
+      set db_net [sta::sta_to_db_net $net]
+    } elseif {$port ne "NULL" && [$port getNet] ne "NULL"} {
+      set db_net [$port getNet]
+    } else {
       incr unresolved
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1} {
-      continue
-    }
-    set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] eq "SIGNAL" && ![$db_net isSpecial]} {
       dict set nets [$db_net getName] 1
     }
