@@ -184,17 +184,81 @@ wires::
 One GCell was over by one track. The flow's other incremental routes
 already allow congestion, so the reroute now does too (commit cf5d44f),
 logs the congested GCells, and leaves them to the detailed route, which
-fails the stage on any violation left. The stage was started again at
-21:04 on those inputs; it had not ended when this record was written.
-Since commit 8cfc5d8 a stopped run of the stage keeps the rounds it
-finished, so a later ``make`` on the same inputs starts after the last of
-them.
+fails the stage on any violation left. Since commit 8cfc5d8 a stopped run
+of the stage keeps the rounds it finished, so a later ``make`` on the same
+inputs starts after the last of them.
+
+Detours around the kept clock wires
+-----------------------------------
+
+Started again on those inputs, the stage finished its first round and
+stopped at the start of the second::
+
+    round 1: setup -0.968 ns, hold -0.091 ns
+    round 2: setup -1.420 ns, hold 0.023 ns
+    Error: route_fix.tcl, 195 Slew report .../5_4_route_fix_slew_2.rpt: 1 pins not found by name.
+
+The name was ``scan_out[0]``, an output port at 0.50 ns against its 0.50 ns
+limit, which ``get_pins`` does not find. The slow-net list now reads ports
+through their block terminals (commit 92e3470).
+
+The second round's worst path had lost 1.4 ns in one net. The repair
+buffer ``gain1096`` drove ``net1095`` (670 um between its pins) into
+``wire10464``, and the net carried 0.800 pF against 0.179 pF on the
+clock-lift routes, with 3.66 ns of slew at ``wire10464/A``. Its guides ran
+from x 1,428 to 3,043 um and y 807 to 1,435 um, round the one congested
+GCell. The overflow is the kept clock wires' own: global reroutes of the
+first round's database, every signal wire removed as the stage does, left
+the same GCell at capacity 12 and usage 13 at every layer adjustment
+tried, while the detours changed with the adjustment:
+
+=====================================  ==========================  ==============
+global route                           nets with guides more than  longest excess
+                                       100 um beyond their pins
+=====================================  ==========================  ==============
+detailed-route stage (adjustment 0.2)  139                         361 um
+clock-lift reroute, 0.2                147                         1,042 um
+round 1's reroute, 0.2                 162                         1,572 um
+round 1's database, 0.2                177                         1,579 um
+round 1's database, 0.15               133                         455 um
+round 1's database, 0.1                114                         361 um
+=====================================  ==========================  ==============
+
+At 0.2 the router's rip-up and reroute, which cannot clear the kept wires'
+overflow, sends signal nets round it. The reroute now runs at a layer
+adjustment of 0.1 and restores the platform's setting after it (commit
+92e3470). Both changes are inputs of the stage, so it ran again from its
+first round. The first round's extraction after the clock lift, before and
+after the change::
+
+    adjustment 0.2   round 1: setup -0.968 ns, hold -0.091 ns   tns max -53.555
+    adjustment 0.1   round 1: setup -0.590 ns, hold 0.021 ns    tns max -23.998
+
+The clock lift's detailed route took ten passes from 80,778 violations to
+none, against nine from 67,059 at 0.2. The rounds on commit 92e3470, each
+figure the round's own extraction, both corners loaded::
+
+    round 1: setup -0.590 ns, hold 0.021 ns
+    [INFO RSZ-0051] Resized 199 instances: 199 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    round 1: 391 nets changed, routing every signal net again
+    round 2: setup -0.098 ns, hold 0.049 ns
+    tns max -0.278
+    [INFO FLW-0950] 74 signal nets over the slew limit, 13 more long nets near failing setup.
+    [INFO RSZ-0051] Resized 7 instances: 7 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    round 2: 12 nets changed, routing every signal net again
+
+Run r15's second round had read -1.134 ns at the same point. The third
+round, the antenna rounds, the touch-up and the finish had not run when
+this record was written.
 
 Not done
 --------
 
-* Run r17's routed-database stage, touch-up and finish, its hand-off
-  views and ``make signoff``, and the ECO revision on it.
+* Run r17's routed-database stage from its third round, touch-up and
+  finish, its hand-off views and ``make signoff``, and the ECO revision on
+  it.
 * No gate-level simulation with timing of ``axi_rst_n`` inside a commit's
   setup window.
 * ``rst_n`` was not reworked. It clears every register of the core at once,

@@ -81,6 +81,8 @@ e13    f5f0161  ECO on r16       +0.025   0          +0.049  -         0      - 
 e13    c192da6  sign-off         +0.017   0          +0.005  0         0      -               23_run_r16.rst
 r17    8f70279  global route     -0.126   -0.140     +0.026  0         -      3,922,604       24_run_r17.rst
 r17    8f70279  detailed route   -        -          -       0         0      -               24_run_r17.rst
+r17    cf5d44f  routed round 2   -1.420   -27.552    +0.023  -         0      -               24_run_r17.rst
+r17    92e3470  routed round 2   -0.098   -0.278     +0.049  -         0      -               24_run_r17.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -194,4 +196,8 @@ loaded.
 Run r17 is ``make`` from an empty build folder on the mended RTL (commit
 8f70279). Its global-route row is the hook's repair, both corners loaded,
 with the area before that repair; its detailed-route row the router's end.
-Its routed-database stage had not ended when the record was written.
+Its routed-round-2 rows are the second round's own extraction, both
+corners loaded, before its repair: with the reroute at the platform's
+layer adjustment (commit cf5d44f), where the stage then stopped, and at
+0.1 (commit 92e3470). The stage's third round had not ended when the
+record was written.

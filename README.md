@@ -16,10 +16,12 @@ PASS`. Commit 8f70279 mends two reset races in the RTL (`runs/24_run_r17.rst`),
 so the layouts below, runs r16 and e13 of release 1.0, no longer match the
 RTL. Run r17, the first layout of the mended RTL, is `make` from an empty
 build folder at 12 threads; it has reached detailed routing with no
-violations. Its routed-database stage stopped once on one congested GCell
-and runs again with the reroute of commit cf5d44f; that stage, the
-touch-up, sign-off, the ECO on it and a new release are open. Until then the targets table, the committed hand-off views in
-`views/` and the picture are those of r16 and e13.
+violations. Its routed-database stage now reroutes at a layer adjustment
+of 0.1 (commit 92e3470), which took the second round's extraction from
+-1.420 to -0.098 ns of setup (`runs/24_run_r17.rst`); that stage's last
+round, the touch-up, sign-off, the ECO on it and a new release are open.
+Until then the targets table, the committed hand-off views in `views/` and
+the picture are those of r16 and e13.
 
 Release 1.0 is commit c192da6, whose `make signoff` gave every figure in
 the table (`runs/23_run_r16.rst`). Sign-off's verdict on both revisions was
@@ -109,8 +111,10 @@ Closed:
   clock nets' wires kept, and fails when its router leaves violations;
   since commit 3a9570c it also lifts the long clock nets and the slow
   signal nets to met3 and met4 and buffers the pins still over the antenna
-  rule (run r13), and since commit 8cfc5d8 a run that stopped starts again
-  after its last finished round; after it, a touch-up stage (`flow/route_touch.tcl`,
+  rule (run r13), since commit 8cfc5d8 a run that stopped starts again
+  after its last finished round, and since commit 92e3470 its full
+  reroutes run at a layer adjustment of 0.1, which keeps signal nets from
+  detouring round the kept clock wires; after it, a touch-up stage (`flow/route_touch.tcl`,
   `make route_touch`) that lifts the slow wires of the paths near failing
   setup, resizes on that stage's extraction and routes only the nets that
   it changes, with the tree builder's non-default clock rules taken off
@@ -153,10 +157,11 @@ Closed:
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
 - run r17, the layout of the mended RTL (commit 8f70279), is built to
-  detailed routing only; its routed-database stage, touch-up and finish,
-  its hand-off views, its `make signoff`, the ECO revision rebuilt on it
-  and its sign-off, and a release from them are still to come. The rows
-  below and in `signoff/pending` carry r16's and e13's figures
+  the second round of its routed-database stage (commit 92e3470); the
+  stage's last round, touch-up and finish, its hand-off views, its `make
+  signoff`, the ECO revision rebuilt on it and its sign-off, and a release
+  from them are still to come. The rows below and in `signoff/pending`
+  carry r16's and e13's figures
 - the register reset at a commit's accepting edge is shown safe by a
   reading of the RTL (`runs/24_run_r17.rst`), not by a gate-level
   simulation with timing
