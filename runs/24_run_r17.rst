@@ -249,9 +249,15 @@ figure the round's own extraction, both corners loaded::
     [INFO RSZ-0032] Inserted 1 hold buffers.
     round 2: 12 nets changed, routing every signal net again
 
-Run r15's second round had read -1.134 ns at the same point. The third
-round, the antenna rounds, the touch-up and the finish had not run when
-this record was written.
+    round 3: setup 0.092 ns, hold 0.055 ns
+    tns max 0.000
+    [INFO GRT-0012] Found 329 antenna violations.
+
+Run r15's second round had read -1.134 ns at the same point. With both
+slacks met, the third round repairs nothing and goes on to the antenna
+rounds. The session ended in the first of them (329 nets over the rule),
+so the third round starts again from the second round's database, and the
+touch-up and the finish had not run when this record was written.
 
 Not done
 --------

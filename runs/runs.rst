@@ -83,6 +83,7 @@ r17    8f70279  global route     -0.126   -0.140     +0.026  0         -      3,
 r17    8f70279  detailed route   -        -          -       0         0      -               24_run_r17.rst
 r17    cf5d44f  routed round 2   -1.420   -27.552    +0.023  -         0      -               24_run_r17.rst
 r17    92e3470  routed round 2   -0.098   -0.278     +0.049  -         0      -               24_run_r17.rst
+r17    92e3470  routed round 3   +0.092   0          +0.055  -         0      -               24_run_r17.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -196,8 +197,8 @@ loaded.
 Run r17 is ``make`` from an empty build folder on the mended RTL (commit
 8f70279). Its global-route row is the hook's repair, both corners loaded,
 with the area before that repair; its detailed-route row the router's end.
-Its routed-round-2 rows are the second round's own extraction, both
+Its routed-round rows are each round's own extraction, both
 corners loaded, before its repair: with the reroute at the platform's
 layer adjustment (commit cf5d44f), where the stage then stopped, and at
-0.1 (commit 92e3470). The stage's third round had not ended when the
-record was written.
+0.1 (commit 92e3470). The third round was stopped in its antenna
+rounds.

@@ -18,8 +18,8 @@ RTL. Run r17, the first layout of the mended RTL, is `make` from an empty
 build folder at 12 threads; it has reached detailed routing with no
 violations. Its routed-database stage now reroutes at a layer adjustment
 of 0.1 (commit 92e3470), which took the second round's extraction from
--1.420 to -0.098 ns of setup (`runs/24_run_r17.rst`); that stage's last
-round, the touch-up, sign-off, the ECO on it and a new release are open.
+-1.420 to -0.098 ns of setup, and the third round's to +0.092 ns
+(`runs/24_run_r17.rst`); that stage's antenna rounds, the touch-up, sign-off, the ECO on it and a new release are open.
 Until then the targets table, the committed hand-off views in `views/` and
 the picture are those of r16 and e13.
 
@@ -157,8 +157,8 @@ Closed:
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
 - run r17, the layout of the mended RTL (commit 8f70279), is built to
-  the second round of its routed-database stage (commit 92e3470); the
-  stage's last round, touch-up and finish, its hand-off views, its `make
+  the third round of its routed-database stage (commit 92e3470); the
+  stage's antenna rounds, touch-up and finish, its hand-off views, its `make
   signoff`, the ECO revision rebuilt on it and its sign-off, and a release
   from them are still to come. The rows below and in `signoff/pending`
   carry r16's and e13's figures
