@@ -5,20 +5,20 @@ wexford_dmd-base,bench_idle_to_ns,490943
 wexford_dmd-base,bench_load_from_ns,303681
 wexford_dmd-base,bench_load_to_ns,331488
 wexford_dmd-base,bench_pass_cycles,2170
-wexford_dmd-base,cell_area_um2,1.04445e+06
-wexford_dmd-base,core_area_um2,8.16727e+06
-wexford_dmd-base,die_area_um2,8.29216e+06
-wexford_dmd-base,excepted_endpoints,244
+wexford_dmd-base,cell_area_um2,1.04105e+06
+wexford_dmd-base,core_area_um2,8.16934e+06
+wexford_dmd-base,die_area_um2,8.29425e+06
+wexford_dmd-base,excepted_endpoints,268
 wexford_dmd-base,exceptions,17
-wexford_dmd-base,hold_slack_ns,0.004831
+wexford_dmd-base,hold_slack_ns,0.048117
 wexford_dmd-base,max_delays_ns,38.46
 wexford_dmd-base,period_ns,12.82
-wexford_dmd-base,power_mw,200.34
-wexford_dmd-base,setup_slack_ns,0.01253
-wexford_dmd-base,synth_cells,93862
+wexford_dmd-base,power_mw,197.802
+wexford_dmd-base,setup_slack_ns,0.176161
+wexford_dmd-base,synth_cells,94960
 wexford_dmd-base,throughput_mbps,14.7515
-wexford_dmd-base,timed_endpoints,47598
-wexford_dmd-base,wire_length_um,5.45271e+06
+wexford_dmd-base,timed_endpoints,47766
+wexford_dmd-base,wire_length_um,5.25926e+06
 wexford_dmd-eco,bench_block_cycles,10829
 wexford_dmd-eco,bench_idle_from_ns,470687
 wexford_dmd-eco,bench_idle_to_ns,490943

@@ -55,42 +55,30 @@ except = [
     "dec_prior_*",                     # pins moved to the north edge
     "dec_extrinsic_*",
     # MOVED CELLS, written by eco/frozen_except.py from the ECO's change report
-    "hold15811",
-    "input3564",
-    "input3575",
-    "input3578",
-    "output3698",
-    "output3715",
-    "wire12266",
-    "wire12273",
-    "wire12276",
+    "hold16239",
+    "input3486",
+    "input3501",
+    "output3617",
+    "output3620",
+    "output3622",
+    "output3630",
+    "wire12372",
     "wire12376",
-    "wire12377",
-    "wire12378",
     "wire12380",
-    "wire12382",
-    "wire12383",
-    "wire12387",
-    "wire12388",
+    "wire12381",
     "wire12389",
-    "wire12390",
-    "wire12399",
-    "wire12400",
+    "wire12394",
+    "wire12395",
     "wire12401",
     "wire12404",
-    "wire12415",
-    "wire12417",
-    "wire12418",
-    "wire12468",
-    "wire12469",
-    "wire12514",
-    "wire12515",
-    "wire12526",
+    "wire12405",
+    "wire12503",
+    "wire12509",
+    "wire12510",
+    "wire12512",
     "wire12527",
-    "wire12528",
-    "wire12531",
-    "wire15486",
-    "wire15497",
+    "wire12532",
+    "wire12534",
 ]
 reason = "The specification's change order moves both decoder buses to the north edge in the ECO revision, so their pins change edge, order and shape. The repeaters between those pins and their registers are resized and added by the ECO's repair, and legalization moves only those, each listed by name. Antenna diodes are added where the reroute needs them. Every other cell keeps its place."
 
