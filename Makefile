@@ -6,6 +6,10 @@ WINDOW_LENGTH ?= 20
 NUM_CORES ?= 12
 SIGNOFF_JOBS ?= 8
 ASSUMED_CELL_AREA ?=
+# The locked outline's core is 3622.04 by 2254.88 um. Run r18 held it and
+# stopped at global route (runs/24_run_r17.rst), so the core is still sized
+# from the netlist unless CORE_SIZE gives width and height.
+CORE_SIZE ?=
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -57,7 +61,7 @@ settings_before = $(shell sed '/^\# $(1)$$/,$$d' flow/config.mk | sha256sum | cu
 RTL_ENTRIES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["top"], d["files"], d["inc"], d.get("defines"))' | sha256sum | cut -c1-16)
 
 $(eval $(call stage_inputs,synth,$(RTL) flow/synth.tcl $(BASE_SDC),WINDOW_LENGTH=$(WINDOW_LENGTH) $(RTL_ENTRIES) $(call settings_before,FLOORPLAN),views))
-$(eval $(call stage_inputs,floorplan,flow/floorplan.py flow/pins.csv flow/floorplan_post.tcl flow/tapcell.tcl flow/pdn.tcl,ASSUMED_CELL_AREA=$(ASSUMED_CELL_AREA) $(call settings_before,PLACEMENT),synth))
+$(eval $(call stage_inputs,floorplan,flow/floorplan.py flow/pins.csv flow/floorplan_post.tcl flow/tapcell.tcl flow/pdn.tcl,ASSUMED_CELL_AREA=$(ASSUMED_CELL_AREA) CORE_SIZE=$(CORE_SIZE) $(call settings_before,PLACEMENT),synth))
 $(eval $(call stage_inputs,place,flow/padding.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/sram_capture.tcl,$(call settings_before,CLOCK TREE),floorplan))
 $(eval $(call stage_inputs,ci_place,flow/padding.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/sram_capture.tcl flow/config.mk,,floorplan))
 $(eval $(call stage_inputs,cts,flow/clock_trunk.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/padding.tcl flow/flow.sdc $(BASE_SDC),$(call settings_before,ROUTING),place))
@@ -99,7 +103,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
 	rm -f $(RESULTS)/2_*
 	openroad -python -no_splash -exit flow/floorplan.py \
 		--odb $(RESULTS)/1_synth.odb --pins flow/pins.csv --out $(BUILD)/floorplan \
-		$(if $(ASSUMED_CELL_AREA),--assume-cell-area $(ASSUMED_CELL_AREA))
+		$(if $(ASSUMED_CELL_AREA),--assume-cell-area $(ASSUMED_CELL_AREA)) $(if $(CORE_SIZE),--core-size $(CORE_SIZE))
 	$(ORFS) do-floorplan
 	echo "source $(CURDIR)/constraints/func.sdc" > $(RESULTS)/2_floorplan.sdc
 	cp $< $@

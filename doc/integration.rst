@@ -13,16 +13,14 @@ The block ships in two revisions. The base revision has the decoder buses on
 the east edge. The ECO revision moves them to the north edge and raises their
 budgets, and is otherwise the same layout.
 
-Figures below name the run they come from. Run r16 is the current base
-layout, built by ``make`` from the RTL frozen at commit 0f32192: the flow
-of commit 4d7e3df from an empty build folder to its routed-database stage
-(run r15), then the touch-up of commit 12603b3, which lifts the slow wires
-of the paths near failing setup and keeps the lifted clock nets on met3 and
-met4. The ECO revision is run e13, the ECO script on r16. Their LEF and
-Liberty views were written by ``make views`` and are committed in
-``views/base`` and ``views/eco``, and the figures of the views below are
-read from them. Neither revision is signed off (clock tree, slew and
-outline items are open), so the figures can still change.
+Figures below name the run they come from. Run r17 is the current base
+layout, built by ``make`` from an empty build folder on the RTL frozen at
+commit 8f70279, with the flow of commit 92e3470. The ECO revision is run
+e14, the ECO script on r17. Their LEF and Liberty views were written by
+``make views`` and are committed in ``views/base`` and ``views/eco``, and
+the figures of the views below are read from them. Neither revision is
+signed off (clock tree, slew and outline items are open), so the figures
+can still change.
 
 Clocks
 ------
@@ -38,24 +36,24 @@ clock          frequency   source
 Each clock has its own tree inside the block, from its pin. The Liberty views
 carry the insertion delay of each tree as its earliest and latest path from
 the pin to a sink, without derate. The figures below are for a rising edge at
-the pin, read from the hand-off views of run r16.
+the pin, read from the hand-off views of run r17.
 
 =========  ===========  ===============  ===============
 corner     clock        earliest (ns)    latest (ns)
 =========  ===========  ===============  ===============
-ss         ``clk``      2.462            4.250
-ss         ``axi_clk``  2.782            3.040
-ss         ``fe_clk``   1.748            2.060
-tt         ``clk``      1.399            2.566
-tt         ``axi_clk``  1.533            1.685
-tt         ``fe_clk``   0.974            1.145
-ff         ``clk``      0.959            1.772
-ff         ``axi_clk``  1.032            1.134
-ff         ``fe_clk``   0.651            0.761
+ss         ``clk``      2.452            3.514
+ss         ``axi_clk``  2.770            2.991
+ss         ``fe_clk``   1.755            2.109
+tt         ``clk``      1.388            2.014
+tt         ``axi_clk``  1.564            1.658
+tt         ``fe_clk``   0.965            1.173
+ff         ``clk``      0.941            1.347
+ff         ``axi_clk``  1.061            1.113
+ff         ``fe_clk``   0.646            0.778
 =========  ===========  ===============  ===============
 
-The specification caps insertion at 3.5 ns. Run r16 misses that on ``clk`` at
-ss, where the long trunk runs below the detector's gate arrive last. Top-level
+The specification caps insertion at 3.5 ns. Run r17 misses that on ``clk`` at
+ss, where the registers behind the long trunk runs arrive last. Top-level
 budgets must use the figures of the views, not the cap, until the base is
 closed. The ``clk`` figures at ss and ff are estimates, because the macros on
 that tree have only a typical model (see SRAM timing model).
@@ -78,11 +76,11 @@ The 0.5 ns holds at the pins, whatever the views say about the trees inside.
 The block matches the two trees itself, with a delay at the ``axi_clk`` root,
 so that the crossing registers see both clocks together. Note that a chip tree
 builder that balances through the views' insertion delays would skew the two
-pins by their difference (1.21 ns at ss in run r16), which breaks the
+pins by their difference (0.52 ns at ss in run r17), which breaks the
 alignment. The two pins must be balanced to each other as pins.
 
-On run r16 our clock report (``scripts/clock_report.sh``) gives 0.580 ns at
-ss and 0.381 ns at ff between ``clk`` and ``axi_clk`` at the crossing
+On run r17 our clock report (``scripts/clock_report.sh``) gives 0.540 ns at
+ss and 0.281 ns at ff between ``clk`` and ``axi_clk`` at the crossing
 registers inside the block, against a target of 0.7 ns. Sign-off times every
 crossing path with the propagated trees and the 0.5 ns at the pins together.
 
@@ -247,10 +245,12 @@ revisions.
 Pins
 ----
 
-The outline is a 1.6:1 rectangle, wider than tall, 3,642.28 um by 2,276.64 um.
-The base revision places its pins as follows, read from the LEF view of run
-r12, which is the same file for runs r13 to r16. Positions are pin centres, measured
-along the edge from the die's south-west corner.
+The outline is a 1.6:1 rectangle, wider than tall, 3,642.28 um by 2,276.64 um
+in the specification. Run r17 is two sites wider, 3,643.20 um, because its
+floorplan was sized from the synthesis of the mended RTL, and the next build
+returns to the specification's outline. The base revision places its pins as
+follows, read from the LEF view of run r17. Positions are pin centres,
+measured along the edge from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -287,19 +287,19 @@ along the edge from the die's south-west corner.
    * - ``clk``
      - south
      - met2
-     - 1,820.91
+     - 1,821.37
    * - ``axi_clk``, ``axi_rst_n``
      - south
      - met2
-     - 2,161.31 to 2,170.97
+     - 2,162.23 to 2,171.89
    * - ``s_axi_*``, ``irq``
      - south
      - met2
-     - 2,180.63 to 3,204.59
+     - 2,181.55 to 3,205.51
    * - ``scan_out[7:0]``
      - south
      - met2
-     - 3,214.25 to 3,281.87
+     - 3,215.17 to 3,282.79
 
 The pin order within each group is that of the flow's pin list
 (``flow/pins.csv``), and the LEF gives every pin's shape. The north edge is
@@ -318,10 +318,10 @@ The ECO revision differs from the base revision in these points only:
 The clock tree, the macros and every other pin stay where the base revision
 has them. The ECO is a script on the routed base database, and both revisions
 ship with their own views. The ECO routes only the nets that it changes
-and keeps every other wire of the base, so in ECO run e12 on run r14 the
-clock insertion of the views is the base's to the last digit written
-(``clk`` 2.462 to 3.823 ns at ss and 0.960 to 1.497 ns at ff, ``axi_clk``
-2.779 to 3.047 ns at ss).
+and keeps every other wire of the base, so in ECO run e14 on run r17 the
+clock insertion of the views is the base's within 0.1 ps (``clk`` 2.452 to
+3.514 ns at ss and 0.941 to 1.347 ns at ff, ``axi_clk`` 2.770 to 2.991 ns
+at ss).
 
 .. include:: eco_pins.rst
 
@@ -334,18 +334,18 @@ over the macros tied to their met4 supply pins. The block's supply pins are
 ``VSS``, across the whole width of the block. The chip must connect every one
 of them, because our drop figure assumes that each strap is fed.
 
-Sign-off's static IR check on run r16 gives the drop inside the block, from
+Sign-off's static IR check on run r17 gives the drop inside the block, from
 the supply pins to the cells, with every pin shape as an ideal source:
 
 =====  ==========  =========  =======================
 rail   drop (mV)   drop (%)   share of the 3% budget
 =====  ==========  =========  =======================
-VDD    1.182       0.066      2.2%
+VDD    1.23        0.068      2.3%
 VSS    0.926       0.051      1.7%
 =====  ==========  =========  =======================
 
 These figures are estimates. They are taken at tt and 1.8 V with the
-workload's 200.3 mW, in which the macros are counted from their typical
+workload's 197.8 mW, in which the macros are counted from their typical
 view and the specification's assumed 6 mW for each active macro.
 
 In a hierarchy the drops of the levels add. Of a 3% limit per rail from the
@@ -354,9 +354,9 @@ up to 2.93% on the way to our supply pins.
 
 Clock gates at the roots of the estimator, combiner and detector subtrees close
 when no pass runs. Standard-cell power while the block waits on priors with
-nothing queued is at most 15% of that in a pass. On run r16 our idle power
-check (``scripts/idle_power.py``) read 13.00 mW against 102.70 mW at ss,
-12.7%, from the final netlist with its parasitics.
+nothing queued is at most 15% of that in a pass. On run r17 our idle power
+check (``scripts/idle_power.py``) read 12.30 mW against 99.70 mW at ss,
+12.3%, from the final netlist with its parasitics.
 
 SRAM timing model
 -----------------
@@ -378,8 +378,8 @@ Hand-off views
 those of the ECO revision into ``build/eco/views``. ``make handoff_models``
 also copies the LEF and the three Liberty files into ``views/VARIANT``, where
 they are committed. Sign-off compares the committed copies with freshly built
-ones. The committed views of the base revision are those of run r16, and
-those of the ECO revision are those of run e13.
+ones. The committed views of the base revision are those of run r17, and
+those of the ECO revision are those of run e14.
 
 ===========  =================================  ============================================
 view         file                               use
@@ -405,7 +405,7 @@ LEF
   outline above. Signal pins are on met2 (south edge) and met3 (east and west
   edges), and ``VDD`` and ``VSS`` are ``USE POWER`` and ``USE GROUND`` pins
   on the met5 straps. Signals use met1 to met5, so the obstructions cover
-  li1 to met5 over the area that the layout occupies. In runs r12 to r16
+  li1 to met5 over the area that the layout occupies. In runs r12 to r17
   that area ends at y = 2,266 um, and the 10.6 um along the north edge are free.
 
   The LEF carries no antenna areas, so the chip's antenna check cannot see
@@ -454,7 +454,7 @@ SDC
   parasitics. Port delays are set against a register at the mean clock
   arrival (``-reference_pin``), which is why they need the netlist of the
   same revision. At the chip the Liberty views take their place. Read alone
-  with the netlist and the ss SPEF of run r16 in OpenSTA (``sta``), they
-  give setup +0.013 ns and hold +0.329 ns at ss in ``func``, and setup
-  9.757 ns and hold +0.329 ns in ``shift``, as sign-off's slack check on
-  r16 reads at ss.
+  with the netlist and the ss SPEF of run r17 in OpenSTA (``sta``), they
+  give setup +0.176 ns and hold +0.336 ns at ss in ``func``, and setup
+  9.260 ns and hold +0.336 ns in ``shift``, as sign-off's slack check on
+  r17 reads at ss.

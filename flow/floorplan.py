@@ -13,6 +13,7 @@ SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 # TARGETS
 UTILIZATION = 0.46          # cells, taps and macros over the core
+UTILIZATION_SPAN = 0.01     # a frozen core may run this much over
 ASPECT = 1.6                # die width over die height
 SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
@@ -312,6 +313,8 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--assume-cell-area", type=float,
                         help="standard-cell area in um2 to size the outline by, in place of the netlist's")
+    parser.add_argument("--core-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="core width and height in um, frozen with the RTL, in place of a size from the netlist")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -339,10 +342,22 @@ def main():
 
     # OUTLINE
     core_width, core_height, taps = solve_core(stdcells + repair, macro_area)
+    if args.core_size:
+        sized = core_width * core_height
+        core_width, core_height = args.core_size
+        taps = TAP_SHARE * (core_width * core_height - macro_area)
+        print(f"floorplan: frozen core {core_width:.2f} x {core_height:.2f} um, "
+              f"{100 * (core_width * core_height / sized - 1):+.2f}% of the core sized from the netlist")
     lx, ly = CORE_MARGIN_X, CORE_MARGIN_Y
     core = (lx, ly, lx + core_width, ly + core_height)
     die = (core_width + 2 * CORE_MARGIN_X, core_height + 2 * CORE_MARGIN_Y)
     utilization = (stdcells + repair + taps + macro_area) / (core_width * core_height)
+
+    # A frozen core that the netlist has outgrown by more than a point of
+    # utilization no longer meets the target, and the outline must be set again.
+    if utilization > UTILIZATION + UTILIZATION_SPAN:
+        fail(f"utilization {100 * utilization:.2f}% in the frozen core, over "
+             f"{100 * (UTILIZATION + UTILIZATION_SPAN):.0f}%")
 
     # MACROS AND PINS
     placements, geometry = place_macros(sram, core, macro_width, macro_height)

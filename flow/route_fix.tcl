@@ -261,7 +261,8 @@ if {$repair} {
     }
   }
   puts "round $round: [dict size $changed] nets changed, routing every signal net again"
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_route_fix_incremental_$round.rpt
   if {[dict size $changed] > 0 || [dict size $lift_names] > 0} {
     reroute_all $::env(REPORTS_DIR)/5_4_route_fix_congestion_$round.rpt
     set lift_nets {}

@@ -280,7 +280,8 @@ foreach net [dict values $changed] {
   }
 }
 utl::info FLW 962 "$resized cells changed, $added added, [dict size $changed] nets routed again, [llength $slow] slow wires lifted."
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_5_route_touch_incremental.rpt
 set lift_nets {}
 foreach name $slow {
   set net [$block findNet $name]

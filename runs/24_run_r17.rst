@@ -256,15 +256,226 @@ figure the round's own extraction, both corners loaded::
 Run r15's second round had read -1.134 ns at the same point. With both
 slacks met, the third round repairs nothing and goes on to the antenna
 rounds. The session ended in the first of them (329 nets over the rule),
-so the third round starts again from the second round's database, and the
-touch-up and the finish had not run when this record was written.
+so the third round started again from the second round's database in the
+next ``make`` (same inputs, 12 threads).
+
+Antenna rounds, touch-up and finish
+-----------------------------------
+
+The third round's antenna rounds left 329, 19, 4 and then 3 nets over the
+rule, each detailed route converging to no violations, and the antenna
+buffers took the last three::
+
+    [INFO FLW-0945] Buffer antenna_buffer_0 beside antenna pin wire9307/A of net u_detector.second_pop\[23\].
+    [INFO FLW-0945] Buffer antenna_buffer_1 beside antenna pin g_bank\[1\].g_channel\[0\].g_half\[1\].u_mem.u_macro/csb1 of net net4931.
+    [INFO FLW-0945] Buffer antenna_buffer_2 beside antenna pin g_bank\[1\].g_channel\[0\].g_half\[1\].u_mem.u_macro/addr1[5] of net net15206.
+    [INFO FLW-0946] Antenna buffer round 1: 3 buffers, 0 nets over the rule left.
+
+The diodes and buffers cost the margin that the round had read. The
+stage's closing extraction, both corners loaded, gave setup -0.034 ns at
+that macro's ``csb1`` and hold -0.046 ns at ``u_ingest.hold_l[10]``. The
+touch-up (``flow/route_touch.tcl``, unchanged since commit 12603b3) took
+both::
+
+    worst slack max -0.034
+    worst slack min -0.046
+    [INFO FLW-0961] 4 paths within 0.15 ns of failing setup, 7 nets with more than 0.05 ns of wire to a path load.
+    [INFO RSZ-0051] Resized 7 instances: 7 up, 0 up match, 0 down, 0 VT
+    [INFO FLW-0962] 4 cells changed, 7 added, 29 nets routed again, 7 slow wires lifted.
+    worst slack max 0.168
+    worst slack min 0.052
+    tns max 0.000
+
+Its incremental routes converged with no violations after two antenna
+diodes. The finish (fill and GDS) followed, and the whole build from the
+third round's restart to GDS took two hours. The finished design has
+183,734 instances without fill, at 48.6% utilization by the flow's count.
+
+Sign-off of r17
+---------------
+
+Hand-off models were written from r17 with ``make handoff_models`` and
+committed (commit fdbfb9f) before the whole ``signoff run`` of the base,
+the command that ``make signoff`` gives, both modes at every corner, at 8
+jobs beside the ECO's build::
+
+    OPEN  electrical   13 of 19 items passed, 1397 s
+    PASS  slack        42 of 42 items passed, 1403 s
+    OPEN  clocks       20 of 22 items passed, 1664 s
+    PASS  drc          3 of 3 items passed, 4913 s
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 8.2943e+06 (at most 8.2922e+06)
+    SIGNOFF FAIL wexford_dmd-base (not signed off): 27 passed; failed: goals; open: clocks, electrical; not applicable: frozen, levels, faults, record
+
+The slack figures::
+
+    setup/func/ss_100C_1v60 0.176161 ns, u_detector.alpha_arrival[3]$_SDFFCE_PP0P_/Q to u_detector.alpha_arrival[17]$_SDFFCE_PP0P_/D
+    hold/func/ss_100C_1v60  0.336217 ns
+    hold/func/tt_025C_1v80  0.123272 ns
+    hold/func/ff_n40C_1v95  0.048117 ns, u_detector.g_branch[3].prior[2]$_DFFE_PP_/Q to u_prior_receiver.mem_wdata[22]$_DFF_P_/SCD
+    removal/func/ff_n40C_1v95 0.230734 ns
+
+The die goal failed. The locked outline is the die of the RTL frozen
+before the mend, 3,642.28 x 2,276.64 um. The floorplan script sizes the
+outline from the synthesized cells, and the mended RTL synthesizes to
+94,960 cells against 93,862, so r17's die is two sites (0.92 um) wider,
+3,643.20 x 2,276.64 um or 8,294,255 um2. The miss stands in
+``signoff/pending``. The next build from the floorplan on must hold the
+locked outline, which costs about 0.01 points of utilization.
+
+==================================  ==============  ==============
+item                                r16             r17
+==================================  ==============  ==============
+verdict                             FAIL, 25 pass   FAIL, 27 pass
+failed                              slack, rebuilt  goals (die)
+                                    (pending rows)
+setup at ss                         +0.013 ns       +0.176 ns
+worst hold (corner)                 +0.005 (ff)     +0.048 (ff)
+slew pins over at ss / tt / ff      828 / 153 / 22  715 / 36 / 10
+worst slew at ss                    2.280 ns        1.356 ns
+clock pins over 150 ps at tt        229             492
+``clk`` port skew at ss             0.591 ns        met
+utilization                         48.7%           48.6%
+IR drop (VDD / VSS)                 0.066 / 0.051%  0.068 / 0.051%
+DRC, LVS, antenna                   clean           clean
+==================================  ==============  ==============
+
+Setup and hold now have 176 and 48 ps to spare. The worst slew pins, at
+every corner, are the inputs of the delay buffers on
+``clock_gates_run_3_out``, a trunk run whose ``clkinv_16`` drives four
+loads spread over 1,289 by 974 um. The clock pins over 150 ps at tt more
+than doubled, while the worst of them (270.42 ps at
+``u_prior_receiver.mem_wdata[0]``) is close to r16's. An OpenSTA session
+on the hand-off netlist with its tt SPEF and SDC, without derate, counts
+521 clock pins over 150 ps. Of these, 446 hang on 14 taps below the
+detector's gate (``clock_enable_gate_105_*``, each a ``clkinv_16`` driving
+31 or 32 window-buffer registers of ``u_detector.first_stage`` to
+``third_stage``) at 0.15 to 0.21 ns, and the rest on ten free clusters
+and five gate runs. The tree script has not been changed for this yet.
+
+Our own checks on r17 (``make -k final_checks``, the targets that ``make
+signoff`` runs after the sign-off)::
+
+    check_floorplan: die 3643.2 x 2276.6 um, core 3623.0 x 2254.9 um, utilization 48.6%, 10 macros, 183724 cells
+    FAIL utilization 48.6% is not within 2.0 points of 46.0%
+    ss  clk insertion, registers               3.758 ns  limit 3.50  MISSED
+    ss  clk skew, registers                    0.964 ns  limit 0.70  MISSED
+    ss  clk insertion, macros                  3.559 ns  limit 3.50  MISSED
+    ss  clk to axi_clk skew, crossing          0.540 ns  limit 0.70  met
+    ff  clk skew, registers                    0.555 ns  limit 0.70  met
+    idle_power: PASS idle 12.30 mW is 12.3% of load 99.70 mW (limit 15%)
+    xprop_reset: PASS 844 clk cycles checked, no unknown control output after reset (rtl)
+    scan_flush: PASS 8 chains, 1448 cycles, 11326 flops
+
+The clock tree scripts are those of r16 (last changed in commit 194424c).
+On r17's placement the tree reaches 3.758 ns and 0.964 ns at ss, against 4.229 ns and
+1.455 ns on r16, and meets every figure at ff for the first time.
+
+ECO run e14
+-----------
+
+``make eco`` on r17 with the script of commit f5f0161, at 8 threads (the
+Makefile's default is 12, so a rebuild at the default may route the
+changed nets differently)::
+
+    [INFO FLW-0950] Moved 68 pins to the north edge.
+    before repair: worst port setup 1.142 ns (dec_prior_valid), worst port hold 0.402 ns (dec_extrinsic_ready)
+    after repair: worst port setup 1.142 ns (dec_prior_valid), worst port hold 0.454 ns (dec_extrinsic_ready)
+    [INFO FLW-0952] 232 nets changed and routed again.
+    [INFO FLW-0954] base 183734 instances: 39 added, 24 moved, 124 resized, 0 removed, 0.102% changed (limit 2.0%)
+    extracted: worst port setup 1.425 ns (dec_prior_valid), worst port hold 0.326 ns (dec_extrinsic_ready)
+    worst slack max 0.171
+    worst slack min 0.052
+
+Both incremental detailed routes converged (671 and then 369 violations
+to none), and no net was left over the antenna rule. ``make
+eco_frozen`` wrote its 24 moved cells into the frozen table, and its
+hand-off models were committed (commit b21ce66) before ``make
+eco_signoff`` on commit 408d7d5::
+
+    PASS  frozen       8 of 8 items passed, 750 s
+    OPEN  electrical   13 of 19 items passed, 1256 s
+    PASS  slack        42 of 42 items passed, 1259 s
+    OPEN  clocks       20 of 22 items passed, 1522 s
+    PASS  drc          3 of 3 items passed, 5136 s
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail die_area_um2: 8.2943e+06 (at most 8.2922e+06)
+    SIGNOFF OPEN wexford_dmd-eco (not signed off): 28 passed; open: clocks, electrical, goals; not applicable: levels, faults, record
+    check_eco_sdc: passed, 68 ports at 7.000 ns on clk in /work/main/constraints/eco_func.sdc
+
+The die goal is open here, not failed, because its pending row was
+written after the base's run. Setup at ss is +0.176 ns on the base's
+path, hold at ff +0.048 ns, and the decoder ports at 55% have 3.23 ns of
+setup at tt from ``dec_prior_valid``. The share of changed instances is
+0.155% by sign-off, which counts the antenna diodes that the script's
+0.102% leaves out. Slew is over at 638 pins at ss, 35 at tt and 10 at ff,
+with the base's worst pin, and 492 clock pins are over 150 ps at tt.
+Our own checks on e14, from the same ``make eco_signoff``::
+
+    check_floorplan: die 3643.2 x 2276.6 um, core 3623.0 x 2254.9 um, utilization 48.7%, 10 macros, 183763 cells
+    FAIL utilization 48.7% is not within 2.0 points of 46.0%
+    ss  clk insertion, registers               3.758 ns  limit 3.50  MISSED
+    ss  clk skew, registers                    0.964 ns  limit 0.70  MISSED
+    ss  clk insertion, macros                  3.554 ns  limit 3.50  MISSED
+    ff  clk skew, registers                    0.555 ns  limit 0.70  met
+    scan_flush: PASS 8 chains, 1448 cycles, 11326 flops
+
+``scripts/idle_power.py``, which ``make signoff`` runs on the base only,
+was run by hand on e14 beside the ECO's sign-off::
+
+    idle_power: PASS idle 12.50 mW is 12.5% of load 99.70 mW (limit 15%)
+
+Run r18: the locked outline
+---------------------------
+
+To meet the die goal, ``flow/floorplan.py`` now takes a core size
+(``--core-size``, ``CORE_SIZE`` in the Makefile) in place of one sized from
+the netlist, and fails when the netlist would fill that core more than one
+point over 46%. Given a core 300 um narrower it stopped as it should::
+
+    floorplan: utilization 48.92% in the frozen core, over 47%
+
+Run r18 is ``make CORE_SIZE="3622.04 2254.88"`` at 12 threads on r17's
+synthesis, started beside the ECO's sign-off::
+
+    floorplan: frozen core 3622.04 x 2254.88 um, -0.03% of the core sized from the netlist
+    floorplan: die 3642.28 x 2276.64 um (8.292 mm2), core 3622.04 x 2254.88 um (8.167 mm2), utilization 46.0%
+
+Placement and the clock tree passed, and the global route stopped::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met3            841136        142402           16.93%             6 /  0 / 718
+    met4            520738         40755            7.83%             1 /  9 / 1157
+    Total          3882701        758149           19.53%             8 / 10 / 1880
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The congestion report lists nine GCells, each one track over, all within
+x 2,222 to 2,277 um and y 918 to 952 um. That is the south end of the
+60 um channel between the prior and extrinsic macros, the corner where
+r17's clock-lift reroute had also found its one GCell over. Four of the
+nine lie inside the prior macro (capacity 0) and carry only
+``clock_u_gate_detector_u_cell_2_1_out``, whose ``clkinv_16`` driver the
+tree script placed in that channel at (2,274, 1,227) um, with its four
+loads 1,100 um away in the east strip. In r17 the same driver stood in the
+same channel, at (2,254, 1,327) um. The other five carry signal and clock
+nets out of the channel. The die is two sites narrower than r17's, so the
+pins and the placement moved slightly, while every macro stands where it
+stood in r17 (read from both databases).
+
+The frozen core therefore stays off by default (``CORE_SIZE`` empty)
+until the tree's cells are kept out of that channel or the channel is
+widened, and r17 keeps its die. r18's floorplan, placement and tree are
+in the build cache.
 
 Not done
 --------
 
-* Run r17's routed-database stage from its third round, touch-up and
-  finish, its hand-off views and ``make signoff``, and the ECO revision on
-  it.
+* No single ``make signoff`` in a clean checkout, and no ``signoff run
+  --release``, on r17 and e14. Their figures come from the parts of ``make
+  signoff`` run one by one on the same build folder.
+* e14 was built at 8 threads, not the Makefile's 12.
+* The die goal: r18 on the locked outline stopped at global route.
+* The clock tree: insertion and skew at ss, clock slew at tt.
 * No gate-level simulation with timing of ``axi_rst_n`` inside a commit's
   setup window.
 * ``rst_n`` was not reworked. It clears every register of the core at once,

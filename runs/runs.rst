@@ -84,6 +84,12 @@ r17    8f70279  detailed route   -        -          -       0         0      - 
 r17    cf5d44f  routed round 2   -1.420   -27.552    +0.023  -         0      -               24_run_r17.rst
 r17    92e3470  routed round 2   -0.098   -0.278     +0.049  -         0      -               24_run_r17.rst
 r17    92e3470  routed round 3   +0.092   0          +0.055  -         0      -               24_run_r17.rst
+r17    92e3470  routed repair    -0.034   -0.034     -0.046  -         0      -               24_run_r17.rst
+r17    92e3470  touch-up         +0.168   0          +0.052  -         0      3,973,420       24_run_r17.rst
+r17    fdbfb9f  sign-off         +0.176   0          +0.048  0         0      -               24_run_r17.rst
+e14    f5f0161  ECO on r17       +0.171   0          +0.052  -         0      -               24_run_r17.rst
+e14    408d7d5  sign-off         +0.176   0          +0.048  0         0      -               24_run_r17.rst
+r18    -        global route     -        -          -       1,880     -      -               24_run_r17.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -201,4 +207,13 @@ Its routed-round rows are each round's own extraction, both
 corners loaded, before its repair: with the reroute at the platform's
 layer adjustment (commit cf5d44f), where the stage then stopped, and at
 0.1 (commit 92e3470). The third round was stopped in its antenna
-rounds.
+rounds, and the next ``make`` ran it again from the second round's
+database. The routed-repair row is the stage's closing extraction after
+its antenna rounds, both corners loaded, and the touch-up row that stage's
+own closing figures, with the flow's design area at finish. The sign-off
+row is the whole ``signoff run`` of the base (hold the worst corner). ECO
+run e14 is ``make eco`` on r17 with the script of commit f5f0161; its ECO
+row is the script's closing extraction, both corners loaded, and its
+sign-off row the ECO's whole ``signoff run`` on commit 408d7d5. Run r18 is r17's synthesis with the
+frozen core of release 1.1 (``CORE_SIZE`` set), stopped by the global
+route's overflow.

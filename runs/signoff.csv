@@ -25,18 +25,18 @@ wexford_dmd-eco,bench_idle_to_ns,490943
 wexford_dmd-eco,bench_load_from_ns,303681
 wexford_dmd-eco,bench_load_to_ns,331488
 wexford_dmd-eco,bench_pass_cycles,2170
-wexford_dmd-eco,cell_area_um2,1.04558e+06
-wexford_dmd-eco,core_area_um2,8.16727e+06
-wexford_dmd-eco,die_area_um2,8.29216e+06
-wexford_dmd-eco,eco_changed_pct,0.14145
-wexford_dmd-eco,excepted_endpoints,244
+wexford_dmd-eco,cell_area_um2,1.04233e+06
+wexford_dmd-eco,core_area_um2,8.16934e+06
+wexford_dmd-eco,die_area_um2,8.29425e+06
+wexford_dmd-eco,eco_changed_pct,0.154965
+wexford_dmd-eco,excepted_endpoints,268
 wexford_dmd-eco,exceptions,17
-wexford_dmd-eco,hold_slack_ns,0.004831
+wexford_dmd-eco,hold_slack_ns,0.048185
 wexford_dmd-eco,max_delays_ns,38.46
 wexford_dmd-eco,period_ns,12.82
-wexford_dmd-eco,power_mw,200.626
-wexford_dmd-eco,setup_slack_ns,0.016508
-wexford_dmd-eco,synth_cells,93862
+wexford_dmd-eco,power_mw,198.074
+wexford_dmd-eco,setup_slack_ns,0.176161
+wexford_dmd-eco,synth_cells,94960
 wexford_dmd-eco,throughput_mbps,14.7515
-wexford_dmd-eco,timed_endpoints,47598
-wexford_dmd-eco,wire_length_um,5.47987e+06
+wexford_dmd-eco,timed_endpoints,47766
+wexford_dmd-eco,wire_length_um,5.29083e+06

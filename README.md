@@ -9,36 +9,44 @@ maximal ratio, runs a four-state max* forward-backward detector and returns
 extrinsic LLRs. It is one flat sky130hd block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 78 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout of run r16: macros, signal routing and the met4 and met5 grid](runs/r16_routed.png)
+
+![Routed layout of run r17: macros, signal routing and the met4 and met5 grid](runs/r17_routed.png)
 
 The design is **not signed off**: neither revision has given `SIGNOFF
-PASS`. Commit 8f70279 mends two reset races in the RTL (`runs/24_run_r17.rst`),
-so the layouts below, runs r16 and e13 of release 1.0, no longer match the
-RTL. Run r17, the first layout of the mended RTL, is `make` from an empty
-build folder at 12 threads; it has reached detailed routing with no
-violations. Its routed-database stage now reroutes at a layer adjustment
-of 0.1 (commit 92e3470), which took the second round's extraction from
--1.420 to -0.098 ns of setup, and the third round's to +0.092 ns
-(`runs/24_run_r17.rst`); that stage's antenna rounds, the touch-up, sign-off, the ECO on it and a new release are open.
-Until then the targets table, the committed hand-off views in `views/` and
-the picture are those of r16 and e13.
+PASS`. The current layouts are run r17, built by `make` from an empty
+build folder at 12 threads on the RTL frozen at commit 8f70279, and ECO
+run e14, the ECO script on r17 at 8 threads. Release 1.1 is the commit
+that brings this README; its figures come from the whole `signoff run` of
+the base on commit fdbfb9f, the ECO's `make eco_signoff` on commit
+408d7d5, and our own checks on both layouts (`runs/24_run_r17.rst`). No
+single `make signoff` in a clean checkout has been run on it. The release
+commit also adds the floorplan's `CORE_SIZE` option, empty by default, and
+names the congestion reports of two incremental global routes. By our
+reading neither changes a result, but `make` reruns every stage from the
+floorplan on, because their inputs' content changed, and that rebuild has
+not been run. Both revisions meet setup and hold at every corner. Sign-off's verdict was `SIGNOFF FAIL`
+on the base, with 27 checks passed, failed on the die goal alone, and
+`SIGNOFF OPEN` on the ECO revision, with 28 checks passed and clocks,
+electrical and the die goal open (the die goal's pending row was written
+between the two runs). Clocks and slew stay open on both.
 
-Release 1.0 is commit c192da6, whose `make signoff` gave every figure in
-the table (`runs/23_run_r16.rst`). Sign-off's verdict on both revisions was
-`SIGNOFF OPEN`: 27 checks passed on the base and 28 on the ECO revision,
-and the clock tree, slew and the outline goal stayed open. The outline
-goal's locked bound now covers the die (8,292,160.34 um2), so its pending
-rows are gone, and the next sign-off must pass it. Release 1.0 carries both
-reset faults: a front-end reset that meets a block's last sample can keep
-a bank with the previous block's last word, and a register reset that meets
-the edge accepting a commit can hand the core a mixed configuration. It
-must not be used for new work.
+The die goal fails by two sites. The locked outline is the die of the RTL
+frozen before the reset mend (3,642.28 x 2,276.64 um). The floorplan
+script sizes the outline from the synthesized cells, and the mended RTL
+synthesizes to 94,960 cells against 93,862, so r17's die is 0.92 um wider.
+Run r18 held the locked outline (`make CORE_SIZE="3622.04 2254.88"`) and
+stopped at global route with nine GCells one track over at the south end
+of the channel between the prior and extrinsic macros, where a clock
+trunk inverter stands (`runs/24_run_r17.rst`). The core is therefore still
+sized from the netlist by default.
 
-The base revision of release 1.0 is run r16: run r15's stages (`make
-signoff` on commit 4d7e3df from an empty build folder,
-`runs/22_run_r15.rst`) with the touch-up of commit 12603b3. Its ECO
-revision is run e13, `make eco` on r16 with the script of commit f5f0161.
-No ECO or metal-change script of the tree was written for r16's routes
+Release 1.0 (commit c192da6, runs r16 and e13, `runs/23_run_r16.rst`)
+carries both reset faults that commit 8f70279 mends: a front-end reset that
+meets a block's last sample can keep a bank with the previous block's last
+word, and a register reset that meets the edge accepting a commit can hand
+the core a mixed configuration. It must not be used for new work.
+
+No ECO or metal-change script of the tree was written for r17's routes
 alone: the ECO script and the touch-up run on any base that `make` builds.
 
 ## RTL freeze
@@ -52,32 +60,31 @@ review or a failing test.
 
 Figures name their run (`runs/runs.rst`). The design is flat, so sign-off's
 own timing is the flat timing. Base figures are from sign-off's whole run
-on r16 and our own scripts on the same layout, ECO figures from the ECO's
-sign-off and our own scripts on e13, all in the `make signoff` of release
-1.0 (commit c192da6), whose base sign-off is recorded in
-`runs/signoff.csv`.
+on r17 (commit fdbfb9f, recorded in `runs/signoff.csv`) and our own scripts
+on the same layout. ECO figures are from the ECO's sign-off on e14 (commit
+408d7d5) and our own scripts on e14.
 
-| target | specification | base, run r16 | ECO, run e13 | from |
+| target | specification | base, run r17 | ECO, run e14 | from |
 |---|---|---|---|---|
 | longest pass | at most 2,200 cycles | 2,170 | same RTL | testbench workload |
 | block, five passes | at most 11,000 cycles | 10,825 as `BLOCK_CYCLES` counts it; the testbench's figure of 10,829 counts pass 0 from the block's last sample at the pins | same RTL | same |
 | throughput | at least 14.5 Mb/s | 14.75 Mb/s | same RTL | sign-off goals |
-| core clock | 12.82 ns at ss | setup +0.013 ns at ss, met | setup +0.017 ns at ss, met | sign-off slack |
-| hold, removal, recovery | no negative slack at any corner | met at every corner (hold +0.005 ns at ff, removal +0.144 ns at ff) | met at every corner (hold +0.005 ns at ff) | same |
-| decoder port budgets | 40% base, 55% ECO | met (sign-off sdc and slack) | met at 55%; 68 ports at 7.0 ns in its SDC | sign-off; `scripts/check_eco_sdc.py` |
-| ECO share of instances | at most 2% | - | 0.141% by sign-off (34 added, 36 moved, 98 resized by the script, 0.092%) | sign-off goals, `make eco` |
-| outline | 1.6:1 at 46% utilization | die 3,642.28 x 2,276.64 um; 48.7% routed, over 46% within 2 points | same die, 48.7% | `scripts/check_floorplan.py` |
-| cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 93,862 synthesized | same netlist | sign-off size |
+| core clock | 12.82 ns at ss | setup +0.176 ns at ss, met | setup +0.176 ns at ss, met (the base's path) | sign-off slack |
+| hold, removal, recovery | no negative slack at any corner | met at every corner (hold +0.048 ns at ff, removal +0.231 ns at ff) | met at every corner (hold +0.048 ns at ff, removal +0.231 ns at ff) | same |
+| decoder port budgets | 40% base, 55% ECO | met (sign-off sdc and slack) | met at 55%, decoder ports 3.23 ns of setup at tt (`dec_prior_valid`); 68 ports at 7.0 ns in its SDC | sign-off; `scripts/check_eco_sdc.py` |
+| ECO share of instances | at most 2% | - | 0.155% by sign-off (39 added, 24 moved, 124 resized by the script, 0.102%) | sign-off goals, `make eco` |
+| outline | 1.6:1 at 46% utilization | die 3,643.20 x 2,276.64 um, two sites wider than the locked outline (missed); 48.6% routed, over 46% within 2 points | same die, 48.7% | sign-off goals, `scripts/check_floorplan.py` |
+| cells | about 34,000 (limit 1.5 x 68,000 synthesized) | 94,960 synthesized | same netlist | sign-off size |
 | detector window | 20 to 40, planned 32 | 20; 24 to 32 also keep a pass within 2,200 cycles, 36 and 40 do not | same | `runs/01_window_length.rst`; specification, Pass timing |
-| idle standard-cell power | at most 15% of full load | 12.7% (13.00 of 102.70 mW at ss) | 12.9% (13.20 of 102.70 mW at ss), run by hand on the same layout, since `make signoff` runs it on the base only | `scripts/idle_power.py` |
-| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 828 slew pins over at ss, 153 at tt, 22 at ff (worst the clock tap input `clock_enable_gate_85_3_0_3/A`, 2.28 ns at ss); no pin over its capacitance limit | 798 slew pins over at ss, 156 at tt, 22 at ff (the same worst pin); no pin over its capacitance limit | sign-off electrical |
-| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 229 clock pins over at tt (worst 259 ps); `clk` port skew 0.591 ns at ss, met at tt and ff | 229 clock pins over at tt (worst 259 ps); `clk` port skew 0.591 ns at ss | sign-off clocks |
-| insertion delay, skew | 3.5 ns, 0.7 ns | at ss `clk` 4.23 ns and 1.46 ns at the registers, 3.76 ns at the macros, `axi_clk` 3.37 ns, 0.58 ns from `clk` to `axi_clk` at the crossings; at ff `clk` skew 1.12 ns | at ss `clk` 4.23 ns and 1.46 ns, 3.76 ns at the macros, 0.58 ns from `clk` to `axi_clk`; at ff `clk` skew 1.12 ns | `scripts/clock_report.sh` |
-| routing | met1 to met5, no overflow | no overflow, detailed routing converged with no violations | its 202 changed nets routed with no violations, every other wire the base's | flow and sign-off routing |
-| IR drop, antennas | 3% per rail, clean | 0.066% (VDD), 0.051% (VSS); clean | 0.066% (VDD), 0.051% (VSS); clean | sign-off ir and antenna |
+| idle standard-cell power | at most 15% of full load | 12.3% (12.30 of 99.70 mW at ss) | 12.5% (12.50 of 99.70 mW at ss), run by hand on the same layout, since `make signoff` runs it on the base only | `scripts/idle_power.py` |
+| slew, capacitance | 0.5 ns; the SRAM's 27.56 fF | 715 slew pins over at ss, 36 at tt, 10 at ff (worst `clock_enable_gate_14_clone_28_out_delay_0/A`, a delay buffer on a clock trunk run, 1.356 ns at ss); no pin over its capacitance limit | 638 slew pins over at ss, 35 at tt, 10 at ff (the same worst pin); no pin over its capacitance limit | sign-off electrical |
+| clock pin slew at tt, port skew | 150 ps; 0.5 ns | 492 clock pins over at tt (worst 270 ps); port skew met at every corner | 492 clock pins over at tt (worst 273 ps); port skew met at every corner | sign-off clocks |
+| insertion delay, skew | 3.5 ns, 0.7 ns | at ss `clk` 3.76 ns and 0.96 ns at the registers, 3.56 ns at the macros, `axi_clk` 3.43 ns, 0.54 ns from `clk` to `axi_clk` at the crossings; at ff every figure met (`clk` skew 0.56 ns) | at ss `clk` 3.76 ns and 0.96 ns, 3.55 ns at the macros, 0.54 ns from `clk` to `axi_clk`; at ff every figure met | `scripts/clock_report.sh` |
+| routing | met1 to met5, no overflow | no overflow, detailed routing converged with no violations | its 232 changed nets routed with no violations, every other wire the base's | flow and sign-off routing |
+| IR drop, antennas | 3% per rail, clean | 0.068% (VDD), 0.051% (VSS); clean | 0.068% (VDD), 0.051% (VSS); clean | sign-off ir and antenna |
 | DRC, LVS | clean | clean (SRAMs as black boxes; no density check) | clean | sign-off drc and lvs |
-| scan flush, reset X-propagation | every chain; no unknown control output | pass (8 chains); pass | pass (8 chains); same RTL | `scripts/scan_flush.sh`, `scripts/xprop_reset.sh` |
-| mutants, coverage | 85% of 30 and 70% of 20; 90% lines and branches | 26 of 30 (27 with the clock gate bench), 20 of 20; 99.70% lines, 98.78% branches | same RTL | sign-off mutants and coverage |
+| scan flush, reset X-propagation | every chain; no unknown control output | pass (8 chains, 11,326 flops); pass | pass (8 chains, 11,326 flops); same RTL | `scripts/scan_flush.sh`, `scripts/xprop_reset.sh` |
+| mutants, coverage | 85% of 30 and 70% of 20; 90% lines and branches | 26 of 30 (27 with the clock gate bench), 19 of 20; 99.7% lines, 98.8% branches | same RTL | sign-off mutants and coverage |
 
 ## Status
 
@@ -122,8 +129,8 @@ Closed:
   routes that had not converged since run r6; run r14)
 - hand-off views (`make views`): GDS, LEF abstract, Liberty at ss, tt and
   ff each written in a session of its own, netlists, SPEF by corner and the
-  SDC of each mode; the LEF and Liberty of run r16 are committed in
-  `views/base/`, those of ECO run e13 in `views/eco/`, and sign-off's
+  SDC of each mode; the LEF and Liberty of run r17 are committed in
+  `views/base/`, those of ECO run e14 in `views/eco/`, and sign-off's
   rebuilt check compares them
 - the ECO revision as a script on the base's routed database (`make eco`,
   `eco/`), its pin order (`eco/pins.csv`, `doc/eco_pins.rst`), its own SDC
@@ -131,15 +138,17 @@ Closed:
   (`signoff/wexford_dmd_eco.toml`) with its frozen table's moved cells
   written from the change report (`eco/frozen_except.py`); since commit
   f5f0161 it routes only its changed nets and keeps the base's other
-  wires; run on r16 (run e13, `runs/23_run_r16.rst`), where it meets setup
+  wires; run on r17 (run e14, `runs/24_run_r17.rst`), where it meets setup
   and hold
 - a layout to GDS with converged detailed routing, DRC and LVS clean (runs
-  r4, r10 to r16), and the whole `signoff run` on r16 and e13 to a verdict,
+  r4, r10 to r17), and the whole `signoff run` on r17 and e14 to a verdict,
   recorded in `runs/signoff.csv`
 - setup, hold, removal and recovery met at every corner in both modes on
-  both revisions (r16: setup +0.013 ns at ss, hold +0.005 ns at ff; e13:
-  setup +0.017 ns, hold +0.005 ns)
-- idle power at 12.7% of full load on r16
+  both revisions (r17: setup +0.176 ns at ss, hold +0.048 ns at ff; e14:
+  setup +0.176 ns, hold +0.048 ns)
+- `clk` port skew met at every corner on r17, and every clock figure of
+  our clock report met at ff
+- idle power at 12.3% of full load on r17
 - CI: sign-off's lock, design, bench, coverage and mutant checks, the CI
   placement with scan chains, flow checks, the floorplan and scan check,
   early sign-off
@@ -156,40 +165,36 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
-- run r17, the layout of the mended RTL (commit 8f70279), is built to
-  the third round of its routed-database stage (commit 92e3470); the
-  stage's antenna rounds, touch-up and finish, its hand-off views, its `make
-  signoff`, the ECO revision rebuilt on it and its sign-off, and a release
-  from them are still to come. The rows below and in `signoff/pending`
-  carry r16's and e13's figures
+- the die goal: r17's die is two sites (0.92 um) wider than the locked
+  outline, because the floorplan script sizes it from the mended RTL's
+  synthesis (94,960 cells against 93,862). Run r18 on the locked outline
+  stopped at global route, in the channel between the prior and
+  extrinsic macros, where the tree script places a `clkinv_16` of the
+  detector's gate; a run to GDS on that outline and both sign-offs are
+  still to come
+- `clk` insertion 3.76 ns and skew 0.96 ns at ss against 3.5 and 0.7 ns,
+  3.56 ns at the macros (r17, and e14, which keeps its tree); 492 clock
+  pins over 150 ps at tt (worst 270 ps), against 229 on r16, not traced.
+  Four tree designs (the stock tree of r4, the ct3 and ct4b trunks,
+  repeaters on the trunk runs in ct5a and ct5b) and the clock lift of r13
+  missed these. The latest registers sit behind gates and inverters that
+  each drive several runs of a millimetre or more (`runs/22_run_r15.rst`)
+- slew at 715 pins at ss, 36 at tt and 10 at ff (r17): worst on the delay
+  buffers of one trunk run (`clock_gates_run_3`, whose `clkinv_16` drives
+  four loads over 1,289 by 974 um), then antenna diodes on slow nets, SRAM
+  inputs and long repeater nets
+- utilization 48.6% routed against 46% within 2 points, from the hold and
+  slew buffers
 - the register reset at a commit's accepting edge is shown safe by a
   reading of the RTL (`runs/24_run_r17.rst`), not by a gate-level
   simulation with timing
-
-- `clk` insertion 4.23 ns and skew 1.46 ns at ss against 3.5 and 0.7 ns,
-  skew 1.12 ns at ff; 229 clock pins over 150 ps at tt; `clk` port skew
-  0.591 ns at ss (r16, and e13, which keeps its tree). Four tree designs
-  (the stock tree of r4, the ct3 and ct4b trunks, repeaters on the trunk
-  runs in ct5a and ct5b) and the clock lift of r13 missed these. The latest
-  registers sit behind gates and inverters that each drive several runs of
-  a millimetre or more (`runs/22_run_r15.rst`)
-- slew at 828 pins at ss (r16): clock tree inputs on lifted trunk runs
-  (worst 2.28 ns), antenna diodes on slow nets, SRAM inputs and long
-  repeater nets
-- utilization 48.7% routed against 46% within 2 points, from the hold and
-  slew buffers
-- setup (+0.013 ns) and hold at ff (+0.005 ns) are met with little margin,
-  on r16's routes only; a build at another thread count routes differently
-- release 1.0 carries these open items. `signoff run --release` on the
-  ECO revision (e13) gave `SIGNOFF FAIL` on clocks, electrical and the
-  outline goal only, with 29 checks passed; the base revision's release
-  run was made on r14 (`runs/21_run_r14.rst`, the same three items) and
-  not yet on r16
+- release 1.1 has no `signoff run --release` and no single `make signoff`
+  in a clean checkout; its figures come from the parts of `make signoff`
+  run one by one on the same build folder (`runs/24_run_r17.rst`)
 - mutants 22, 23 and 28 survive: by our reading none can change an output
   (`runs/23_run_r16.rst`), and sign-off's own proof stopped undecided.
   Control mutant 93 (the reset of `u_ingest.in_valid` removed) survives on
-  the mended RTL, output-equivalent by our reading (`runs/24_run_r17.rst`);
-  the mutant figures in the table are release 1.0's.
+  the mended RTL, output-equivalent by our reading (`runs/24_run_r17.rst`).
   The clock gate bench counts for mutants and coverage but not at a
   release, where 26 of 30 are caught. No run reaches the branch of
   `rtl/llr_scaling.sv` line 143
@@ -217,6 +222,7 @@ Other targets:
 | target | does |
 |---|---|
 | `make synth floorplan place cts route route_fix route_touch finish` | flow stages into `build/base/`, each rerun when its inputs' content changes |
+| `make CORE_SIZE="W H" ...` | the flow with the core frozen at W by H um instead of sized from the netlist (run r18) |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and our own checks on the result; takes hours |
 | `make check` | flow checks and the floorplan and scan check on the placed design |
 | `make ci` | what CI runs: sign-off function checks, the CI placement (global placement, scan chains and legalization), flow checks, floorplan and scan check, early sign-off; about 20 minutes at four threads |
