@@ -15,8 +15,8 @@ extrinsic LLRs. It is one flat sky130hd block with ten
 The design is **not signed off**: neither revision has given `SIGNOFF
 PASS`. The current layouts are run r17, built by `make` from an empty
 build folder at 12 threads on the RTL frozen at commit 8f70279, and ECO
-run e14, the ECO script on r17 at 8 threads. Release 1.1 is the commit
-that brings this README; its figures come from the whole `signoff run` of
+run e14, the ECO script on r17 at 8 threads. Release 1.1 is commit
+a9dc609; its figures come from the whole `signoff run` of
 the base on commit fdbfb9f, the ECO's `make eco_signoff` on commit
 408d7d5, and our own checks on both layouts (`runs/24_run_r17.rst`). No
 single `make signoff` in a clean checkout has been run on it. The release
