@@ -344,9 +344,11 @@ Requests that meet
        a core event that sets it
      - The bit stays set.
    * - ``COMMAND.CLEAR`` reaching the core (the third ``clk`` edge after the
-       write takes effect) in the same ``clk`` cycle as a counted event
+       write takes effect) at the ``clk`` edge at which a counted event
+       changes its counter, so the event was one ``clk`` edge earlier
      - The clear acts first, so the counter reads 1. A pass or block that
-       ends in that cycle is kept in ``PASS_CYCLES`` or ``BLOCK_CYCLES``.
+       ended at that earlier edge is kept in ``PASS_CYCLES`` or
+       ``BLOCK_CYCLES``. An event one edge earlier still is cleared.
    * - ``COMMIT`` and ``CLEAR`` in one write
      - Both act.
    * - ``COMMAND`` write while ``STATUS.CORE_RESET`` is set
