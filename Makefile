@@ -6,10 +6,12 @@ WINDOW_LENGTH ?= 20
 NUM_CORES ?= 12
 SIGNOFF_JOBS ?= 8
 ASSUMED_CELL_AREA ?=
-# The locked outline's core is 3622.04 by 2254.88 um. Run r18 held it and
-# stopped at global route (runs/24_run_r17.rst), so the core is still sized
-# from the netlist unless CORE_SIZE gives width and height.
-CORE_SIZE ?=
+# The outline is frozen with the RTL: core 3622.04 by 2254.88 um, die
+# 3642.28 by 2276.64 um. The floorplan holds that core and fails when the
+# netlist would fill it more than one point over 46%, and the floorplan check
+# fails on any other die. CORE_SIZE empty sizes the core from the netlist.
+CORE_SIZE ?= 3622.04 2254.88
+FROZEN_DIE := 3642.28 2276.64
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -199,7 +201,7 @@ check: $(STAMPS)/$(PLACED).done
 	@if grep -E "$(UNMATCHED)" $(BUILD)/logs/check_flow.log; then echo "check: the SDC names objects that do not exist"; exit 1; fi
 	@grep -q "^flow checks: passed" $(BUILD)/logs/check_flow.log
 	python3 scripts/check_floorplan.py --def $(BUILD)/check/placed.def --pins flow/pins.csv --config flow/config.mk \
-		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef --die $(FROZEN_DIE)
 
 EARLY_OUT ?= $(BUILD)/early
 early: $(STAMPS)/$(PLACED).done
@@ -233,7 +235,7 @@ final_layout: $(STAMPS)/finish.done
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_final
 	@grep -q "^flow checks: passed" $(BUILD)/logs/check_final.log
 	python3 scripts/check_floorplan.py --def $(CHECKS)/layout/placed.def --pins flow/pins.csv --config flow/config.mk \
-		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef --die $(FROZEN_DIE)
 
 final_clock: $(STAMPS)/finish.done
 	scripts/clock_report.sh --spef $(FINAL).spef $(FINAL).odb constraints/func.sdc $(CHECKS)/clock

@@ -85,7 +85,7 @@ eco_layout: $(ECO_STAMPS)/eco.done
 		$(ECO_ORFS) SDC_FILE=$(CURDIR)/constraints/eco_func.sdc run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_final
 	@grep -q "^flow checks: passed" $(ECO_BUILD)/logs/check_final.log
 	python3 scripts/check_floorplan.py --def $(ECO_CHECKS)/layout/placed.def --pins flow/pins.csv --north-pins eco/pins.csv \
-		--config flow/config.mk --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef
+		--config flow/config.mk --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef --die $(FROZEN_DIE)
 
 eco_clock: $(ECO_STAMPS)/eco.done
 	scripts/clock_report.sh --spef $(ECO_FINAL).spef $(ECO_FINAL).odb constraints/eco_func.sdc $(ECO_CHECKS)/clock

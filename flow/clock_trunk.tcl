@@ -36,18 +36,43 @@ proc clock_cell {master name input x y} {
 }
 
 # A cell placed inside a macro would be pushed far away by legalization, so
-# every clock cell is moved out of macros and their halo first.
+# every clock cell is moved out of macros and their halo first. A cell in a
+# channel between two macros (the floorplan's soft blockages) is moved along
+# the channel to its nearer end: run r18 stopped at global route with the
+# channel between the prior and extrinsic macros over capacity at its south
+# end, where the detector's gate and the upper inverters of six gates behind
+# it stood, with runs of up to 1.3 mm out of the channel.
 proc clock_free_spot {x y} {
   set halo [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  foreach box $::clock_macro_boxes {
-    set x0 [expr {[$box xMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach box $::clock_macro_boxes {
+      set x0 [expr {[$box xMin] - $halo}]
+      set x1 [expr {[$box xMax] + $halo}]
+      set y0 [expr {[$box yMin] - $halo}]
+      set y1 [expr {[$box yMax] + $halo}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+        set moved 1
+      }
+    }
+    foreach box $::clock_channel_boxes {
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      if {[$box getDX] < [$box getDY]} {
+        set ends [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+        set y [expr {$y - [lindex $ends 0] < [lindex $ends 1] - $y ? [lindex $ends 0] : [lindex $ends 1]}]
+      } else {
+        set ends [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+        set x [expr {$x - [lindex $ends 0] < [lindex $ends 1] - $x ? [lindex $ends 0] : [lindex $ends 1]}]
+      }
+      set moved 1
+    }
+    if {!$moved} {
+      break
     }
   }
   set core [[ord::get_db_block] getCoreArea]
@@ -60,6 +85,12 @@ set ::clock_macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend ::clock_macro_boxes [$inst getBBox]
+  }
+}
+set ::clock_channel_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend ::clock_channel_boxes [$blockage getBBox]
   }
 }
 
@@ -271,7 +302,23 @@ utl::info FLW 920 "Clock trunk: [llength $branches] gated branches,\
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set pin_net [clock_cell $::inverter_master clock_pin $clock_net $pin_x $pin_y]
+
+# Every feed hangs on a clkinv_16 at the pin, and each of those drives at
+# most six feeds: with the detector's nested gates on feeds of their own, one
+# pin inverter drove eleven, and the taps' balance target rose by 0.09 ns
+# (trial on run r18's placement).
+set ::clock_pin_site [list $clock_net $pin_x $pin_y]
+set ::clock_pin_nets {}
+set ::clock_feeds_per_pin 6
+proc clock_pin_feed {name} {
+  lassign $::clock_pin_site clock_net pin_x pin_y
+  set pin_net [lindex $::clock_pin_nets end]
+  if {$pin_net eq "" || [llength [$pin_net getITerms]] > $::clock_feeds_per_pin} {
+    set pin_net [clock_cell $::inverter_master clock_pin_[llength $::clock_pin_nets] $clock_net $pin_x $pin_y]
+    lappend ::clock_pin_nets $pin_net
+  }
+  return [clock_cell $::inverter_master $name $pin_net $pin_x $pin_y]
+}
 
 proc clock_branch {name stage_net points} {
   lassign [[[$stage_net getFirstOutput] getInst] getLocation] x y
@@ -327,12 +374,30 @@ proc enable_point {gate} {
 }
 set ::clock_enable_points {}
 
-# A gate stands at the centre of every register behind it. Every nested gate
-# is merged with its parent. One with at least a tap's worth of registers
-# stands beside its parent and drives its own tree from there. A smaller one
-# joins the small gates on clk, because hung two stages above a tap of the
-# detector it loaded one inverter with runs across the detector and set the
-# detector's latest taps (run r5).
+# Registers behind a gate, leaving out those of every nested gate that takes
+# a feed of its own.
+proc gate_own_points {gate} {
+  lassign [gate_sinks $gate] points nested
+  foreach child $nested {
+    if {[llength [gate_points $child]] < $::gate_branch_size} {
+      lappend points {*}[gate_own_points $child]
+    }
+  }
+  return $points
+}
+
+# A gate stands at the centre of the registers that it drives. Every nested
+# gate is merged with its parent. One with a gated branch's worth of
+# registers is then a branch of its own: it takes a feed from a pin inverter
+# and stands at the centre of its own registers. Beside its parent in run
+# r18, the detector's nested gates of 378 to 2,040 registers drove their taps
+# over runs of 600 to 1,300 um, and in run r17 the taps below those runs held
+# 446 of the 521 clock pins over 150 ps of slew at tt (OpenSTA on the
+# hand-off views). One with at
+# least a tap's worth stands beside its parent and drives its own tree from
+# there. A smaller one joins the small gates on clk, because hung two stages
+# above a tap of the detector it loaded one inverter with runs across the
+# detector and set the detector's latest taps (run r5).
 proc clock_gate_branch {gate name x y} {
   lassign [clock_free_spot $x $y] x y
   $gate setLocation $x $y
@@ -341,34 +406,46 @@ proc clock_gate_branch {gate name x y} {
   lassign [gate_sinks $gate] points nested
   foreach child $nested {
     set and [clock_merge_gate $gate $child]
-    if {[llength [gate_points $child]] < $::tap_size} {
+    set count [llength [gate_points $child]]
+    if {$count < $::tap_size} {
       dict set ::clock_merged_small $child $and
       continue
     }
     set child_name clock_[regsub -all {[^A-Za-z0-9]+} [$child getName] _]
-    clock_gate_branch $child $child_name $x $y
+    if {$count < $::gate_branch_size} {
+      clock_gate_branch $child $child_name $x $y
+      continue
+    }
+    set feed [clock_pin_feed ${child_name}_feed]
+    [$child findITerm CLK] disconnect
+    [$child findITerm CLK] connect $feed
+    clock_gate_branch $child $child_name {*}[clock_centre [gate_own_points $child]]
+    $and setLocation {*}[$child getLocation]
+    incr ::clock_own_feeds
   }
   if {[llength $points]} {
     clock_branch $name $gated_net $points
   }
 }
+set ::clock_own_feeds 0
 
 # GATED BRANCHES
 set ::clock_merged_small {}
 foreach branch $branches {
   lassign $branch gate points
   set name clock_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-  set feed [clock_cell $::inverter_master ${name}_feed $pin_net $pin_x $pin_y]
+  set feed [clock_pin_feed ${name}_feed]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $feed
-  clock_gate_branch $gate $name {*}[clock_centre $points]
+  clock_gate_branch $gate $name {*}[clock_centre [gate_own_points $gate]]
 }
+utl::info FLW 934 "Clock trunk: $::clock_own_feeds nested gates on feeds of their own."
 
 # FREE GROUPS
 set index 0
 foreach points [clock_groups $free_points $free_group_size $free_group_span] {
   set name clock_free_$index
-  set feed [clock_cell $::inverter_master ${name}_feed $pin_net $pin_x $pin_y]
+  set feed [clock_pin_feed ${name}_feed]
   set stage [clock_cell $::buffer_master ${name}_stage $feed {*}[clock_centre $points]]
   clock_branch $name $stage $points
   incr index
@@ -437,7 +514,7 @@ if {[llength $small_gates]} {
   set gate_groups [clock_groups [lmap gate $small_gates {clock_point [$gate findITerm CLK]}] \
     [llength $small_gates] $gate_group_span]
   set gate_groups [lsort -integer -index 0 [lmap group $gate_groups {list [lindex [clock_centre $group] 0] $group}]]
-  set feed [clock_cell $::inverter_master clock_gates_feed $pin_net $pin_x $pin_y]
+  set feed [clock_pin_feed clock_gates_feed]
   set per_splitter [expr {([llength $gate_groups] + $splitters - 1) / $splitters}]
   set index 0
   foreach entry $gate_groups {
@@ -501,9 +578,16 @@ foreach gate $small_gates {
 utl::info FLW 924 "Clock trunk: $::clock_merged_gates nested gates merged with their parents."
 
 # LEAF CLUSTERS
-# A tap or small gate whose registers spread over more than a cluster's span
-# drives them through clkbuf_16 buffers, one at the centre of each cluster. In
-# run r4 such taps drove 45 registers over 2 mm with 1 ns of slew at ss.
+# A tap whose registers spread over more than a cluster's span is replaced by
+# one inverter at the centre of each cluster, all on the tap's own input, so
+# that the registers keep the tap's depth. A small gate whose registers
+# spread so drives them through clkbuf_16 buffers, one at the centre of each
+# cluster. In run r4 such taps drove 45 registers over 2 mm with 1 ns of slew
+# at ss. With buffers below spread taps as well, the latest registers on run
+# r18's placement hung on taps whose registers lay on both sides of the
+# extrinsic macro, up to 1.4 mm apart, at 3.668 ns at ss; with the taps
+# replaced, the latest arrived at 3.437 ns (trials ct2 and ct3, placement
+# parasitics).
 set ::cluster_span 250000               ;# dbu, half-perimeter of a leaf cluster
 set cluster_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_nets $::clock_tap_nets
@@ -511,12 +595,20 @@ foreach gate $::clock_small_gates {
   lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 set split 0
+set split_taps 0
 set cluster_buffers 0
+set tap_inverters 0
 foreach name [lsort -unique $leaf_nets] {
   set net [$block findNet $name]
   set points {}
+  set others 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && ![string match clock_* [[$iterm getInst] getName]]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clock_* [[$iterm getInst] getName]]} {
+      incr others
+    } else {
       lappend points [clock_point $iterm]
     }
   }
@@ -527,20 +619,38 @@ foreach name [lsort -unique $leaf_nets] {
   if {[llength $clusters] < 2} {
     continue
   }
+  set driver [[$net getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  set replace [expr {!$others && [$driver getMaster] eq $::inverter_master && $input ne "NULL"}]
   set index 0
   foreach cluster $clusters {
-    set output [clock_cell $cluster_master ${name}_cluster_$index $net {*}[clock_centre $cluster]]
+    if {$replace} {
+      set output [clock_cell $::inverter_master [$driver getName]_split_$index $input {*}[clock_centre $cluster]]
+      lappend ::clock_tap_nets [$output getName]
+      incr tap_inverters
+    } else {
+      set output [clock_cell $cluster_master ${name}_cluster_$index $net {*}[clock_centre $cluster]]
+      incr cluster_buffers
+    }
     foreach point $cluster {
       set iterm [lindex $point 2]
       $iterm disconnect
       $iterm connect $output
     }
     incr index
-    incr cluster_buffers
   }
-  incr split
+  if {$replace} {
+    $driver setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set ::clock_tap_nets [lsearch -all -inline -not -exact $::clock_tap_nets $name]
+    incr split_taps
+  } else {
+    incr split
+  }
 }
-utl::info FLW 926 "Clock trunk: $split leaf nets split into $cluster_buffers clusters of at most [expr {$::cluster_span / 1000}] um."
+utl::info FLW 926 "Clock trunk: $split_taps taps replaced by $tap_inverters inverters and $split leaf nets\
+  split into $cluster_buffers buffered clusters, of at most [expr {$::cluster_span / 1000}] um."
 
 # TREE BUILDER ARGUMENTS
 # Every tap and small gate of clk drives its registers directly, because the
@@ -571,4 +681,5 @@ foreach inst [$block getInsts] {
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets\
   -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16\
   -clk_nets {[join $other_clocks { }]}"
+utl::info FLW 935 "Clock trunk: [llength $::clock_pin_nets] pin inverters for [expr {[llength [concat {*}[lmap net $::clock_pin_nets {$net getITerms}]]] - [llength $::clock_pin_nets]}] feeds."
 utl::info FLW 921 "Clock trunk: [llength $::clock_tap_nets] tap nets, [llength $other_clocks] other clock nets for the tree builder."

@@ -342,6 +342,8 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--north-pins", help="pin file of the ECO revision, whose pins alone may stand on the north edge")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen outline in um, which the die must match to the database unit")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -351,6 +353,8 @@ def main():
     width, height = die_x2 - die_x1, die_y2 - die_y1
 
     # OUTLINE
+    if args.die and (abs(width - args.die[0]) > 0.0005 or abs(height - args.die[1]) > 0.0005):
+        fail(f"die is {width:.3f} x {height:.3f} um and not the frozen outline {args.die[0]:.3f} x {args.die[1]:.3f} um")
     if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         fail(f"die is {width:.1f} x {height:.1f} um, {width / height:.3f}:1 and not {ASPECT}:1")
     if not design["rows"]:
