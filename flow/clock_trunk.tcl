@@ -586,7 +586,7 @@ utl::info FLW 924 "Clock trunk: $::clock_merged_gates nested gates merged with t
 # at ss. With buffers below spread taps as well, the latest registers on run
 # r18's placement hung on taps whose registers lay on both sides of the
 # extrinsic macro, up to 1.4 mm apart, at 3.668 ns at ss; with the taps
-# replaced, the latest arrived at 3.437 ns (trials ct2 and ct3, placement
+# replaced, the latest arrived at 3.437 ns (trials ct7 and ct8, placement
 # parasitics).
 set ::cluster_span 250000               ;# dbu, half-perimeter of a leaf cluster
 set cluster_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
