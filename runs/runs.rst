@@ -90,6 +90,10 @@ r17    fdbfb9f  sign-off         +0.176   0          +0.048  0         0      - 
 e14    f5f0161  ECO on r17       +0.171   0          +0.052  -         0      -               24_run_r17.rst
 e14    408d7d5  sign-off         +0.176   0          +0.048  0         0      -               24_run_r17.rst
 r18    -        global route     -        -          -       1,880     -      -               24_run_r17.rst
+ct6    -        clock tree       -        -          -       0         -      -               25_run_r19.rst
+ct7    -        clock tree       -        -          -       0         -      -               25_run_r19.rst
+ct8    71e1366  clock tree       -        -          -       0         -      -               25_run_r19.rst
+r19    71e1366  global route     -0.114   -0.256     -0.015  0         -      -               25_run_r19.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -217,3 +221,11 @@ row is the script's closing extraction, both corners loaded, and its
 sign-off row the ECO's whole ``signoff run`` on commit 408d7d5. Run r18 is r17's synthesis with the
 frozen core of release 1.1 (``CORE_SIZE`` set), stopped by the global
 route's overflow.
+
+Runs ct6 to ct8 are trials of the tree script on r18's placement, the
+clock tree stage alone at four threads; their overflow is a global route
+of that stage's database without repair, as the flow's first global route
+(``runs/25_run_r19.rst``). Run r19's global-route row is the first start
+on commit 71e1366, the hook's repair with both corners loaded; that start
+was stopped in detailed routing and the run began again from the tree on
+commit b765f23, whose script differs only in a comment.

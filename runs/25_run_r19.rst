@@ -1,0 +1,132 @@
+The frozen outline and run r19
+==============================
+
+Run r17, the first layout of the mended RTL, missed two figures that run
+r16 had met or bettered: its die was two sites wider than the outline
+frozen with the RTL, and 492 clock pins were over 150 ps at tt against
+r16's 229. Run r18 held the frozen outline and stopped at global route.
+This record traces both to the clock trunk, gives the trials that judged
+the changes at the clock tree and at global route, and follows run r19,
+the new layout, on commit b765f23.
+
+Causes
+------
+
+The floorplan script sized the core from the synthesized cells at 46%, and
+the mended RTL synthesizes to 94,960 cells against 93,862, so r17's core
+grew by two sites. Held at the frozen core (``CORE_SIZE``), the same netlist
+fills it to 46.03% (r18's floorplan).
+
+r18's global route ended with nine GCells one track over, all within
+x 2,222 to 2,277 um and y 918 to 952 um: the south end of the 60 um
+channel between the prior and extrinsic macros. An OpenROAD session on
+r18's tree (``4_cts.odb``) read where the clock gates stood::
+
+    gate                    registers  stood at        centre of registers
+    u_gate_detector.u_cell    686      (2277, 1316)    (2930,  946)
+    enable_gate_105          2040      (2277, 1278)    (1494, 1295)
+    enable_gate_0            1589      (2277, 1284)    (2473, 1117)
+    enable_gate_88           1080      (2277, 1311)    (2705, 2088)
+    enable_gate_47            378      (2277, 1268)    (2683,  766)
+    enable_gate_50            177      (2277, 1300)    (3194,  803)
+    enable_gate_51            177      (2277, 1262)    (3192, 1397)
+
+The detector's gate stood at the centre of every register behind it,
+nested gates included, which fell in that channel, and the tree script
+stands every nested gate with a tap's worth of registers beside its parent.
+Each gate's upper inverters stand beside the gate, so the channel held the
+upper inverters of seven gates, whose runs left it at both ends. The
+sixteen inverters above ``enable_gate_105``'s taps drove runs of 598 to
+1,297 um (half-perimeter) to taps west of the prior macro.
+
+Of r17's clock pins over 150 ps at tt, an OpenSTA session on r17's hand-off
+views (tt Liberty and SPEF, no derate) counted 521, and 446 of them on 14
+taps of ``enable_gate_105``, each a ``clkinv_16`` driving 31 or 32
+window-buffer registers at 0.15 to 0.21 ns. Those taps hang on four of the
+long runs above (``clock_enable_gate_105_0_0``, ``_0_1``, ``_0_3`` and
+``_2_1``, 904 to 1,297 um): their input slew, not their own load, set
+their output slew. The other taps of that gate, with the same register
+counts, stayed under the limit.
+
+Changes (commit 71e1366)
+------------------------
+
+``flow/clock_trunk.tcl``:
+
+* a clock cell that falls in a floorplan channel (the soft blockages
+  between macros) moves along the channel to its nearer end;
+* a nested gate with a gated branch's worth of registers (200) takes a
+  feed of its own from the pin and stands at the centre of its own
+  registers; one with a tap's worth still stands beside its parent;
+* feeds hang on ``clkinv_16`` pin inverters of at most six feeds each;
+* a tap whose registers spread over the cluster span (250 um) is replaced
+  by one inverter at each cluster's centre, on the tap's own input, in
+  place of a ``clkbuf_16`` below the tap for each cluster.
+
+The Makefile's ``CORE_SIZE`` now defaults to the frozen core, 3,622.04 by
+2,254.88 um, and every floorplan check (the CI placement's, the final
+layout's and the ECO layout's) passes ``--die 3642.28 2276.64`` to
+``scripts/check_floorplan.py``, which fails on any other die. On r17's
+routed layout it fails as it should::
+
+    FAIL die is 3643.200 x 2276.640 um and not the frozen outline 3642.280 x 2276.640 um
+
+Trials at the clock tree
+------------------------
+
+Each trial ran the clock tree stage on r18's placement at four threads, in
+a build folder of its own. The figures are ``scripts/clock_report.sh`` on
+the tree stage's database with placement parasitics at ss, the tree
+script's balance target, and a global route of that database without
+repair (the platform's layer adjustment of 0.2, 30 congestion iterations,
+as the flow's first global route)::
+
+    trial                          target  clk insertion  clk skew  over 3.4 ns  overflow
+    r18 (r17's tree script)        3.389   3.605          0.511     181          2,201
+    ct6 own feeds, channels clear  3.479   3.691          0.512     869          0
+    ct7 + six feeds a pin inverter 3.443   3.668          0.525     111          0
+    ct8 + spread taps split        3.315   3.437          0.419      30          0
+
+(``over 3.4 ns``: ``clk`` registers of 10,426 arriving later than 3.4 ns.)
+
+ct6 cleared the channel, but its eleven feeds on one pin inverter moved
+every tap later. In ct7 the latest registers were behind
+``enable_gate_51``, whose tap ``clock_enable_gate_51_0_1`` drove five
+``clkbuf_16`` cluster buffers over 1,447 um, registers on both sides of
+the extrinsic macro, and the next latest were behind cluster buffers below
+taps as well. In ct8 the 58 spread taps became 189 inverters; the latest
+register arrives at 3.437 ns, the clock tree stage inserted 307 and 40
+delay buffers on taps (ct7: 503 and 79) and 1,746 hold buffers (r18's
+tree: 1,737). ct8's global route used 18.94% of the resources (r18's tree:
+19.53%).
+
+On ct8's database with placement parasitics, an OpenSTA session at tt
+counted 132 of 11,505 clock pins over 150 ps, every clock-tree cell input
+and gate clock pin included; the worst is ``enable_gate_88/CLK`` at
+0.487 ns, at the end of that gate's new feed of about 3 mm from the pin.
+The small gates' runs (``clock_gates_run_*``) and free-group taps make up
+most of the rest. There is no such reading of r18's tree to set against
+it, since r19 overwrote that database, so the figure of record is
+sign-off's on the routed run.
+
+Run r19
+-------
+
+``make VARIANT=base NUM_CORES=12 finish`` on commit b765f23, whose tree
+script differs from 71e1366's only in a comment that names the trials.
+Synthesis, floorplan and placement are r18's, whose inputs and settings
+are the same (the stamps matched), and the clock tree stage and everything
+after it ran again. A first start on commit 71e1366 gave the figures of
+trial ct8 exactly at the tree (target 3.315 ns, 705 slew buffers and 1,746
+hold buffers, 13 min 34 s) and at global route no overflow, 18.93% used,
+and after the hook's repair setup -0.114 ns and hold -0.015 ns (tns
+-0.256 ns), both corners loaded. It was stopped in detailed routing,
+because the comment named the trials ct2 and ct3, names that the trials
+of ``runs/14_clock_tree_ct3.rst`` already hold, and any change to the
+script runs the tree stage again.
+
+``make ci`` (three flow threads) on commit 71e1366 passed beside the first
+start, its floorplan check on the frozen outline::
+
+    check_floorplan: die 3642.3 x 2276.6 um, core 3622.0 x 2254.9 um, utilization 44.9%, 10 macros, 166352 cells
+    check_floorplan: passed
