@@ -19,26 +19,25 @@ run e14, the ECO script on r17 at 8 threads. Release 1.1 is commit
 a9dc609; its figures come from the whole `signoff run` of
 the base on commit fdbfb9f, the ECO's `make eco_signoff` on commit
 408d7d5, and our own checks on both layouts (`runs/24_run_r17.rst`). No
-single `make signoff` in a clean checkout has been run on it. The release
-commit also adds the floorplan's `CORE_SIZE` option, empty by default, and
-names the congestion reports of two incremental global routes. By our
-reading neither changes a result, but `make` reruns every stage from the
-floorplan on, because their inputs' content changed, and that rebuild has
-not been run. Both revisions meet setup and hold at every corner. Sign-off's verdict was `SIGNOFF FAIL`
+single `make signoff` in a clean checkout has been run on it. The flow
+at this commit no longer builds r17: its floorplan and clock tree differ
+(below). Both revisions meet setup and hold at every corner. Sign-off's verdict was `SIGNOFF FAIL`
 on the base, with 27 checks passed, failed on the die goal alone, and
 `SIGNOFF OPEN` on the ECO revision, with 28 checks passed and clocks,
 electrical and the die goal open (the die goal's pending row was written
 between the two runs). Clocks and slew stay open on both.
 
-The die goal fails by two sites. The locked outline is the die of the RTL
-frozen before the reset mend (3,642.28 x 2,276.64 um). The floorplan
-script sizes the outline from the synthesized cells, and the mended RTL
-synthesizes to 94,960 cells against 93,862, so r17's die is 0.92 um wider.
-Run r18 held the locked outline (`make CORE_SIZE="3622.04 2254.88"`) and
-stopped at global route with nine GCells one track over at the south end
-of the channel between the prior and extrinsic macros, where a clock
-trunk inverter stands (`runs/24_run_r17.rst`). The core is therefore still
-sized from the netlist by default.
+The die goal fails by two sites on r17. The outline is frozen with the RTL
+at 3,642.28 x 2,276.64 um (core 3,622.04 x 2,254.88 um); r17's floorplan
+sized its core from the mended RTL's synthesis, which came out 0.92 um
+wider. Since commit 71e1366 the flow builds the frozen outline by default
+(`CORE_SIZE`), and the floorplan check that CI runs fails on any other die.
+The same commit keeps the clock trunk's cells out of the channels between
+macros, gives the detector's large nested gates feeds of their own and
+splits spread taps without a stage, which took the clock tree off the
+channel where run r18 overflowed (`runs/25_run_r19.rst`). Run r19, the new
+layout on the frozen outline, is in progress from commit b765f23; its
+figures, the ECO on it and their sign-off are not yet there.
 
 Release 1.0 (commit c192da6, runs r16 and e13, `runs/23_run_r16.rst`)
 carries both reset faults that commit 8f70279 mends: a front-end reset that
@@ -105,9 +104,11 @@ Closed:
 - OpenROAD-flow-scripts flow with a Python floorplan generator and hooks:
   synthesis clock gating, scan replacement and stitching (eight chains, two
   lockup latches), a scan enable tree built by location down to one root,
-  the scripted `clk` trunk (nested gates merged with their parents, spread
-  gates copied, small gates grouped on runs of their own near their enable
-  drivers, spread leaves clustered, taps balanced to the 97% arrival) and a
+  the scripted `clk` trunk (nested gates merged with their parents, those
+  of 200 registers or more on feeds of their own, spread gates copied,
+  small gates grouped on runs of their own near their enable drivers,
+  clock cells kept out of the channels between macros, spread taps split
+  into one inverter per cluster, taps balanced to the 97% arrival) and a
   matched `axi_clk` root delay, SRAM read capture registers fixed beside
   their macros' pins, a flow SDC that leaves the scan enable
   free for repair (`flow/flow.sdc`), slew, capacitance and timing repair
@@ -165,16 +166,15 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
-- the die goal: r17's die is two sites (0.92 um) wider than the locked
-  outline, because the floorplan script sizes it from the mended RTL's
-  synthesis (94,960 cells against 93,862). Run r18 on the locked outline
-  stopped at global route, in the channel between the prior and
-  extrinsic macros, where the tree script places a `clkinv_16` of the
-  detector's gate; a run to GDS on that outline and both sign-offs are
-  still to come
+- the die goal: r17's die is two sites (0.92 um) wider than the frozen
+  outline. Run r19 on the frozen outline (the default since commit
+  71e1366) is in progress; its layout, the ECO on it and both sign-offs
+  are still to come
 - `clk` insertion 3.76 ns and skew 0.96 ns at ss against 3.5 and 0.7 ns,
   3.56 ns at the macros (r17, and e14, which keeps its tree); 492 clock
-  pins over 150 ps at tt (worst 270 ps), against 229 on r16, not traced.
+  pins over 150 ps at tt (worst 270 ps), against 229 on r16, most of them
+  below long runs of the detector's nested gates, which the tree script
+  of commit 71e1366 no longer builds (`runs/25_run_r19.rst`).
   Four tree designs (the stock tree of r4, the ct3 and ct4b trunks,
   repeaters on the trunk runs in ct5a and ct5b) and the clock lift of r13
   missed these. The latest registers sit behind gates and inverters that
@@ -222,7 +222,7 @@ Other targets:
 | target | does |
 |---|---|
 | `make synth floorplan place cts route route_fix route_touch finish` | flow stages into `build/base/`, each rerun when its inputs' content changes |
-| `make CORE_SIZE="W H" ...` | the flow with the core frozen at W by H um instead of sized from the netlist (run r18) |
+| `make CORE_SIZE= ...` | the flow with the core sized from the netlist at 46% instead of the frozen core |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and our own checks on the result; takes hours |
 | `make check` | flow checks and the floorplan and scan check on the placed design |
 | `make ci` | what CI runs: sign-off function checks, the CI placement (global placement, scan chains and legalization), flow checks, floorplan and scan check, early sign-off; about 20 minutes at four threads |
