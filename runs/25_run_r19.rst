@@ -130,3 +130,22 @@ start, its floorplan check on the frozen outline::
 
     check_floorplan: die 3642.3 x 2276.6 um, core 3622.0 x 2254.9 um, utilization 44.9%, 10 macros, 166352 cells
     check_floorplan: passed
+
+The run on commit b765f23 repeated the first start's figures at the tree
+and at global route. Stage times at 12 threads::
+
+    clock tree                                  12 min 35 s
+    global route with repair                    50 min 43 s
+    detailed route and three antenna rounds     1 h 19 min
+
+Detailed routing converged with no violations, and its antenna rounds
+left 4 nets over the rule (138, 12, 6, then 4; r17: 144, 15, 7), which
+the routed-database stage's antenna buffers are there to take. The total
+wire is 5,174,880 um on met1 to met5, with 750,003 vias.
+
+Not done
+--------
+
+* The routed-database stage, the touch-up, GDS, the hand-off views, the
+  ECO on r19 and one ``make signoff`` on both revisions. The routed-database
+  stage had started when this record was written.

@@ -94,6 +94,8 @@ ct6    -        clock tree       -        -          -       0         -      - 
 ct7    -        clock tree       -        -          -       0         -      -               25_run_r19.rst
 ct8    71e1366  clock tree       -        -          -       0         -      -               25_run_r19.rst
 r19    71e1366  global route     -0.114   -0.256     -0.015  0         -      -               25_run_r19.rst
+r19    b765f23  global route     -0.114   -0.256     -0.015  0         -      -               25_run_r19.rst
+r19    b765f23  detailed route   -        -          -       0         0      -               25_run_r19.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -228,4 +230,5 @@ of that stage's database without repair, as the flow's first global route
 (``runs/25_run_r19.rst``). Run r19's global-route row is the first start
 on commit 71e1366, the hook's repair with both corners loaded; that start
 was stopped in detailed routing and the run began again from the tree on
-commit b765f23, whose script differs only in a comment.
+commit b765f23, whose script differs only in a comment, with the same
+figures at global route; its detailed-route row is the router's end.
