@@ -147,5 +147,12 @@ Not done
 --------
 
 * The routed-database stage, the touch-up, GDS, the hand-off views, the
-  ECO on r19 and one ``make signoff`` on both revisions. The routed-database
-  stage had started when this record was written.
+  ECO on r19 and one ``make signoff`` on both revisions. The
+  routed-database stage was stopped in its first round, 27 minutes in,
+  during the detailed route after the clock lift (1,047 clock nets
+  lifted, 818 clock nets' wires kept, 36,221 violations at 80% of the
+  first pass); no round finished, so the next ``make`` starts the stage
+  from its first round on r19's routed database.
+* The clock figures of r19 after routing. The trials' clock figures are
+  placement estimates; the new feed of ``enable_gate_88`` runs about 3 mm
+  from the pin, and its gate's clock pin read 0.487 ns of slew at tt there.
