@@ -143,16 +143,53 @@ left 4 nets over the rule (138, 12, 6, then 4; r17: 144, 15, 7), which
 the routed-database stage's antenna buffers are there to take. The total
 wire is 5,174,880 um on met1 to met5, with 750,003 vias.
 
+Routed-database stage
+---------------------
+
+The stage began again from its first round in the next ``make`` (same
+inputs, 12 threads). Each round's own extraction, both corners loaded,
+before its repair, and the repair's closing figures::
+
+    round 1: setup -0.909 ns, hold 0.018 ns    tns max -31.285   88 endpoints, 15 resized, 4 hold buffers   after: +0.051 / +0.056
+    round 2: setup -0.031 ns, hold 0.054 ns    tns max -0.031    3 resized                                  after: +0.043 / +0.054
+    round 3: setup -0.259 ns, hold 0.052 ns    tns max -0.473    6 resized                                  after: +0.053 / +0.052
+
+Round 1's worst endpoints were 88 registers of the first estimator lane
+(``u_estimator.g_lane[0].u_lane.inactive_q``), which 15 resizes took.
+The clock lift in round 1 moved 13,435 global-route runs of 1,047 clock
+nets to met3 and met4, and its detailed route took ten passes from 76,750
+violations to none in 57 min 37 s. Every round then routes every signal
+net again round the kept clock wires (1,859 and then 1,865 nets' wires
+kept), about 50 minutes each at 12 threads. The kept clock wires leave
+one GCell congested, which the detailed route clears in each round.
+Round 3's antenna rounds left 330, 27, then 4 nets over the rule, and
+two rounds of antenna buffers took the last one (a ``buf_8`` beside
+the D pin of ``u_prior_receiver.mem_wdata[14]``, then one beside
+``input3478/A``). The stage's
+closing extraction, both corners loaded, gave setup +0.011 ns and hold
+-0.081 ns, for the touch-up to take. The stage took 5 h 49 min at 12
+threads, from 15:58 to 21:47.
+
+A probe of the clock tree after round 2, whose clock wires the later
+rounds keep: an OpenROAD session on ``5_4_route_fix_round2.odb`` with
+OpenRCX's nominal rules, the tt Liberty and ``constraints/func.sdc``,
+no derate, counted flip-flop clock pins over 150 ps. The same probe on
+r17's finished database read the same worst pin as sign-off within
+0.03 ps and fewer pins (434 against sign-off's 492 in both modes)::
+
+    probe on       flip-flop clock pins over 150 ps   worst
+    r17 final      434 of 11,328                     270.39 ps  u_prior_receiver.mem_wdata[0]
+    r19 round 2     92 of 11,328                     243.88 ps  u_prior_receiver.mem_wdata[0]
+
+In the same probe the clock pins of clock gates and SRAMs read slower:
+``enable_gate_50/CLK``, ``u_gate_detector.u_cell/CLK`` and
+``enable_gate_51/CLK`` at 0.50 ns, ``enable_gate_88/CLK`` at 0.44 ns, and
+SRAM clock pins up to 0.33 ns (r17: gates up to 0.53 ns, SRAMs up to
+0.46 ns). These are probe figures; the figure of record is sign-off's.
+
 Not done
 --------
 
-* The routed-database stage, the touch-up, GDS, the hand-off views, the
-  ECO on r19 and one ``make signoff`` on both revisions. The
-  routed-database stage was stopped in its first round, 27 minutes in,
-  during the detailed route after the clock lift (1,047 clock nets
-  lifted, 818 clock nets' wires kept, 36,221 violations at 80% of the
-  first pass); no round finished, so the next ``make`` starts the stage
-  from its first round on r19's routed database.
-* The clock figures of r19 after routing. The trials' clock figures are
-  placement estimates; the new feed of ``enable_gate_88`` runs about 3 mm
-  from the pin, and its gate's clock pin read 0.487 ns of slew at tt there.
+* The touch-up, started and stopped at once when the session ended,
+  GDS, the hand-off views, the ECO on r19 and
+  one ``make signoff`` on both revisions.

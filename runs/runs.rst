@@ -96,6 +96,10 @@ ct8    71e1366  clock tree       -        -          -       0         -      - 
 r19    71e1366  global route     -0.114   -0.256     -0.015  0         -      -               25_run_r19.rst
 r19    b765f23  global route     -0.114   -0.256     -0.015  0         -      -               25_run_r19.rst
 r19    b765f23  detailed route   -        -          -       0         0      -               25_run_r19.rst
+r19    b765f23  routed round 1   -0.909   -31.285    +0.018  -         0      -               25_run_r19.rst
+r19    b765f23  routed round 2   -0.031   -0.031     +0.054  -         0      -               25_run_r19.rst
+r19    b765f23  routed round 3   -0.259   -0.473     +0.052  -         0      -               25_run_r19.rst
+r19    b765f23  routed repair    +0.011   0          -0.081  -         0      -               25_run_r19.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -232,3 +236,6 @@ on commit 71e1366, the hook's repair with both corners loaded; that start
 was stopped in detailed routing and the run began again from the tree on
 commit b765f23, whose script differs only in a comment, with the same
 figures at global route; its detailed-route row is the router's end.
+Its routed-round rows are each round's own extraction, both corners
+loaded, before its repair, in the run of the stage that started again
+from its first round.

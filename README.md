@@ -36,10 +36,11 @@ The same commit keeps the clock trunk's cells out of the channels between
 macros, gives the detector's large nested gates feeds of their own and
 splits spread taps without a stage, which took the clock tree off the
 channel where run r18 overflowed (`runs/25_run_r19.rst`). Run r19, the new
-layout on the frozen outline (commit b765f23), has reached the
-routed-database stage with no global-route overflow and a converged
-detailed route; its timing after routing, GDS, the ECO on it and their
-sign-off are not yet there.
+layout on the frozen outline (commit b765f23), has no global-route
+overflow, a converged detailed route and the three repair rounds of its
+routed-database stage (closing setup +0.011 ns, hold -0.081 ns, for
+the touch-up to take); its touch-up, GDS, the ECO on it and their sign-off are
+not yet there.
 
 Release 1.0 (commit c192da6, runs r16 and e13, `runs/23_run_r16.rst`)
 carries both reset faults that commit 8f70279 mends: a front-end reset that
@@ -170,8 +171,9 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
 - the die goal: r17's die is two sites (0.92 um) wider than the frozen
   outline. Run r19 on the frozen outline (the default since commit
-  71e1366) is routed up to the routed-database stage; its GDS, the ECO on
-  it and one `make signoff` on both revisions are still to come
+  71e1366) is routed through the routed-database stage's rounds; its
+  touch-up, GDS, the ECO on it and one `make signoff` on both revisions
+  are still to come
 - `clk` insertion 3.76 ns and skew 0.96 ns at ss against 3.5 and 0.7 ns,
   3.56 ns at the macros (r17, and e14, which keeps its tree); 492 clock
   pins over 150 ps at tt (worst 270 ps), against 229 on r16, most of them
