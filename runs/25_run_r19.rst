@@ -187,9 +187,44 @@ In the same probe the clock pins of clock gates and SRAMs read slower:
 SRAM clock pins up to 0.33 ns (r17: gates up to 0.53 ns, SRAMs up to
 0.46 ns). These are probe figures; the figure of record is sign-off's.
 
+Rebuild on commit 537e5e4
+-------------------------
+
+``make VARIANT=base NUM_CORES=12 finish`` on commit 537e5e4 in an empty
+build folder on another machine of the same kind. Every figure that this
+record gives for the tree, the global route and the three rounds of the
+routed-database stage came out the same::
+
+    clock tree          target 3.315 ns, 307 and 40 delay buffers on taps, 705 slew buffers, 1,746 hold buffers
+    global route        after repair setup -0.114 ns, hold -0.015 ns, tns -0.256 ns
+    detailed route      antenna rounds 138, 12, then 4 nets
+    routed round 1      tns max -31.285, 88 endpoints, 15 resized, 4 hold buffers, after: +0.051 / +0.056
+    routed round 2      3 resized, after: +0.043 / +0.054
+    routed round 3      6 resized, after: +0.053 / +0.052, antenna rounds from 330 nets
+
+The detailed route's total wire is 5,174,778 um with 750,154 vias, read
+from the router's last summary in its log. The placements of the five
+cells that an outside ``make signoff`` of this commit listed as moved by
+the ECO (``_164766_``, ``output3611``, ``output3612``, ``output3614`` and
+``output3624``) are the same in this build's routed database as the
+positions that run gave for its base. Stage times at 12 threads on this
+machine::
+
+    synthesis to placement                      13 min
+    clock tree                                   6 min
+    global route with repair                    27 min
+    detailed route and three antenna rounds     51 min
+    routed round 1                              84 min
+    routed round 2                              50 min
+
+Round 3 added the same two antenna buffers (beside
+``u_prior_receiver.mem_wdata[14]`` and ``input3478/A``), and the stage's
+closing extraction gave setup +0.011 ns, hold -0.081 ns and tns 0, as
+before. The stage took 4 h 15 min, from 03:16 to 07:31. The touch-up had
+just started when the session ended and stopped it.
+
 Not done
 --------
 
-* The touch-up, started and stopped at once when the session ended,
-  GDS, the hand-off views, the ECO on r19 and
-  one ``make signoff`` on both revisions.
+* The touch-up, GDS, the hand-off views, the ECO on
+  r19, its frozen table and one ``make signoff`` on both revisions.

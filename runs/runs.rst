@@ -100,6 +100,12 @@ r19    b765f23  routed round 1   -0.909   -31.285    +0.018  -         0      - 
 r19    b765f23  routed round 2   -0.031   -0.031     +0.054  -         0      -               25_run_r19.rst
 r19    b765f23  routed round 3   -0.259   -0.473     +0.052  -         0      -               25_run_r19.rst
 r19    b765f23  routed repair    +0.011   0          -0.081  -         0      -               25_run_r19.rst
+r19    537e5e4  global route     -0.114   -0.256     -0.015  0         -      -               25_run_r19.rst
+r19    537e5e4  detailed route   -        -          -       0         0      -               25_run_r19.rst
+r19    537e5e4  routed round 1   -0.909   -31.285    +0.018  -         0      -               25_run_r19.rst
+r19    537e5e4  routed round 2   -0.031   -0.031     +0.054  -         0      -               25_run_r19.rst
+r19    537e5e4  routed round 3   -0.259   -0.473     +0.052  -         0      -               25_run_r19.rst
+r19    537e5e4  routed repair    +0.011   0          -0.081  -         0      -               25_run_r19.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1

@@ -174,6 +174,11 @@ Open (each miss of sign-off or of our own checks is in `signoff/pending`):
   71e1366) is routed through the routed-database stage's rounds; its
   touch-up, GDS, the ECO on it and one `make signoff` on both revisions
   are still to come
+- the ECO's frozen table lists the cells that ECO run e14 moved on r17.
+  The ECO on r19 moves others, so `make signoff` at this commit fails
+  the ECO's frozen placement (36 moved cells not listed) and its listed
+  names (20 that match no change). `make eco_frozen` rewrites the list
+  once the ECO has run on r19
 - `clk` insertion 3.76 ns and skew 0.96 ns at ss against 3.5 and 0.7 ns,
   3.56 ns at the macros (r17, and e14, which keeps its tree); 492 clock
   pins over 150 ps at tt (worst 270 ps), against 229 on r16, most of them
