@@ -223,6 +223,101 @@ closing extraction gave setup +0.011 ns, hold -0.081 ns and tns 0, as
 before. The stage took 4 h 15 min, from 03:16 to 07:31. The touch-up had
 just started when the session ended and stopped it.
 
+Touch-up and GDS
+----------------
+
+The next ``make VARIANT=base NUM_CORES=12 finish`` on the same build
+folder ran the touch-up (``flow/route_touch.tcl``) from the routed-database
+stage's database, 15 minutes from 07:54, then fill, the final report and
+GDS in 6 minutes::
+
+    worst slack max 0.011
+    worst slack min -0.081
+    [INFO FLW-0961] 19 paths within 0.15 ns of failing setup, 7 nets with more than 0.05 ns of wire to a path load.
+    [INFO RSZ-0046] Found 24 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    [INFO FLW-0962] 33 cells changed, 25 added, 157 nets routed again, 7 slow wires lifted.
+    worst slack max 0.051
+    worst slack min 0.051
+    tns max 0.000
+
+Its incremental detailed routes converged (553 violations to none, then
+22 to none) with no net over the antenna rule. The finished design has
+182,655 instances without fill and a design area of 3,959,421 um2 (48%
+by the flow's count), on the die of 3,642.28 x 2,276.64 um.
+
+ECO run e15
+-----------
+
+``make eco`` on r19 at the Makefile's 12 threads, 25 minutes::
+
+    [INFO FLW-0950] Moved 68 pins to the north edge.
+    before repair: worst port setup 0.600 ns (dec_extrinsic_ready), worst port hold 0.370 ns (dec_extrinsic_data[29])
+    after repair: worst port setup 0.696 ns (dec_extrinsic_ready), worst port hold 0.347 ns (dec_extrinsic_data[3])
+    [INFO FLW-0952] 276 nets changed and routed again.
+    [INFO FLW-0954] base 182655 instances: 41 added, 40 moved, 155 resized, 0 removed, 0.129% changed (limit 2.0%)
+    extracted: worst port setup 0.591 ns (dec_extrinsic_ready), worst port hold 0.231 ns (dec_extrinsic_data[3])
+    worst slack max 0.051
+    worst slack min 0.051
+
+Both incremental detailed routes converged with no violations; the first
+left five nets over the antenna rule and the second none. ``make
+eco_frozen`` wrote its 40 moved cells into the frozen table. They include
+the five that the outside ``make signoff`` of commit 537e5e4 named
+(``_164766_``, a ``nand2_4``, and ``output3611``, ``output3612``,
+``output3614`` and ``output3624``); four of the 40 (``output3622``,
+``wire12405``, ``wire12532`` and ``wire12534``) were also among e14's
+moved cells, and the other 36 are as many as that run counted as moved
+and not listed. Sign-off's frozen group alone on e15, with the new table
+(``--only frozen``), passed ports, logic, clock tree, placement, pins, pin order, outline
+and listed names, and failed the two pending rows of the frozen items,
+under which nothing failed any more; both rows were then removed.
+
+Checks before the sign-off run
+------------------------------
+
+Before the one ``make signoff``, parts of sign-off were run on r19 and
+e15 in folders of their own, to write the pending rows, and our own
+clock report and floorplan check were run on both. Their figures are
+those that the sign-off run below repeats, unless it says otherwise.
+
+Clock slew at tt: 108 of 11,328 clock pins over 150 ps in both modes,
+worst 220.06 ps at ``u_prior_receiver.mem_wdata[31]``, within r16's
+229 pins and 258.92 ps. ``clk`` port skew is met at every corner (0.285
+ns at ss). An OpenSTA session on the hand-off netlist with its tt SPEF
+and the ``func`` SDC of the views, without derate, counts 137 clock pins
+over 150 ps (clock gates and SRAMs among them). Most hang on the leaf nets
+of a few taps: 25 on ``clock_enable_gate_0_2_1_2``, 18 each on the free
+clusters ``clock_free_0_3_3`` and ``clock_free_1_2_3`` (behind a delay
+cell), 16 on ``clock_enable_gate_2_clone_17_leaf_1``, and the rest at
+the ends of the clock-gate runs.
+
+Slew: 676 pins over at ss (r17: 715), 99 at tt (r17: 36) and 7 at ff
+(r17: 10), worst ``clock_free_0_stage/A`` at 1.367 ns at ss, a free
+cluster's stage on a long trunk run with ``ANTENNA_1924`` beside it
+(r17's worst was 1.356 ns). Read from sign-off's ss report: 257 clock
+tree inputs, 304 antenna diodes, 94 other signal pins and 21 SRAM inputs.
+At tt 98 of the 99 are clock tree inputs, most of them the inverters that
+split the spread taps below ``enable_gate_0``
+(``clock_enable_gate_0_0_3``, ``_0_1_1`` and ``_0_2_1`` with their
+splits), at 0.53 to 0.64 ns. The tt count and the worst pin are worse
+than r17's; the tree script has not been changed for this.
+
+Our clock report on r19 (``scripts/clock_report.sh`` with the final
+SPEF)::
+
+    ss  clk insertion, registers               3.523 ns  limit 3.50  MISSED
+    ss  clk skew, registers                    0.780 ns  limit 0.70  MISSED
+    ss  clk insertion, macros                  3.448 ns  limit 3.50  met
+    ss  axi_clk insertion, registers           3.162 ns  limit 3.50  met
+    ss  clk to axi_clk skew, crossing          0.553 ns  limit 0.70  met
+    ff  clk insertion, registers               1.595 ns  limit 3.50  met
+    ff  clk skew, registers                    0.468 ns  limit 0.70  met
+
+On e15 the same, but 3.447 ns at the macros and 0.552 ns at the
+crossings. The floorplan check after routing reads utilization 48.5% on
+both (r17: 48.6%).
+
 Not done
 --------
 

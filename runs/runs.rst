@@ -106,6 +106,8 @@ r19    537e5e4  routed round 1   -0.909   -31.285    +0.018  -         0      - 
 r19    537e5e4  routed round 2   -0.031   -0.031     +0.054  -         0      -               25_run_r19.rst
 r19    537e5e4  routed round 3   -0.259   -0.473     +0.052  -         0      -               25_run_r19.rst
 r19    537e5e4  routed repair    +0.011   0          -0.081  -         0      -               25_run_r19.rst
+r19    537e5e4  touch-up         +0.051   0          +0.051  -         0      3,959,421       25_run_r19.rst
+e15    537e5e4  ECO on r19       +0.051   0          +0.051  -         0      -               25_run_r19.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -244,4 +246,9 @@ commit b765f23, whose script differs only in a comment, with the same
 figures at global route; its detailed-route row is the router's end.
 Its routed-round rows are each round's own extraction, both corners
 loaded, before its repair, in the run of the stage that started again
-from its first round.
+from its first round. The rows of commit 537e5e4 are ``make VARIANT=base
+NUM_CORES=12 finish`` from an empty build folder, which repeated every
+earlier figure of r19; its touch-up row is that stage's closing figures,
+with the flow's design area at finish. ECO run e15 is ``make eco`` on
+that r19 at 12 threads, with the script of commit f5f0161; its row is the
+script's closing extraction, both corners loaded.

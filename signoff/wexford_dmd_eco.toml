@@ -55,30 +55,46 @@ except = [
     "dec_prior_*",                     # pins moved to the north edge
     "dec_extrinsic_*",
     # MOVED CELLS, written by eco/frozen_except.py from the ECO's change report
-    "hold16239",
-    "input3486",
-    "input3501",
-    "output3617",
-    "output3620",
+    "_164766_",
+    "output3611",
+    "output3612",
+    "output3614",
     "output3622",
-    "output3630",
-    "wire12372",
-    "wire12376",
-    "wire12380",
-    "wire12381",
-    "wire12389",
-    "wire12394",
-    "wire12395",
-    "wire12401",
-    "wire12404",
+    "output3624",
+    "output3625",
+    "output3627",
+    "output3639",
+    "wire12256",
+    "wire12259",
+    "wire12263",
+    "wire12283",
+    "wire12362",
+    "wire12368",
+    "wire12384",
+    "wire12390",
     "wire12405",
-    "wire12503",
-    "wire12509",
-    "wire12510",
-    "wire12512",
-    "wire12527",
+    "wire12407",
+    "wire12409",
+    "wire12433",
+    "wire12441",
+    "wire12446",
+    "wire12457",
+    "wire12458",
+    "wire12459",
+    "wire12469",
+    "wire12470",
+    "wire12472",
+    "wire12473",
+    "wire12474",
+    "wire12475",
+    "wire12504",
+    "wire12506",
+    "wire12531",
     "wire12532",
     "wire12534",
+    "wire12536",
+    "wire15511",
+    "wire15518",
 ]
 reason = "The specification's change order moves both decoder buses to the north edge in the ECO revision, so their pins change edge, order and shape. The repeaters between those pins and their registers are resized and added by the ECO's repair, and legalization moves only those, each listed by name. Antenna diodes are added where the reroute needs them. Every other cell keeps its place."
 

@@ -9,13 +9,13 @@ END UNITS
 MACRO wexford_dmd
   FOREIGN wexford_dmd 0 0 ;
   CLASS BLOCK ;
-  SIZE 3643.2 BY 2276.64 ;
+  SIZE 3642.28 BY 2276.64 ;
   PIN axi_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2162.16 0 2162.3 1 ;
+        RECT  2161.24 0 2161.38 1 ;
     END
   END axi_clk
   PIN axi_rst_n
@@ -23,7 +23,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2171.82 0 2171.96 1 ;
+        RECT  2170.9 0 2171.04 1 ;
     END
   END axi_rst_n
   PIN clk
@@ -31,7 +31,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1821.3 0 1821.44 1 ;
+        RECT  1820.84 0 1820.98 1 ;
     END
   END clk
   PIN dec_extrinsic_data[0]
@@ -599,7 +599,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3205.44 0 3205.58 1 ;
+        RECT  3204.52 0 3204.66 1 ;
     END
   END irq
   PIN rst_n
@@ -615,7 +615,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2828.7 0 2828.84 1 ;
+        RECT  2827.78 0 2827.92 1 ;
     END
   END s_axi_araddr[0]
   PIN s_axi_araddr[10]
@@ -623,7 +623,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2732.1 0 2732.24 1 ;
+        RECT  2731.18 0 2731.32 1 ;
     END
   END s_axi_araddr[10]
   PIN s_axi_araddr[11]
@@ -631,7 +631,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2722.44 0 2722.58 1 ;
+        RECT  2721.52 0 2721.66 1 ;
     END
   END s_axi_araddr[11]
   PIN s_axi_araddr[1]
@@ -639,7 +639,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2819.04 0 2819.18 1 ;
+        RECT  2818.12 0 2818.26 1 ;
     END
   END s_axi_araddr[1]
   PIN s_axi_araddr[2]
@@ -647,7 +647,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2809.38 0 2809.52 1 ;
+        RECT  2808.46 0 2808.6 1 ;
     END
   END s_axi_araddr[2]
   PIN s_axi_araddr[3]
@@ -655,7 +655,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2799.72 0 2799.86 1 ;
+        RECT  2798.8 0 2798.94 1 ;
     END
   END s_axi_araddr[3]
   PIN s_axi_araddr[4]
@@ -663,7 +663,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2790.06 0 2790.2 1 ;
+        RECT  2789.14 0 2789.28 1 ;
     END
   END s_axi_araddr[4]
   PIN s_axi_araddr[5]
@@ -671,7 +671,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2780.4 0 2780.54 1 ;
+        RECT  2779.48 0 2779.62 1 ;
     END
   END s_axi_araddr[5]
   PIN s_axi_araddr[6]
@@ -679,7 +679,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2770.74 0 2770.88 1 ;
+        RECT  2769.82 0 2769.96 1 ;
     END
   END s_axi_araddr[6]
   PIN s_axi_araddr[7]
@@ -687,7 +687,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2761.08 0 2761.22 1 ;
+        RECT  2760.16 0 2760.3 1 ;
     END
   END s_axi_araddr[7]
   PIN s_axi_araddr[8]
@@ -695,7 +695,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2751.42 0 2751.56 1 ;
+        RECT  2750.5 0 2750.64 1 ;
     END
   END s_axi_araddr[8]
   PIN s_axi_araddr[9]
@@ -703,7 +703,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2741.76 0 2741.9 1 ;
+        RECT  2740.84 0 2740.98 1 ;
     END
   END s_axi_araddr[9]
   PIN s_axi_arready
@@ -711,7 +711,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2848.02 0 2848.16 1 ;
+        RECT  2847.1 0 2847.24 1 ;
     END
   END s_axi_arready
   PIN s_axi_arvalid
@@ -719,7 +719,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2838.36 0 2838.5 1 ;
+        RECT  2837.44 0 2837.58 1 ;
     END
   END s_axi_arvalid
   PIN s_axi_awaddr[0]
@@ -727,7 +727,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2287.74 0 2287.88 1 ;
+        RECT  2286.82 0 2286.96 1 ;
     END
   END s_axi_awaddr[0]
   PIN s_axi_awaddr[10]
@@ -735,7 +735,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2191.14 0 2191.28 1 ;
+        RECT  2190.22 0 2190.36 1 ;
     END
   END s_axi_awaddr[10]
   PIN s_axi_awaddr[11]
@@ -743,7 +743,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2181.48 0 2181.62 1 ;
+        RECT  2180.56 0 2180.7 1 ;
     END
   END s_axi_awaddr[11]
   PIN s_axi_awaddr[1]
@@ -751,7 +751,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2278.08 0 2278.22 1 ;
+        RECT  2277.16 0 2277.3 1 ;
     END
   END s_axi_awaddr[1]
   PIN s_axi_awaddr[2]
@@ -759,7 +759,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2268.42 0 2268.56 1 ;
+        RECT  2267.5 0 2267.64 1 ;
     END
   END s_axi_awaddr[2]
   PIN s_axi_awaddr[3]
@@ -767,7 +767,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2258.76 0 2258.9 1 ;
+        RECT  2257.84 0 2257.98 1 ;
     END
   END s_axi_awaddr[3]
   PIN s_axi_awaddr[4]
@@ -775,7 +775,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2249.1 0 2249.24 1 ;
+        RECT  2248.18 0 2248.32 1 ;
     END
   END s_axi_awaddr[4]
   PIN s_axi_awaddr[5]
@@ -783,7 +783,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2239.44 0 2239.58 1 ;
+        RECT  2238.52 0 2238.66 1 ;
     END
   END s_axi_awaddr[5]
   PIN s_axi_awaddr[6]
@@ -791,7 +791,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2229.78 0 2229.92 1 ;
+        RECT  2228.86 0 2229 1 ;
     END
   END s_axi_awaddr[6]
   PIN s_axi_awaddr[7]
@@ -799,7 +799,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2220.12 0 2220.26 1 ;
+        RECT  2219.2 0 2219.34 1 ;
     END
   END s_axi_awaddr[7]
   PIN s_axi_awaddr[8]
@@ -807,7 +807,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2210.46 0 2210.6 1 ;
+        RECT  2209.54 0 2209.68 1 ;
     END
   END s_axi_awaddr[8]
   PIN s_axi_awaddr[9]
@@ -815,7 +815,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2200.8 0 2200.94 1 ;
+        RECT  2199.88 0 2200.02 1 ;
     END
   END s_axi_awaddr[9]
   PIN s_axi_awready
@@ -823,7 +823,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2307.06 0 2307.2 1 ;
+        RECT  2306.14 0 2306.28 1 ;
     END
   END s_axi_awready
   PIN s_axi_awvalid
@@ -831,7 +831,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2297.4 0 2297.54 1 ;
+        RECT  2296.48 0 2296.62 1 ;
     END
   END s_axi_awvalid
   PIN s_axi_bready
@@ -839,7 +839,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2712.78 0 2712.92 1 ;
+        RECT  2711.86 0 2712 1 ;
     END
   END s_axi_bready
   PIN s_axi_bresp[0]
@@ -847,7 +847,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2693.46 0 2693.6 1 ;
+        RECT  2692.54 0 2692.68 1 ;
     END
   END s_axi_bresp[0]
   PIN s_axi_bresp[1]
@@ -855,7 +855,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2683.8 0 2683.94 1 ;
+        RECT  2682.88 0 2683.02 1 ;
     END
   END s_axi_bresp[1]
   PIN s_axi_bvalid
@@ -863,7 +863,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2703.12 0 2703.26 1 ;
+        RECT  2702.2 0 2702.34 1 ;
     END
   END s_axi_bvalid
   PIN s_axi_rdata[0]
@@ -871,7 +871,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3157.14 0 3157.28 1 ;
+        RECT  3156.22 0 3156.36 1 ;
     END
   END s_axi_rdata[0]
   PIN s_axi_rdata[10]
@@ -879,7 +879,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3060.54 0 3060.68 1 ;
+        RECT  3059.62 0 3059.76 1 ;
     END
   END s_axi_rdata[10]
   PIN s_axi_rdata[11]
@@ -887,7 +887,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3050.88 0 3051.02 1 ;
+        RECT  3049.96 0 3050.1 1 ;
     END
   END s_axi_rdata[11]
   PIN s_axi_rdata[12]
@@ -895,7 +895,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3041.22 0 3041.36 1 ;
+        RECT  3040.3 0 3040.44 1 ;
     END
   END s_axi_rdata[12]
   PIN s_axi_rdata[13]
@@ -903,7 +903,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3031.56 0 3031.7 1 ;
+        RECT  3030.64 0 3030.78 1 ;
     END
   END s_axi_rdata[13]
   PIN s_axi_rdata[14]
@@ -911,7 +911,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3021.9 0 3022.04 1 ;
+        RECT  3020.98 0 3021.12 1 ;
     END
   END s_axi_rdata[14]
   PIN s_axi_rdata[15]
@@ -919,7 +919,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3012.24 0 3012.38 1 ;
+        RECT  3011.32 0 3011.46 1 ;
     END
   END s_axi_rdata[15]
   PIN s_axi_rdata[16]
@@ -927,7 +927,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3002.58 0 3002.72 1 ;
+        RECT  3001.66 0 3001.8 1 ;
     END
   END s_axi_rdata[16]
   PIN s_axi_rdata[17]
@@ -935,7 +935,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2992.92 0 2993.06 1 ;
+        RECT  2992 0 2992.14 1 ;
     END
   END s_axi_rdata[17]
   PIN s_axi_rdata[18]
@@ -943,7 +943,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2983.26 0 2983.4 1 ;
+        RECT  2982.34 0 2982.48 1 ;
     END
   END s_axi_rdata[18]
   PIN s_axi_rdata[19]
@@ -951,7 +951,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2973.6 0 2973.74 1 ;
+        RECT  2972.68 0 2972.82 1 ;
     END
   END s_axi_rdata[19]
   PIN s_axi_rdata[1]
@@ -959,7 +959,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3147.48 0 3147.62 1 ;
+        RECT  3146.56 0 3146.7 1 ;
     END
   END s_axi_rdata[1]
   PIN s_axi_rdata[20]
@@ -967,7 +967,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2963.94 0 2964.08 1 ;
+        RECT  2963.02 0 2963.16 1 ;
     END
   END s_axi_rdata[20]
   PIN s_axi_rdata[21]
@@ -975,7 +975,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2954.28 0 2954.42 1 ;
+        RECT  2953.36 0 2953.5 1 ;
     END
   END s_axi_rdata[21]
   PIN s_axi_rdata[22]
@@ -983,7 +983,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2944.62 0 2944.76 1 ;
+        RECT  2943.7 0 2943.84 1 ;
     END
   END s_axi_rdata[22]
   PIN s_axi_rdata[23]
@@ -991,7 +991,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2934.96 0 2935.1 1 ;
+        RECT  2934.04 0 2934.18 1 ;
     END
   END s_axi_rdata[23]
   PIN s_axi_rdata[24]
@@ -999,7 +999,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2925.3 0 2925.44 1 ;
+        RECT  2924.38 0 2924.52 1 ;
     END
   END s_axi_rdata[24]
   PIN s_axi_rdata[25]
@@ -1007,7 +1007,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2915.64 0 2915.78 1 ;
+        RECT  2914.72 0 2914.86 1 ;
     END
   END s_axi_rdata[25]
   PIN s_axi_rdata[26]
@@ -1015,7 +1015,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2905.98 0 2906.12 1 ;
+        RECT  2905.06 0 2905.2 1 ;
     END
   END s_axi_rdata[26]
   PIN s_axi_rdata[27]
@@ -1023,7 +1023,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2896.32 0 2896.46 1 ;
+        RECT  2895.4 0 2895.54 1 ;
     END
   END s_axi_rdata[27]
   PIN s_axi_rdata[28]
@@ -1031,7 +1031,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2886.66 0 2886.8 1 ;
+        RECT  2885.74 0 2885.88 1 ;
     END
   END s_axi_rdata[28]
   PIN s_axi_rdata[29]
@@ -1039,7 +1039,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2877 0 2877.14 1 ;
+        RECT  2876.08 0 2876.22 1 ;
     END
   END s_axi_rdata[29]
   PIN s_axi_rdata[2]
@@ -1047,7 +1047,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3137.82 0 3137.96 1 ;
+        RECT  3136.9 0 3137.04 1 ;
     END
   END s_axi_rdata[2]
   PIN s_axi_rdata[30]
@@ -1055,7 +1055,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2867.34 0 2867.48 1 ;
+        RECT  2866.42 0 2866.56 1 ;
     END
   END s_axi_rdata[30]
   PIN s_axi_rdata[31]
@@ -1063,7 +1063,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2857.68 0 2857.82 1 ;
+        RECT  2856.76 0 2856.9 1 ;
     END
   END s_axi_rdata[31]
   PIN s_axi_rdata[3]
@@ -1071,7 +1071,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3128.16 0 3128.3 1 ;
+        RECT  3127.24 0 3127.38 1 ;
     END
   END s_axi_rdata[3]
   PIN s_axi_rdata[4]
@@ -1079,7 +1079,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3118.5 0 3118.64 1 ;
+        RECT  3117.58 0 3117.72 1 ;
     END
   END s_axi_rdata[4]
   PIN s_axi_rdata[5]
@@ -1087,7 +1087,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3108.84 0 3108.98 1 ;
+        RECT  3107.92 0 3108.06 1 ;
     END
   END s_axi_rdata[5]
   PIN s_axi_rdata[6]
@@ -1095,7 +1095,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3099.18 0 3099.32 1 ;
+        RECT  3098.26 0 3098.4 1 ;
     END
   END s_axi_rdata[6]
   PIN s_axi_rdata[7]
@@ -1103,7 +1103,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3089.52 0 3089.66 1 ;
+        RECT  3088.6 0 3088.74 1 ;
     END
   END s_axi_rdata[7]
   PIN s_axi_rdata[8]
@@ -1111,7 +1111,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3079.86 0 3080 1 ;
+        RECT  3078.94 0 3079.08 1 ;
     END
   END s_axi_rdata[8]
   PIN s_axi_rdata[9]
@@ -1119,7 +1119,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3070.2 0 3070.34 1 ;
+        RECT  3069.28 0 3069.42 1 ;
     END
   END s_axi_rdata[9]
   PIN s_axi_rready
@@ -1127,7 +1127,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3195.78 0 3195.92 1 ;
+        RECT  3194.86 0 3195 1 ;
     END
   END s_axi_rready
   PIN s_axi_rresp[0]
@@ -1135,7 +1135,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3176.46 0 3176.6 1 ;
+        RECT  3175.54 0 3175.68 1 ;
     END
   END s_axi_rresp[0]
   PIN s_axi_rresp[1]
@@ -1143,7 +1143,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3166.8 0 3166.94 1 ;
+        RECT  3165.88 0 3166.02 1 ;
     END
   END s_axi_rresp[1]
   PIN s_axi_rvalid
@@ -1151,7 +1151,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3186.12 0 3186.26 1 ;
+        RECT  3185.2 0 3185.34 1 ;
     END
   END s_axi_rvalid
   PIN s_axi_wdata[0]
@@ -1159,7 +1159,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2616.18 0 2616.32 1 ;
+        RECT  2615.26 0 2615.4 1 ;
     END
   END s_axi_wdata[0]
   PIN s_axi_wdata[10]
@@ -1167,7 +1167,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2519.58 0 2519.72 1 ;
+        RECT  2518.66 0 2518.8 1 ;
     END
   END s_axi_wdata[10]
   PIN s_axi_wdata[11]
@@ -1175,7 +1175,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2509.92 0 2510.06 1 ;
+        RECT  2509 0 2509.14 1 ;
     END
   END s_axi_wdata[11]
   PIN s_axi_wdata[12]
@@ -1183,7 +1183,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2500.26 0 2500.4 1 ;
+        RECT  2499.34 0 2499.48 1 ;
     END
   END s_axi_wdata[12]
   PIN s_axi_wdata[13]
@@ -1191,7 +1191,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2490.6 0 2490.74 1 ;
+        RECT  2489.68 0 2489.82 1 ;
     END
   END s_axi_wdata[13]
   PIN s_axi_wdata[14]
@@ -1199,7 +1199,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2480.94 0 2481.08 1 ;
+        RECT  2480.02 0 2480.16 1 ;
     END
   END s_axi_wdata[14]
   PIN s_axi_wdata[15]
@@ -1207,7 +1207,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2471.28 0 2471.42 1 ;
+        RECT  2470.36 0 2470.5 1 ;
     END
   END s_axi_wdata[15]
   PIN s_axi_wdata[16]
@@ -1215,7 +1215,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2461.62 0 2461.76 1 ;
+        RECT  2460.7 0 2460.84 1 ;
     END
   END s_axi_wdata[16]
   PIN s_axi_wdata[17]
@@ -1223,7 +1223,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2451.96 0 2452.1 1 ;
+        RECT  2451.04 0 2451.18 1 ;
     END
   END s_axi_wdata[17]
   PIN s_axi_wdata[18]
@@ -1231,7 +1231,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2442.3 0 2442.44 1 ;
+        RECT  2441.38 0 2441.52 1 ;
     END
   END s_axi_wdata[18]
   PIN s_axi_wdata[19]
@@ -1239,7 +1239,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2432.64 0 2432.78 1 ;
+        RECT  2431.72 0 2431.86 1 ;
     END
   END s_axi_wdata[19]
   PIN s_axi_wdata[1]
@@ -1247,7 +1247,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2606.52 0 2606.66 1 ;
+        RECT  2605.6 0 2605.74 1 ;
     END
   END s_axi_wdata[1]
   PIN s_axi_wdata[20]
@@ -1255,7 +1255,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2422.98 0 2423.12 1 ;
+        RECT  2422.06 0 2422.2 1 ;
     END
   END s_axi_wdata[20]
   PIN s_axi_wdata[21]
@@ -1263,7 +1263,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2413.32 0 2413.46 1 ;
+        RECT  2412.4 0 2412.54 1 ;
     END
   END s_axi_wdata[21]
   PIN s_axi_wdata[22]
@@ -1271,7 +1271,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2403.66 0 2403.8 1 ;
+        RECT  2402.74 0 2402.88 1 ;
     END
   END s_axi_wdata[22]
   PIN s_axi_wdata[23]
@@ -1279,7 +1279,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2394 0 2394.14 1 ;
+        RECT  2393.08 0 2393.22 1 ;
     END
   END s_axi_wdata[23]
   PIN s_axi_wdata[24]
@@ -1287,7 +1287,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2384.34 0 2384.48 1 ;
+        RECT  2383.42 0 2383.56 1 ;
     END
   END s_axi_wdata[24]
   PIN s_axi_wdata[25]
@@ -1295,7 +1295,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2374.68 0 2374.82 1 ;
+        RECT  2373.76 0 2373.9 1 ;
     END
   END s_axi_wdata[25]
   PIN s_axi_wdata[26]
@@ -1303,7 +1303,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2365.02 0 2365.16 1 ;
+        RECT  2364.1 0 2364.24 1 ;
     END
   END s_axi_wdata[26]
   PIN s_axi_wdata[27]
@@ -1311,7 +1311,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2355.36 0 2355.5 1 ;
+        RECT  2354.44 0 2354.58 1 ;
     END
   END s_axi_wdata[27]
   PIN s_axi_wdata[28]
@@ -1319,7 +1319,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2345.7 0 2345.84 1 ;
+        RECT  2344.78 0 2344.92 1 ;
     END
   END s_axi_wdata[28]
   PIN s_axi_wdata[29]
@@ -1327,7 +1327,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2336.04 0 2336.18 1 ;
+        RECT  2335.12 0 2335.26 1 ;
     END
   END s_axi_wdata[29]
   PIN s_axi_wdata[2]
@@ -1335,7 +1335,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2596.86 0 2597 1 ;
+        RECT  2595.94 0 2596.08 1 ;
     END
   END s_axi_wdata[2]
   PIN s_axi_wdata[30]
@@ -1343,7 +1343,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2326.38 0 2326.52 1 ;
+        RECT  2325.46 0 2325.6 1 ;
     END
   END s_axi_wdata[30]
   PIN s_axi_wdata[31]
@@ -1351,7 +1351,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2316.72 0 2316.86 1 ;
+        RECT  2315.8 0 2315.94 1 ;
     END
   END s_axi_wdata[31]
   PIN s_axi_wdata[3]
@@ -1359,7 +1359,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2587.2 0 2587.34 1 ;
+        RECT  2586.28 0 2586.42 1 ;
     END
   END s_axi_wdata[3]
   PIN s_axi_wdata[4]
@@ -1367,7 +1367,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2577.54 0 2577.68 1 ;
+        RECT  2576.62 0 2576.76 1 ;
     END
   END s_axi_wdata[4]
   PIN s_axi_wdata[5]
@@ -1375,7 +1375,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2567.88 0 2568.02 1 ;
+        RECT  2566.96 0 2567.1 1 ;
     END
   END s_axi_wdata[5]
   PIN s_axi_wdata[6]
@@ -1383,7 +1383,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2558.22 0 2558.36 1 ;
+        RECT  2557.3 0 2557.44 1 ;
     END
   END s_axi_wdata[6]
   PIN s_axi_wdata[7]
@@ -1391,7 +1391,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2548.56 0 2548.7 1 ;
+        RECT  2547.64 0 2547.78 1 ;
     END
   END s_axi_wdata[7]
   PIN s_axi_wdata[8]
@@ -1399,7 +1399,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2538.9 0 2539.04 1 ;
+        RECT  2537.98 0 2538.12 1 ;
     END
   END s_axi_wdata[8]
   PIN s_axi_wdata[9]
@@ -1407,7 +1407,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2529.24 0 2529.38 1 ;
+        RECT  2528.32 0 2528.46 1 ;
     END
   END s_axi_wdata[9]
   PIN s_axi_wready
@@ -1415,7 +1415,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2674.14 0 2674.28 1 ;
+        RECT  2673.22 0 2673.36 1 ;
     END
   END s_axi_wready
   PIN s_axi_wstrb[0]
@@ -1423,7 +1423,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2654.82 0 2654.96 1 ;
+        RECT  2653.9 0 2654.04 1 ;
     END
   END s_axi_wstrb[0]
   PIN s_axi_wstrb[1]
@@ -1431,7 +1431,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2645.16 0 2645.3 1 ;
+        RECT  2644.24 0 2644.38 1 ;
     END
   END s_axi_wstrb[1]
   PIN s_axi_wstrb[2]
@@ -1439,7 +1439,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2635.5 0 2635.64 1 ;
+        RECT  2634.58 0 2634.72 1 ;
     END
   END s_axi_wstrb[2]
   PIN s_axi_wstrb[3]
@@ -1447,7 +1447,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2625.84 0 2625.98 1 ;
+        RECT  2624.92 0 2625.06 1 ;
     END
   END s_axi_wstrb[3]
   PIN s_axi_wvalid
@@ -1455,7 +1455,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  2664.48 0 2664.62 1 ;
+        RECT  2663.56 0 2663.7 1 ;
     END
   END s_axi_wvalid
   PIN scan_en
@@ -1543,7 +1543,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3282.72 0 3282.86 1 ;
+        RECT  3281.8 0 3281.94 1 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1551,7 +1551,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3273.06 0 3273.2 1 ;
+        RECT  3272.14 0 3272.28 1 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1559,7 +1559,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3263.4 0 3263.54 1 ;
+        RECT  3262.48 0 3262.62 1 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1567,7 +1567,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3253.74 0 3253.88 1 ;
+        RECT  3252.82 0 3252.96 1 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1575,7 +1575,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3244.08 0 3244.22 1 ;
+        RECT  3243.16 0 3243.3 1 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1583,7 +1583,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3234.42 0 3234.56 1 ;
+        RECT  3233.5 0 3233.64 1 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1591,7 +1591,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3224.76 0 3224.9 1 ;
+        RECT  3223.84 0 3223.98 1 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1599,7 +1599,7 @@ MACRO wexford_dmd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  3215.1 0 3215.24 1 ;
+        RECT  3214.18 0 3214.32 1 ;
     END
   END scan_out[7]
   PIN smp_data[0]
@@ -1879,89 +1879,89 @@ MACRO wexford_dmd
     USE GROUND ;
     PORT
       LAYER met5 ;
-        RECT  10.12 2254.08 3633.08 2255.68 ;
-        RECT  10.12 2226.88 3633.08 2228.48 ;
-        RECT  10.12 2199.68 3633.08 2201.28 ;
-        RECT  10.12 2172.48 3633.08 2174.08 ;
-        RECT  10.12 2145.28 3633.08 2146.88 ;
-        RECT  10.12 2118.08 3633.08 2119.68 ;
-        RECT  10.12 2090.88 3633.08 2092.48 ;
-        RECT  10.12 2063.68 3633.08 2065.28 ;
-        RECT  10.12 2036.48 3633.08 2038.08 ;
-        RECT  10.12 2009.28 3633.08 2010.88 ;
-        RECT  10.12 1982.08 3633.08 1983.68 ;
-        RECT  10.12 1954.88 3633.08 1956.48 ;
-        RECT  10.12 1927.68 3633.08 1929.28 ;
-        RECT  10.12 1900.48 3633.08 1902.08 ;
-        RECT  10.12 1873.28 3633.08 1874.88 ;
-        RECT  10.12 1846.08 3633.08 1847.68 ;
-        RECT  10.12 1818.88 3633.08 1820.48 ;
-        RECT  10.12 1791.68 3633.08 1793.28 ;
-        RECT  10.12 1764.48 3633.08 1766.08 ;
-        RECT  10.12 1737.28 3633.08 1738.88 ;
-        RECT  10.12 1710.08 3633.08 1711.68 ;
-        RECT  10.12 1682.88 3633.08 1684.48 ;
-        RECT  10.12 1655.68 3633.08 1657.28 ;
-        RECT  10.12 1628.48 3633.08 1630.08 ;
-        RECT  10.12 1601.28 3633.08 1602.88 ;
-        RECT  10.12 1574.08 3633.08 1575.68 ;
-        RECT  10.12 1546.88 3633.08 1548.48 ;
-        RECT  10.12 1519.68 3633.08 1521.28 ;
-        RECT  10.12 1492.48 3633.08 1494.08 ;
-        RECT  10.12 1465.28 3633.08 1466.88 ;
-        RECT  10.12 1438.08 3633.08 1439.68 ;
-        RECT  10.12 1410.88 3633.08 1412.48 ;
-        RECT  10.12 1383.68 3633.08 1385.28 ;
-        RECT  10.12 1356.48 3633.08 1358.08 ;
-        RECT  10.12 1329.28 3633.08 1330.88 ;
-        RECT  10.12 1302.08 3633.08 1303.68 ;
-        RECT  10.12 1274.88 3633.08 1276.48 ;
-        RECT  10.12 1247.68 3633.08 1249.28 ;
-        RECT  10.12 1220.48 3633.08 1222.08 ;
-        RECT  10.12 1193.28 3633.08 1194.88 ;
-        RECT  10.12 1166.08 3633.08 1167.68 ;
-        RECT  10.12 1138.88 3633.08 1140.48 ;
-        RECT  10.12 1111.68 3633.08 1113.28 ;
-        RECT  10.12 1084.48 3633.08 1086.08 ;
-        RECT  10.12 1057.28 3633.08 1058.88 ;
-        RECT  10.12 1030.08 3633.08 1031.68 ;
-        RECT  10.12 1002.88 3633.08 1004.48 ;
-        RECT  10.12 975.68 3633.08 977.28 ;
-        RECT  10.12 948.48 3633.08 950.08 ;
-        RECT  10.12 921.28 3633.08 922.88 ;
-        RECT  10.12 894.08 3633.08 895.68 ;
-        RECT  10.12 866.88 3633.08 868.48 ;
-        RECT  10.12 839.68 3633.08 841.28 ;
-        RECT  10.12 812.48 3633.08 814.08 ;
-        RECT  10.12 785.28 3633.08 786.88 ;
-        RECT  10.12 758.08 3633.08 759.68 ;
-        RECT  10.12 730.88 3633.08 732.48 ;
-        RECT  10.12 703.68 3633.08 705.28 ;
-        RECT  10.12 676.48 3633.08 678.08 ;
-        RECT  10.12 649.28 3633.08 650.88 ;
-        RECT  10.12 622.08 3633.08 623.68 ;
-        RECT  10.12 594.88 3633.08 596.48 ;
-        RECT  10.12 567.68 3633.08 569.28 ;
-        RECT  10.12 540.48 3633.08 542.08 ;
-        RECT  10.12 513.28 3633.08 514.88 ;
-        RECT  10.12 486.08 3633.08 487.68 ;
-        RECT  10.12 458.88 3633.08 460.48 ;
-        RECT  10.12 431.68 3633.08 433.28 ;
-        RECT  10.12 404.48 3633.08 406.08 ;
-        RECT  10.12 377.28 3633.08 378.88 ;
-        RECT  10.12 350.08 3633.08 351.68 ;
-        RECT  10.12 322.88 3633.08 324.48 ;
-        RECT  10.12 295.68 3633.08 297.28 ;
-        RECT  10.12 268.48 3633.08 270.08 ;
-        RECT  10.12 241.28 3633.08 242.88 ;
-        RECT  10.12 214.08 3633.08 215.68 ;
-        RECT  10.12 186.88 3633.08 188.48 ;
-        RECT  10.12 159.68 3633.08 161.28 ;
-        RECT  10.12 132.48 3633.08 134.08 ;
-        RECT  10.12 105.28 3633.08 106.88 ;
-        RECT  10.12 78.08 3633.08 79.68 ;
-        RECT  10.12 50.88 3633.08 52.48 ;
-        RECT  10.12 23.68 3633.08 25.28 ;
+        RECT  10.12 2254.08 3632.16 2255.68 ;
+        RECT  10.12 2226.88 3632.16 2228.48 ;
+        RECT  10.12 2199.68 3632.16 2201.28 ;
+        RECT  10.12 2172.48 3632.16 2174.08 ;
+        RECT  10.12 2145.28 3632.16 2146.88 ;
+        RECT  10.12 2118.08 3632.16 2119.68 ;
+        RECT  10.12 2090.88 3632.16 2092.48 ;
+        RECT  10.12 2063.68 3632.16 2065.28 ;
+        RECT  10.12 2036.48 3632.16 2038.08 ;
+        RECT  10.12 2009.28 3632.16 2010.88 ;
+        RECT  10.12 1982.08 3632.16 1983.68 ;
+        RECT  10.12 1954.88 3632.16 1956.48 ;
+        RECT  10.12 1927.68 3632.16 1929.28 ;
+        RECT  10.12 1900.48 3632.16 1902.08 ;
+        RECT  10.12 1873.28 3632.16 1874.88 ;
+        RECT  10.12 1846.08 3632.16 1847.68 ;
+        RECT  10.12 1818.88 3632.16 1820.48 ;
+        RECT  10.12 1791.68 3632.16 1793.28 ;
+        RECT  10.12 1764.48 3632.16 1766.08 ;
+        RECT  10.12 1737.28 3632.16 1738.88 ;
+        RECT  10.12 1710.08 3632.16 1711.68 ;
+        RECT  10.12 1682.88 3632.16 1684.48 ;
+        RECT  10.12 1655.68 3632.16 1657.28 ;
+        RECT  10.12 1628.48 3632.16 1630.08 ;
+        RECT  10.12 1601.28 3632.16 1602.88 ;
+        RECT  10.12 1574.08 3632.16 1575.68 ;
+        RECT  10.12 1546.88 3632.16 1548.48 ;
+        RECT  10.12 1519.68 3632.16 1521.28 ;
+        RECT  10.12 1492.48 3632.16 1494.08 ;
+        RECT  10.12 1465.28 3632.16 1466.88 ;
+        RECT  10.12 1438.08 3632.16 1439.68 ;
+        RECT  10.12 1410.88 3632.16 1412.48 ;
+        RECT  10.12 1383.68 3632.16 1385.28 ;
+        RECT  10.12 1356.48 3632.16 1358.08 ;
+        RECT  10.12 1329.28 3632.16 1330.88 ;
+        RECT  10.12 1302.08 3632.16 1303.68 ;
+        RECT  10.12 1274.88 3632.16 1276.48 ;
+        RECT  10.12 1247.68 3632.16 1249.28 ;
+        RECT  10.12 1220.48 3632.16 1222.08 ;
+        RECT  10.12 1193.28 3632.16 1194.88 ;
+        RECT  10.12 1166.08 3632.16 1167.68 ;
+        RECT  10.12 1138.88 3632.16 1140.48 ;
+        RECT  10.12 1111.68 3632.16 1113.28 ;
+        RECT  10.12 1084.48 3632.16 1086.08 ;
+        RECT  10.12 1057.28 3632.16 1058.88 ;
+        RECT  10.12 1030.08 3632.16 1031.68 ;
+        RECT  10.12 1002.88 3632.16 1004.48 ;
+        RECT  10.12 975.68 3632.16 977.28 ;
+        RECT  10.12 948.48 3632.16 950.08 ;
+        RECT  10.12 921.28 3632.16 922.88 ;
+        RECT  10.12 894.08 3632.16 895.68 ;
+        RECT  10.12 866.88 3632.16 868.48 ;
+        RECT  10.12 839.68 3632.16 841.28 ;
+        RECT  10.12 812.48 3632.16 814.08 ;
+        RECT  10.12 785.28 3632.16 786.88 ;
+        RECT  10.12 758.08 3632.16 759.68 ;
+        RECT  10.12 730.88 3632.16 732.48 ;
+        RECT  10.12 703.68 3632.16 705.28 ;
+        RECT  10.12 676.48 3632.16 678.08 ;
+        RECT  10.12 649.28 3632.16 650.88 ;
+        RECT  10.12 622.08 3632.16 623.68 ;
+        RECT  10.12 594.88 3632.16 596.48 ;
+        RECT  10.12 567.68 3632.16 569.28 ;
+        RECT  10.12 540.48 3632.16 542.08 ;
+        RECT  10.12 513.28 3632.16 514.88 ;
+        RECT  10.12 486.08 3632.16 487.68 ;
+        RECT  10.12 458.88 3632.16 460.48 ;
+        RECT  10.12 431.68 3632.16 433.28 ;
+        RECT  10.12 404.48 3632.16 406.08 ;
+        RECT  10.12 377.28 3632.16 378.88 ;
+        RECT  10.12 350.08 3632.16 351.68 ;
+        RECT  10.12 322.88 3632.16 324.48 ;
+        RECT  10.12 295.68 3632.16 297.28 ;
+        RECT  10.12 268.48 3632.16 270.08 ;
+        RECT  10.12 241.28 3632.16 242.88 ;
+        RECT  10.12 214.08 3632.16 215.68 ;
+        RECT  10.12 186.88 3632.16 188.48 ;
+        RECT  10.12 159.68 3632.16 161.28 ;
+        RECT  10.12 132.48 3632.16 134.08 ;
+        RECT  10.12 105.28 3632.16 106.88 ;
+        RECT  10.12 78.08 3632.16 79.68 ;
+        RECT  10.12 50.88 3632.16 52.48 ;
+        RECT  10.12 23.68 3632.16 25.28 ;
     END
   END VSS
   PIN VDD
@@ -1969,107 +1969,107 @@ MACRO wexford_dmd
     USE POWER ;
     PORT
       LAYER met5 ;
-        RECT  10.12 2240.48 3633.08 2242.08 ;
-        RECT  10.12 2213.28 3633.08 2214.88 ;
-        RECT  10.12 2186.08 3633.08 2187.68 ;
-        RECT  10.12 2158.88 3633.08 2160.48 ;
-        RECT  10.12 2131.68 3633.08 2133.28 ;
-        RECT  10.12 2104.48 3633.08 2106.08 ;
-        RECT  10.12 2077.28 3633.08 2078.88 ;
-        RECT  10.12 2050.08 3633.08 2051.68 ;
-        RECT  10.12 2022.88 3633.08 2024.48 ;
-        RECT  10.12 1995.68 3633.08 1997.28 ;
-        RECT  10.12 1968.48 3633.08 1970.08 ;
-        RECT  10.12 1941.28 3633.08 1942.88 ;
-        RECT  10.12 1914.08 3633.08 1915.68 ;
-        RECT  10.12 1886.88 3633.08 1888.48 ;
-        RECT  10.12 1859.68 3633.08 1861.28 ;
-        RECT  10.12 1832.48 3633.08 1834.08 ;
-        RECT  10.12 1805.28 3633.08 1806.88 ;
-        RECT  10.12 1778.08 3633.08 1779.68 ;
-        RECT  10.12 1750.88 3633.08 1752.48 ;
-        RECT  10.12 1723.68 3633.08 1725.28 ;
-        RECT  10.12 1696.48 3633.08 1698.08 ;
-        RECT  10.12 1669.28 3633.08 1670.88 ;
-        RECT  10.12 1642.08 3633.08 1643.68 ;
-        RECT  10.12 1614.88 3633.08 1616.48 ;
-        RECT  10.12 1587.68 3633.08 1589.28 ;
-        RECT  10.12 1560.48 3633.08 1562.08 ;
-        RECT  10.12 1533.28 3633.08 1534.88 ;
-        RECT  10.12 1506.08 3633.08 1507.68 ;
-        RECT  10.12 1478.88 3633.08 1480.48 ;
-        RECT  10.12 1451.68 3633.08 1453.28 ;
-        RECT  10.12 1424.48 3633.08 1426.08 ;
-        RECT  10.12 1397.28 3633.08 1398.88 ;
-        RECT  10.12 1370.08 3633.08 1371.68 ;
-        RECT  10.12 1342.88 3633.08 1344.48 ;
-        RECT  10.12 1315.68 3633.08 1317.28 ;
-        RECT  10.12 1288.48 3633.08 1290.08 ;
-        RECT  10.12 1261.28 3633.08 1262.88 ;
-        RECT  10.12 1234.08 3633.08 1235.68 ;
-        RECT  10.12 1206.88 3633.08 1208.48 ;
-        RECT  10.12 1179.68 3633.08 1181.28 ;
-        RECT  10.12 1152.48 3633.08 1154.08 ;
-        RECT  10.12 1125.28 3633.08 1126.88 ;
-        RECT  10.12 1098.08 3633.08 1099.68 ;
-        RECT  10.12 1070.88 3633.08 1072.48 ;
-        RECT  10.12 1043.68 3633.08 1045.28 ;
-        RECT  10.12 1016.48 3633.08 1018.08 ;
-        RECT  10.12 989.28 3633.08 990.88 ;
-        RECT  10.12 962.08 3633.08 963.68 ;
-        RECT  10.12 934.88 3633.08 936.48 ;
-        RECT  10.12 907.68 3633.08 909.28 ;
-        RECT  10.12 880.48 3633.08 882.08 ;
-        RECT  10.12 853.28 3633.08 854.88 ;
-        RECT  10.12 826.08 3633.08 827.68 ;
-        RECT  10.12 798.88 3633.08 800.48 ;
-        RECT  10.12 771.68 3633.08 773.28 ;
-        RECT  10.12 744.48 3633.08 746.08 ;
-        RECT  10.12 717.28 3633.08 718.88 ;
-        RECT  10.12 690.08 3633.08 691.68 ;
-        RECT  10.12 662.88 3633.08 664.48 ;
-        RECT  10.12 635.68 3633.08 637.28 ;
-        RECT  10.12 608.48 3633.08 610.08 ;
-        RECT  10.12 581.28 3633.08 582.88 ;
-        RECT  10.12 554.08 3633.08 555.68 ;
-        RECT  10.12 526.88 3633.08 528.48 ;
-        RECT  10.12 499.68 3633.08 501.28 ;
-        RECT  10.12 472.48 3633.08 474.08 ;
-        RECT  10.12 445.28 3633.08 446.88 ;
-        RECT  10.12 418.08 3633.08 419.68 ;
-        RECT  10.12 390.88 3633.08 392.48 ;
-        RECT  10.12 363.68 3633.08 365.28 ;
-        RECT  10.12 336.48 3633.08 338.08 ;
-        RECT  10.12 309.28 3633.08 310.88 ;
-        RECT  10.12 282.08 3633.08 283.68 ;
-        RECT  10.12 254.88 3633.08 256.48 ;
-        RECT  10.12 227.68 3633.08 229.28 ;
-        RECT  10.12 200.48 3633.08 202.08 ;
-        RECT  10.12 173.28 3633.08 174.88 ;
-        RECT  10.12 146.08 3633.08 147.68 ;
-        RECT  10.12 118.88 3633.08 120.48 ;
-        RECT  10.12 91.68 3633.08 93.28 ;
-        RECT  10.12 64.48 3633.08 66.08 ;
-        RECT  10.12 37.28 3633.08 38.88 ;
+        RECT  10.12 2240.48 3632.16 2242.08 ;
+        RECT  10.12 2213.28 3632.16 2214.88 ;
+        RECT  10.12 2186.08 3632.16 2187.68 ;
+        RECT  10.12 2158.88 3632.16 2160.48 ;
+        RECT  10.12 2131.68 3632.16 2133.28 ;
+        RECT  10.12 2104.48 3632.16 2106.08 ;
+        RECT  10.12 2077.28 3632.16 2078.88 ;
+        RECT  10.12 2050.08 3632.16 2051.68 ;
+        RECT  10.12 2022.88 3632.16 2024.48 ;
+        RECT  10.12 1995.68 3632.16 1997.28 ;
+        RECT  10.12 1968.48 3632.16 1970.08 ;
+        RECT  10.12 1941.28 3632.16 1942.88 ;
+        RECT  10.12 1914.08 3632.16 1915.68 ;
+        RECT  10.12 1886.88 3632.16 1888.48 ;
+        RECT  10.12 1859.68 3632.16 1861.28 ;
+        RECT  10.12 1832.48 3632.16 1834.08 ;
+        RECT  10.12 1805.28 3632.16 1806.88 ;
+        RECT  10.12 1778.08 3632.16 1779.68 ;
+        RECT  10.12 1750.88 3632.16 1752.48 ;
+        RECT  10.12 1723.68 3632.16 1725.28 ;
+        RECT  10.12 1696.48 3632.16 1698.08 ;
+        RECT  10.12 1669.28 3632.16 1670.88 ;
+        RECT  10.12 1642.08 3632.16 1643.68 ;
+        RECT  10.12 1614.88 3632.16 1616.48 ;
+        RECT  10.12 1587.68 3632.16 1589.28 ;
+        RECT  10.12 1560.48 3632.16 1562.08 ;
+        RECT  10.12 1533.28 3632.16 1534.88 ;
+        RECT  10.12 1506.08 3632.16 1507.68 ;
+        RECT  10.12 1478.88 3632.16 1480.48 ;
+        RECT  10.12 1451.68 3632.16 1453.28 ;
+        RECT  10.12 1424.48 3632.16 1426.08 ;
+        RECT  10.12 1397.28 3632.16 1398.88 ;
+        RECT  10.12 1370.08 3632.16 1371.68 ;
+        RECT  10.12 1342.88 3632.16 1344.48 ;
+        RECT  10.12 1315.68 3632.16 1317.28 ;
+        RECT  10.12 1288.48 3632.16 1290.08 ;
+        RECT  10.12 1261.28 3632.16 1262.88 ;
+        RECT  10.12 1234.08 3632.16 1235.68 ;
+        RECT  10.12 1206.88 3632.16 1208.48 ;
+        RECT  10.12 1179.68 3632.16 1181.28 ;
+        RECT  10.12 1152.48 3632.16 1154.08 ;
+        RECT  10.12 1125.28 3632.16 1126.88 ;
+        RECT  10.12 1098.08 3632.16 1099.68 ;
+        RECT  10.12 1070.88 3632.16 1072.48 ;
+        RECT  10.12 1043.68 3632.16 1045.28 ;
+        RECT  10.12 1016.48 3632.16 1018.08 ;
+        RECT  10.12 989.28 3632.16 990.88 ;
+        RECT  10.12 962.08 3632.16 963.68 ;
+        RECT  10.12 934.88 3632.16 936.48 ;
+        RECT  10.12 907.68 3632.16 909.28 ;
+        RECT  10.12 880.48 3632.16 882.08 ;
+        RECT  10.12 853.28 3632.16 854.88 ;
+        RECT  10.12 826.08 3632.16 827.68 ;
+        RECT  10.12 798.88 3632.16 800.48 ;
+        RECT  10.12 771.68 3632.16 773.28 ;
+        RECT  10.12 744.48 3632.16 746.08 ;
+        RECT  10.12 717.28 3632.16 718.88 ;
+        RECT  10.12 690.08 3632.16 691.68 ;
+        RECT  10.12 662.88 3632.16 664.48 ;
+        RECT  10.12 635.68 3632.16 637.28 ;
+        RECT  10.12 608.48 3632.16 610.08 ;
+        RECT  10.12 581.28 3632.16 582.88 ;
+        RECT  10.12 554.08 3632.16 555.68 ;
+        RECT  10.12 526.88 3632.16 528.48 ;
+        RECT  10.12 499.68 3632.16 501.28 ;
+        RECT  10.12 472.48 3632.16 474.08 ;
+        RECT  10.12 445.28 3632.16 446.88 ;
+        RECT  10.12 418.08 3632.16 419.68 ;
+        RECT  10.12 390.88 3632.16 392.48 ;
+        RECT  10.12 363.68 3632.16 365.28 ;
+        RECT  10.12 336.48 3632.16 338.08 ;
+        RECT  10.12 309.28 3632.16 310.88 ;
+        RECT  10.12 282.08 3632.16 283.68 ;
+        RECT  10.12 254.88 3632.16 256.48 ;
+        RECT  10.12 227.68 3632.16 229.28 ;
+        RECT  10.12 200.48 3632.16 202.08 ;
+        RECT  10.12 173.28 3632.16 174.88 ;
+        RECT  10.12 146.08 3632.16 147.68 ;
+        RECT  10.12 118.88 3632.16 120.48 ;
+        RECT  10.12 91.68 3632.16 93.28 ;
+        RECT  10.12 64.48 3632.16 66.08 ;
+        RECT  10.12 37.28 3632.16 38.88 ;
     END
   END VDD
   OBS
     LAYER nwell ;
-     RECT  0 0 3633.08 2276.64 ;
+     RECT  0 0 3632.16 2276.64 ;
     LAYER pwell ;
-     RECT  0 0 3633.08 2276.64 ;
+     RECT  0 0 3632.16 2276.64 ;
     LAYER li1 ;
-     RECT  0 0 3633.08 2276.64 ;
+     RECT  0 0 3632.16 2276.64 ;
     LAYER met1 ;
-     RECT  0 0 3633.08 2276.64 ;
+     RECT  0 0 3632.16 2276.64 ;
     LAYER met2 ;
-     RECT  0 0 3633.08 2276.64 ;
+     RECT  0 0 3632.16 2276.64 ;
     LAYER met3 ;
-     RECT  0 0 3633.08 2276.64 ;
+     RECT  0 0 3632.16 2276.64 ;
     LAYER met4 ;
-     RECT  0 0 3633.08 2276.64 ;
+     RECT  0 0 3632.16 2276.64 ;
     LAYER met5 ;
-     RECT  0 0 3633.08 2276.64 ;
+     RECT  0 0 3632.16 2276.64 ;
   END
 END wexford_dmd
 END LIBRARY

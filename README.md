@@ -133,8 +133,8 @@ Closed:
   routes that had not converged since run r6; run r14)
 - hand-off views (`make views`): GDS, LEF abstract, Liberty at ss, tt and
   ff each written in a session of its own, netlists, SPEF by corner and the
-  SDC of each mode; the LEF and Liberty of run r17 are committed in
-  `views/base/`, those of ECO run e14 in `views/eco/`, and sign-off's
+  SDC of each mode; the LEF and Liberty of run r19 are committed in
+  `views/base/`, those of ECO run e15 in `views/eco/`, and sign-off's
   rebuilt check compares them
 - the ECO revision as a script on the base's routed database (`make eco`,
   `eco/`), its pin order (`eco/pins.csv`, `doc/eco_pins.rst`), its own SDC
@@ -169,16 +169,10 @@ Closed:
 
 Open (each miss of sign-off or of our own checks is in `signoff/pending`):
 
-- the die goal: r17's die is two sites (0.92 um) wider than the frozen
-  outline. Run r19 on the frozen outline (the default since commit
-  71e1366) is routed through the routed-database stage's rounds; its
-  touch-up, GDS, the ECO on it and one `make signoff` on both revisions
-  are still to come
-- the ECO's frozen table lists the cells that ECO run e14 moved on r17.
-  The ECO on r19 moves others, so `make signoff` at this commit fails
-  the ECO's frozen placement (36 moved cells not listed) and its listed
-  names (20 that match no change). `make eco_frozen` rewrites the list
-  once the ECO has run on r19
+- run r19 on the frozen outline and ECO run e15 on it are built to GDS,
+  with their hand-off models in `views/` and the ECO's frozen table
+  written from e15 (`runs/25_run_r19.rst`); their `make signoff` and the
+  figures of this README from it are still to come
 - `clk` insertion 3.76 ns and skew 0.96 ns at ss against 3.5 and 0.7 ns,
   3.56 ns at the macros (r17, and e14, which keeps its tree); 492 clock
   pins over 150 ps at tt (worst 270 ps), against 229 on r16, most of them
