@@ -13,14 +13,14 @@ The block ships in two revisions. The base revision has the decoder buses on
 the east edge. The ECO revision moves them to the north edge and raises their
 budgets, and is otherwise the same layout.
 
-Figures below name the run they come from. Run r17 is the current base
-layout, built by ``make`` from an empty build folder on the RTL frozen at
-commit 8f70279, with the flow of commit 92e3470. The ECO revision is run
-e14, the ECO script on r17. Their LEF and Liberty views were written by
-``make views`` and are committed in ``views/base`` and ``views/eco``, and
-the figures of the views below are read from them. Neither revision is
-signed off (clock tree, slew and outline items are open), so the figures
-can still change.
+Figures below name the run they come from. Run r19 is the base layout,
+built by ``make`` from an empty build folder on the RTL frozen at commit
+8f70279, with the flow of commit 537e5e4. The ECO revision is run e15, the
+ECO script on r19. Their LEF and Liberty views were written by ``make
+views`` and are committed in ``views/base`` and ``views/eco``, and the
+figures of the views below are read from them. Neither revision is signed
+off (clock tree and slew items are open), so the figures can still
+change.
 
 Clocks
 ------
@@ -36,26 +36,27 @@ clock          frequency   source
 Each clock has its own tree inside the block, from its pin. The Liberty views
 carry the insertion delay of each tree as its earliest and latest path from
 the pin to a sink, without derate. The figures below are for a rising edge at
-the pin, read from the hand-off views of run r17.
+the pin, read from the hand-off views of run r19.
 
 =========  ===========  ===============  ===============
 corner     clock        earliest (ns)    latest (ns)
 =========  ===========  ===============  ===============
-ss         ``clk``      2.452            3.514
-ss         ``axi_clk``  2.770            2.991
-ss         ``fe_clk``   1.755            2.109
-tt         ``clk``      1.388            2.014
-tt         ``axi_clk``  1.564            1.658
-tt         ``fe_clk``   0.965            1.173
-ff         ``clk``      0.941            1.347
-ff         ``axi_clk``  1.061            1.113
-ff         ``fe_clk``   0.646            0.778
+ss         ``clk``      2.219            3.093
+ss         ``axi_clk``  2.719            2.934
+ss         ``fe_clk``   1.748            2.090
+tt         ``clk``      1.270            1.805
+tt         ``axi_clk``  1.533            1.624
+tt         ``fe_clk``   0.962            1.160
+ff         ``clk``      0.867            1.206
+ff         ``axi_clk``  1.044            1.094
+ff         ``fe_clk``   0.644            0.768
 =========  ===========  ===============  ===============
 
-The specification caps insertion at 3.5 ns. Run r17 misses that on ``clk`` at
-ss, where the registers behind the long trunk runs arrive last. Top-level
-budgets must use the figures of the views, not the cap, until the base is
-closed. The ``clk`` figures at ss and ff are estimates, because the macros on
+The specification caps insertion at 3.5 ns. The views, without derate,
+stay under it. With the derates of our constraints, our clock report
+(``scripts/clock_report.sh``) reads 3.523 ns on ``clk`` at ss on run r19,
+over the cap, and 0.780 ns of skew against 0.7 ns. Top-level budgets must
+use the figures of the views, not the cap, until the base is closed. The ``clk`` figures at ss and ff are estimates, because the macros on
 that tree have only a typical model (see SRAM timing model).
 
 Alignment of ``clk`` and ``axi_clk``
@@ -76,11 +77,11 @@ The 0.5 ns holds at the pins, whatever the views say about the trees inside.
 The block matches the two trees itself, with a delay at the ``axi_clk`` root,
 so that the crossing registers see both clocks together. Note that a chip tree
 builder that balances through the views' insertion delays would skew the two
-pins by their difference (0.52 ns at ss in run r17), which breaks the
+pins by their difference (0.16 ns at ss in run r19), which breaks the
 alignment. The two pins must be balanced to each other as pins.
 
-On run r17 our clock report (``scripts/clock_report.sh``) gives 0.540 ns at
-ss and 0.281 ns at ff between ``clk`` and ``axi_clk`` at the crossing
+On run r19 our clock report gives 0.553 ns at
+ss and 0.317 ns at ff between ``clk`` and ``axi_clk`` at the crossing
 registers inside the block, against a target of 0.7 ns. Sign-off times every
 crossing path with the propagated trees and the 0.5 ns at the pins together.
 
@@ -246,10 +247,8 @@ Pins
 ----
 
 The outline is a 1.6:1 rectangle, wider than tall, 3,642.28 um by 2,276.64 um
-in the specification. Run r17 is two sites wider, 3,643.20 um, because its
-floorplan was sized from the synthesis of the mended RTL, and the next build
-returns to the specification's outline. The base revision places its pins as
-follows, read from the LEF view of run r17. Positions are pin centres,
+in the specification. The base revision places its pins as follows, read
+from the LEF view of run r19. Positions are pin centres,
 measured along the edge from the die's south-west corner.
 
 .. list-table::
@@ -287,19 +286,19 @@ measured along the edge from the die's south-west corner.
    * - ``clk``
      - south
      - met2
-     - 1,821.37
+     - 1,820.91
    * - ``axi_clk``, ``axi_rst_n``
      - south
      - met2
-     - 2,162.23 to 2,171.89
+     - 2,161.31 to 2,170.97
    * - ``s_axi_*``, ``irq``
      - south
      - met2
-     - 2,181.55 to 3,205.51
+     - 2,180.63 to 3,204.59
    * - ``scan_out[7:0]``
      - south
      - met2
-     - 3,215.17 to 3,282.79
+     - 3,214.25 to 3,281.87
 
 The pin order within each group is that of the flow's pin list
 (``flow/pins.csv``), and the LEF gives every pin's shape. The north edge is
@@ -318,10 +317,10 @@ The ECO revision differs from the base revision in these points only:
 The clock tree, the macros and every other pin stay where the base revision
 has them. The ECO is a script on the routed base database, and both revisions
 ship with their own views. The ECO routes only the nets that it changes
-and keeps every other wire of the base, so in ECO run e14 on run r17 the
-clock insertion of the views is the base's within 0.1 ps (``clk`` 2.452 to
-3.514 ns at ss and 0.941 to 1.347 ns at ff, ``axi_clk`` 2.770 to 2.991 ns
-at ss).
+and keeps every other wire of the base, so in ECO run e15 on run r19 the
+clock insertion of the views is the base's within 3.1 ps: every figure of
+the table above is the same but the latest ``clk`` at ff, 1.209 ns against
+1.206 ns.
 
 .. include:: eco_pins.rst
 
@@ -330,33 +329,34 @@ Power and IR drop
 
 The power grid runs on met4 (vertical) and met5 (horizontal), with met5 straps
 over the macros tied to their met4 supply pins. The block's supply pins are
-``VDD`` and ``VSS`` on its met5 straps, 82 shapes for ``VDD`` and 83 for
+``VDD`` and ``VSS`` on its met5 straps, 83 shapes for ``VDD`` and 84 for
 ``VSS``, across the whole width of the block. The chip must connect every one
 of them, because our drop figure assumes that each strap is fed.
 
-Sign-off's static IR check on run r17 gives the drop inside the block, from
+Sign-off's static IR check on run r19 gives the drop inside the block, from
 the supply pins to the cells, with every pin shape as an ideal source:
 
 =====  ==========  =========  =======================
 rail   drop (mV)   drop (%)   share of the 3% budget
 =====  ==========  =========  =======================
-VDD    1.23        0.068      2.3%
+VDD    0.912       0.051      1.7%
 VSS    0.926       0.051      1.7%
 =====  ==========  =========  =======================
 
 These figures are estimates. They are taken at tt and 1.8 V with the
-workload's 197.8 mW, in which the macros are counted from their typical
+workload's 192.4 mW, in which the macros are counted from their typical
 view and the specification's assumed 6 mW for each active macro.
 
 In a hierarchy the drops of the levels add. Of a 3% limit per rail from the
-chip's supply to our cells, the block takes 0.07%, so the chip's grid may drop
-up to 2.93% on the way to our supply pins.
+chip's supply to our cells, the block takes 0.05%, so the chip's grid may drop
+up to 2.95% on the way to our supply pins.
 
 Clock gates at the roots of the estimator, combiner and detector subtrees close
 when no pass runs. Standard-cell power while the block waits on priors with
-nothing queued is at most 15% of that in a pass. On run r17 our idle power
-check (``scripts/idle_power.py``) read 12.30 mW against 99.70 mW at ss,
-12.3%, from the final netlist with its parasitics.
+nothing queued is at most 15% of that in a pass. On run r19 our idle power
+check (``scripts/idle_power.py``) read 11.70 mW against 94.70 mW at ss,
+12.4%, from the final netlist with its parasitics, and 11.90 mW, 12.6%, on
+ECO run e15.
 
 SRAM timing model
 -----------------
@@ -378,8 +378,8 @@ Hand-off views
 those of the ECO revision into ``build/eco/views``. ``make handoff_models``
 also copies the LEF and the three Liberty files into ``views/VARIANT``, where
 they are committed. Sign-off compares the committed copies with freshly built
-ones. The committed views of the base revision are those of run r17, and
-those of the ECO revision are those of run e14.
+ones. The committed views of the base revision are those of run r19, and
+those of the ECO revision are those of run e15.
 
 ===========  =================================  ============================================
 view         file                               use
@@ -405,14 +405,17 @@ LEF
   outline above. Signal pins are on met2 (south edge) and met3 (east and west
   edges), and ``VDD`` and ``VSS`` are ``USE POWER`` and ``USE GROUND`` pins
   on the met5 straps. Signals use met1 to met5, so the obstructions cover
-  li1 to met5 over the area that the layout occupies. In runs r12 to r17
-  that area ends at y = 2,266 um, and the 10.6 um along the north edge are free.
+  li1 to met5 over the area that the layout occupies. In run r19 that area
+  ends at y = 2,266 um, and the 10.6 um along the north edge are free.
 
   The LEF carries no antenna areas, so the chip's antenna check cannot see
-  the gates behind our pins. Every input pin drives exactly one cell input
-  (a buffer or a delay cell, a few with a diode beside it). Every output is
-  driven by a buffer, except ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``,
-  which are tied low by a tie cell.
+  the gates behind our pins. In run r19 and ECO run e15 every input pin
+  drives one cell input (a buffer or a delay cell, some with a diode beside
+  it), except ``clk`` (two ``clkinv_16``), ``fe_clk`` (two ``clkbuf_16``)
+  and ``scan_mode`` (two ``buf_6``). Every output is driven by a buffer or,
+  for six AXI outputs, a delay buffer (``clkdlybuf4s15``), except
+  ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are tied low by a tie
+  cell. This was read from the hand-off netlists.
 
 Liberty
   One cell, ``wexford_dmd``, in a library named after its corner. Inputs
@@ -426,14 +429,11 @@ Liberty
   LEF gives their use. The ss and ff views are estimates.
 
   Note that the capacitance of an output pin in the views is the block's own
-  wire from its last driver to the pin (up to 0.22 pF, on
-  ``dec_prior_ready``). The clock-to-output tables are indexed by the whole
+  wire from its last driver to the pin (up to 0.16 pF in run r19, on
+  ``scan_out[6]``). The clock-to-output tables are indexed by the whole
   load, so the chip's timer must count that pin capacitance into the load,
-  as OpenSTA does. Read that way, the tt view of run r4 gave 3.469 ns for
-  ``dec_prior_ready`` and 2.459 ns for ``irq`` at 20 fF outside, against
-  3.478 ns and 2.463 ns from the timer on the netlist with its parasitics,
-  both without derate. A tool that leaves the pin capacitance out would be
-  about 0.15 ns optimistic on these outputs.
+  as OpenSTA does. A tool that leaves the pin capacitance out is optimistic
+  on these outputs.
 
 Netlists
   ``wexford_dmd.v`` leaves out the fill, decap and tap cells, which carry no
@@ -454,7 +454,7 @@ SDC
   parasitics. Port delays are set against a register at the mean clock
   arrival (``-reference_pin``), which is why they need the netlist of the
   same revision. At the chip the Liberty views take their place. Read alone
-  with the netlist and the ss SPEF of run r17 in OpenSTA (``sta``), they
-  give setup +0.176 ns and hold +0.336 ns at ss in ``func``, and setup
-  9.260 ns and hold +0.336 ns in ``shift``, as sign-off's slack check on
-  r17 reads at ss.
+  with the netlist and the ss SPEF of run r19 in OpenSTA (``sta``), they
+  give setup +0.050 ns and hold +0.246 ns at ss in ``func``, and setup
+  9.298 ns and hold +0.246 ns in ``shift``, as sign-off's slack check on
+  r19 reads at ss.

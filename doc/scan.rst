@@ -38,31 +38,31 @@ given, so it runs the same on global and on legal placement.
 The new latches and buffers are set down on the flop beside them and are
 legalized by the next detailed placement.
 
-Chains of run r17
+Chains of run r19
 -----------------
 
-Stitched by the placement stage of run r17 on its global placement, then
+Stitched by the placement stage of run r19 on its global placement, then
 legalized with the rest:
 
 =====  ======  =================================  ==============  ===========
 chain  length  domains in order                   lockup latches  length (mm)
 =====  ======  =================================  ==============  ===========
 0      1415    ``axi_clk``, ``fe_clk``, ``clk``   2               29.9
-1      1416    ``clk``                            0               29.7
-2      1416    ``clk``                            0               30.1
-3      1416    ``clk``                            0               26.0
-4      1415    ``clk``                            0               27.8
-5      1416    ``clk``                            0               28.1
-6      1416    ``clk``                            0               28.5
-7      1416    ``clk``                            0               31.9
+1      1416    ``clk``                            0               30.0
+2      1416    ``clk``                            0               28.6
+3      1416    ``clk``                            0               27.9
+4      1415    ``clk``                            0               28.0
+5      1416    ``clk``                            0               28.6
+6      1416    ``clk``                            0               27.3
+7      1416    ``clk``                            0               31.0
 =====  ======  =================================  ==============  ===========
 
 The length column is the Manhattan sum between successive cells, from the
-input pin to the output pin, 232.0 mm in all. Chain 0 begins in
+input pin to the output pin, 231.3 mm in all. Chain 0 begins in
 ``axi_clk``, which is timed with ``clk``, and every chain ends in ``clk``,
-so the scan ports see only the clock they are constrained on. One
-synchronizer first stage would have ended a chain or a domain run and was
-moved.
+so the scan ports see only the clock they are constrained on. No
+synchronizer first stage would have ended a chain or a domain run, so the
+stitch moved none.
 
 Flow
 ----

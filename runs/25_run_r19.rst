@@ -318,8 +318,79 @@ On e15 the same, but 3.447 ns at the macros and 0.552 ns at the
 crossings. The floorplan check after routing reads utilization 48.5% on
 both (r17: 48.6%).
 
+Sign-off run
+------------
+
+One ``make signoff`` in the checkout of commit 7c4e819 (``git status``
+clean, no untracked files but the ``build`` link), at the Makefile's 12
+threads and 8 sign-off jobs, from 09:03 to 11:21. The build folder held
+r19 and e15 as built above; every stage's content stamp matched the
+commit's inputs, so no stage was rebuilt, and the hand-off views were
+those of the build folder, equal to the committed models. While it ran,
+the integration notes were edited in the working tree; no input that
+sign-off lists in its report, and no input of our checks, lies under
+``doc/``. Sign-off of the base::
+
+    OPEN  clocks       20 of 22 items passed, 1030 s
+            fail slew/func/tt_025C_1v80: 220.06 ps (at most 150), u_prior_receiver.mem_wdata[31]$_DFF_P_/CLK; 108 of 11328 pins over
+    OPEN  electrical   13 of 19 items passed, 788 s
+            fail slew/func/ss_100C_1v60: 676 pins over; worst clock_free_0_stage/A 1.367 ns (at most 0.5)
+            fail slew/func/tt_025C_1v80: 99 pins over; worst clock_free_0_stage/A 0.9328 ns (at most 0.5)
+            fail slew/func/ff_n40C_1v95: 7 pins over; worst clock_free_0_stage/A 0.6483 ns (at most 0.5)
+    PASS  drc          3 of 3 items passed, 2786 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN wexford_dmd-base (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, levels, faults, record
+
+(the shift mode's items fail with the same figures). Setup is +0.050 ns
+at ss (``u_detector.parity_delay[2]`` to ``u_detector.branch_total[79]``),
+hold +0.046 ns at ff, removal +0.229 ns at ff; the die goal passes at
+8,292,160.34 um2; IR drop 0.051% on both rails; DRC, LVS and antennas
+clean. Our own checks on r19, from the same run::
+
+    check_floorplan: die 3642.3 x 2276.6 um, core 3622.0 x 2254.9 um, utilization 48.5%, 10 macros, 182645 cells
+    FAIL utilization 48.5% is not within 2.0 points of 46.0%
+    ss  clk insertion, registers               3.523 ns  limit 3.50  MISSED
+    ss  clk skew, registers                    0.780 ns  limit 0.70  MISSED
+    idle_power: PASS idle 11.70 mW is 12.4% of load 94.70 mW (limit 15%)
+    xprop_reset: PASS 844 clk cycles checked, no unknown control output after reset (rtl)
+    scan_flush: PASS 8 chains, 1448 cycles, 11326 flops
+
+Sign-off of e15::
+
+    PASS  frozen       8 of 8 items passed, 641 s
+    OPEN  clocks       20 of 22 items passed, 1380 s
+            fail slew/func/tt_025C_1v80: 220.23 ps (at most 150), u_prior_receiver.mem_wdata[31]$_DFF_P_/CLK; 108 of 11328 pins over
+    OPEN  electrical   13 of 19 items passed, 1126 s
+            fail slew/func/ss_100C_1v60: 633 pins over; worst clock_free_0_stage/A 1.367 ns (at most 0.5)
+    PASS  drc          3 of 3 items passed, 3598 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN wexford_dmd-eco (not signed off): 29 passed; open: clocks, electrical; not applicable: levels, faults, record
+    check_eco_sdc: passed, 68 ports at 7.000 ns on clk in /work/main/constraints/eco_func.sdc
+
+Setup +0.049 ns at ss, hold +0.046 ns at ff, 2.885 ns of setup at tt on
+the worst path, from ``dec_extrinsic_ready``; the share of changed
+instances is 0.202% by sign-off's count and 0.129% by the script's. Slew is over at 99 pins at tt and 7 at
+ff. Our own checks on e15 read 48.5% utilization (182,686 cells), the
+clock figures of the base but 1.603 ns and 0.475 ns at ff, and a scan
+flush pass. ``scripts/idle_power.py``, which ``make signoff`` runs on the
+base only, was run by hand on e15 beside the ECO's sign-off::
+
+    idle_power: PASS idle 11.90 mW is 12.6% of load 94.70 mW (limit 15%)
+
+Against r17 and e14: clock slew at tt 108 pins and 220.06 ps (r17: 492
+and 270.42 ps; r16: 229 and 258.92 ps); ``clk`` insertion 3.523 ns and
+skew 0.780 ns at ss (3.758 and 0.964 ns), 3.448 ns at the macros (3.559
+ns, missed); slew at ss 676 pins (715) and utilization 48.5% (48.6%).
+Slew at tt is over at 99 pins against r17's 36, and the worst slew pin
+is 11 ps slower (1.367 ns against 1.356 ns). Setup at ss has 50 ps to
+spare against r17's 176 ps.
+
 Not done
 --------
 
-* The touch-up, GDS, the hand-off views, the ECO on
-  r19, its frozen table and one ``make signoff`` on both revisions.
+* No ``signoff run --release``.
+* The slew of the split taps below ``enable_gate_0`` and of the trunk run
+  into ``clock_free_0_stage``: the tree script has not been changed for
+  them.
+* No gate-level simulation with timing of ``axi_rst_n`` inside a commit's
+  setup window.

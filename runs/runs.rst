@@ -108,6 +108,8 @@ r19    537e5e4  routed round 3   -0.259   -0.473     +0.052  -         0      - 
 r19    537e5e4  routed repair    +0.011   0          -0.081  -         0      -               25_run_r19.rst
 r19    537e5e4  touch-up         +0.051   0          +0.051  -         0      3,959,421       25_run_r19.rst
 e15    537e5e4  ECO on r19       +0.051   0          +0.051  -         0      -               25_run_r19.rst
+r19    7c4e819  sign-off         +0.050   0          +0.046  0         0      -               25_run_r19.rst
+e15    7c4e819  sign-off         +0.049   0          +0.046  0         0      -               25_run_r19.rst
 =====  =======  ===============  =======  =========  ======  ========  =====  ==============  ====================
 
 Run s1 is a Yosys count outside the flow, with its cell area only. Runs p1
@@ -251,4 +253,6 @@ NUM_CORES=12 finish`` from an empty build folder, which repeated every
 earlier figure of r19; its touch-up row is that stage's closing figures,
 with the flow's design area at finish. ECO run e15 is ``make eco`` on
 that r19 at 12 threads, with the script of commit f5f0161; its row is the
-script's closing extraction, both corners loaded.
+script's closing extraction, both corners loaded. The sign-off rows of
+both are the whole ``signoff run`` of each revision in one ``make
+signoff`` on commit 7c4e819.
